@@ -379,9 +379,8 @@ def generate(output):
     assert det.error == 0 and ver.error == 0
     assert det.posterior == detector[-1][3][-1][0]
     assert ver.pool.embedding == embedding
-    for lanes in (8,):
-        assert runs[lanes][1].posterior == det.posterior
-        assert runs[lanes][2].pool == ver.pool
+    assert runs[8][1].posterior == det.posterior
+    assert runs[8][2].pool == ver.pool
     assert ver.pool.accepts == [True, False], ver.pool.accepts
     stored = sequencer.bank_bytes(A0, EMBEDDING_BASE, gm.EMBEDDING_SIZE)
     assert [gm.to_signed(value, 8) for value in stored] == embedding
@@ -422,7 +421,9 @@ def generate(output):
     workload[23] = reject_theta
 
     os.makedirs(output, exist_ok=True)
-    path = lambda name: os.path.join(output, name)  # noqa: E731
+
+    def path(name):
+        return os.path.join(output, name)
 
     write_hex(path("w_image.hex"), [memory.line_value(line) for line in range(gm.W_LINES)], 32)
     image8 = images[8][0]

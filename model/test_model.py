@@ -109,11 +109,6 @@ def test_requantize(acc, bias, scale, shift, relu, expected):
     assert gm.requantize(acc, bias, scale, shift, relu) == expected
 
 
-def test_requantize_large_negative_rounds_down():
-    # -(2^24) * 65535 / 2^31 = -511.99, so rounding gives -512 before saturation
-    assert (-(2**24) * 65535 + 2**30) >> 31 == -512
-
-
 def test_parameters_layout():
     data = gm.encode_parameters(-2, 0x1234, 17)
     assert data == bytes([0xFE, 0xFF, 0xFF, 0x34, 0x12, 0x11, 0x00, 0x00])
