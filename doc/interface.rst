@@ -382,7 +382,8 @@ value given; counters reset to zero.
      - ``TRIGGER_POS``
      - RO
      -
-     - bits 12:0, ``REWIND_PTR`` at the trigger that led to the freeze
+     - bits 12:0, ``REWIND_PTR`` at the last trigger that started a
+       verification while the buffer was not frozen
    * - ``0x34``
      - ``VERIFY_CYCLES``
      - RO
@@ -410,7 +411,8 @@ value given; counters reset to zero.
      -
      - bit 0 accept; bits 3:1 index of the first accepted voiceprint (7 if
        none); bits 11:8 number of voiceprints compared; bits 23:16 the last
-       posterior; bits 31:24 the last smoothed sum divided by 4
+       posterior; bits 31:24 bits 10:3 of the last smoothed sum (the sum
+       divided by 8, rounded down)
    * - ``0x48``
      - ``DOT0``
      - RO
@@ -447,10 +449,13 @@ value given; counters reset to zero.
        bits 14:4, its line address
 
 The sequencer's error codes are: 1, unknown operation; 2, more than 511 inputs
-per output; 3, output channels not a multiple of LANES; 4, source and
-destination are the same bank; 5, a feature source with other than 32 input
-channels; 6, zero time steps; 7, a depthwise layer with stride other than 1 or
-input and output channels that differ.
+per output; 3, output channels not a multiple of LANES (``POOL``: channels
+other than 64 or more than four voiceprints); 4, source and destination are
+the same bank, or a bank code that names no bank; 5, a feature source with
+other than 32 input channels; 6, zero time steps, taps or stride; 7, a
+depthwise layer with stride other than 1 or input and output channels that
+differ. A descriptor that breaks several rules reports the lowest code.
+Addresses past the end of a bank wrap within the bank, and are not errors.
 
 Where requests meet
 -------------------

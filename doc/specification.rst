@@ -301,14 +301,15 @@ Layer semantics
 
 Weights are int8. The weight of output channel *o* = *g* x LANES + *l* for
 input index *i* = *k* x ``cin`` + *c* is byte *l* of weight word
-``weights`` + *g* x (K x ``cin``) + *i*, in words of LANES bytes (a line at 16
-lanes, half a line at 8 lanes). The inputs per output, K x ``cin``, must be at
+*w0* + *g* x (K x ``cin``) + *i*, counted in words of LANES bytes (a line at 16
+lanes, half a line at 8 lanes). ``weights`` is a line address at both widths,
+so *w0* is ``weights`` at 16 lanes and 2 x ``weights`` at 8 lanes. The inputs per output, K x ``cin``, must be at
 most 511, so the 24-bit accumulator never wraps (512 x 128 x 128 = 2^23).
 
 ``DEPTHWISE`` (``cin`` = ``cout`` = C, S = 1) computes
 acc[t][c] = sum over k < K of w[c][k] x x[t + k][c], with the weight of
 channel *c* = *g* x LANES + *l* for tap *k* at byte *l* of weight word
-``weights`` + *g* x K + *k*.
+*w0* + *g* x K + *k*.
 
 Every output is then requantized with its channel's parameters:
 
@@ -376,7 +377,11 @@ destination bank with a byte mask. A drain takes LANES / 4 cycles, so a
 Jobs
 ~~~~
 
-The sequencer runs one job at a time: a detector run or a verifier run. A
+The sequencer runs one job at a time: a detector run or a verifier run. It
+stays busy until the job's last output is written, which for a verifier job is
+the end of the pooling and scoring. ``COMMAND.run_detector`` and
+``COMMAND.run_verifier`` start a job whatever the valid frame count, so frames
+beyond it hold older or cleared data; they serve enrollment and test. A
 detector request comes after a frame is written (see Frames) or from
 ``COMMAND.run_detector``; a verifier request comes from a trigger while
 ``CTRL.verify`` is set, or from ``COMMAND.run_verifier``. Each request waits in
@@ -384,14 +389,17 @@ one pending flag until the sequencer is free, and the verifier goes first. A
 trigger during a verifier run is ignored and counted.
 
 A descriptor that breaks a rule (see the error codes in the interface
-document) ends the job at once: no output of that layer is written,
+document; a descriptor that breaks several reports the lowest code) ends the
+job at once: no output of that layer is written,
 ``STATUS.error`` and ``SEQ_ERROR`` are set, and a verifier job ends rejected.
 
 Smoother
 ~~~~~~~~
 
 The ``posterior`` output of each detector run enters a history of the last M
-posteriors (``SMOOTH``). When the history holds M entries and their sum is at
+posteriors (``SMOOTH``; a window of 0 counts as 1 and one above 8 as 8). The
+sum reported in ``RESULT`` is that of the entries held, also before the
+history is full. When the history holds M entries and their sum is at
 least the threshold, the smoother triggers and empties the history, so one
 keyword gives one trigger.
 
@@ -535,7 +543,7 @@ four voiceprint slots they take 1,888 of the 2,048 lines of W.
      - 245,760
      - 15,360
    * - V6
-     - ``CONV`` (scores)
+     - ``CONV`` (scores) from h
      - 1, 1
      - 64 to 64
      - 60
