@@ -318,6 +318,8 @@ def descriptor_errors(descriptor, lanes=LANES):
 
     codes = []
     if d.op == OP_POOL:
+        if d.cin != EMBEDDING_SIZE or d.count > VOICEPRINT_SLOTS:
+            codes.append(ERROR_LANES)
         if d.src not in (BANK_A0, BANK_A1) or d.dst not in (BANK_A0, BANK_A1) or d.src == d.dst:
             codes.append(ERROR_BANKS)
         if d.steps == 0:
@@ -332,7 +334,7 @@ def descriptor_errors(descriptor, lanes=LANES):
         codes.append(ERROR_BANKS)
     if d.src == BANK_F and d.cin != BANDS:
         codes.append(ERROR_FEATURE_CHANNELS)
-    if d.steps == 0:
+    if d.steps == 0 or d.taps == 0 or d.stride == 0:
         codes.append(ERROR_STEPS)
     if d.op == OP_DEPTHWISE and (d.stride != 1 or d.cin != d.cout):
         codes.append(ERROR_DEPTHWISE)
@@ -658,8 +660,6 @@ class Sequencer:
 
     def run_pool(self, descriptor, theta):
         d = descriptor
-        if d.cin != EMBEDDING_SIZE or d.count > VOICEPRINT_SLOTS:
-            raise ValueError("POOL with other than 64 channels or more than four voiceprints is not specified")
         h = self.read_steps(d.src, d.src_base, d.steps, d.cin)
         a = self.read_steps(d.dst, d.dst_base, d.steps, d.cin)
         voiceprints = [self.memory.voiceprint(d.weights, j) for j in range(d.count)]
@@ -716,10 +716,7 @@ class Smoother:
         self.configure(register)
 
     def configure(self, register):
-        window = register & 0xF
-        if not 1 <= window <= 8:
-            raise ValueError("SMOOTH window is 1 to 8")
-        self.window = window
+        self.window = min(max(register & 0xF, 1), 8)
         self.threshold = to_signed(register >> 16, 12)
 
     def clear(self):
@@ -743,12 +740,11 @@ def smooth_register(window, threshold):
 
 
 def result_register(accept, match_index, compared, last_posterior, last_sum):
-    # The sum of eight posteriors divided by 4 needs 9 bits, so bits 31:24 keep bits 9:2 of the sum
     return (int(accept)
             | ((match_index & 7) << 1)
             | ((compared & 0xF) << 8)
             | ((last_posterior & 0xFF) << 16)
-            | (((last_sum >> 2) & 0xFF) << 24))
+            | (((last_sum >> 3) & 0xFF) << 24))
 
 
 # Rewind buffer

@@ -346,8 +346,23 @@ def test_smoother_negative_threshold():
 
 
 def test_result_register():
-    assert gm.result_register(True, 0, 2, -3, 100) == 0x19FD_0201
-    assert gm.result_register(False, gm.NO_MATCH, 2, 90, 90) == 0x165A_020E
+    assert gm.result_register(True, 0, 2, -3, 100) == 0x0CFD_0201
+    assert gm.result_register(False, gm.NO_MATCH, 2, 90, 90) == 0x0B5A_020E
+    assert gm.result_register(False, gm.NO_MATCH, 0, -128, -256) == 0xE080_000E
+
+
+def test_smoother_window_limits():
+    assert gm.Smoother(gm.smooth_register(0, 5)).window == 1
+    assert gm.Smoother(gm.smooth_register(15, 5)).window == 8
+
+
+def test_zero_taps_stride_and_pool_shape():
+    assert gm.descriptor_error(conv(taps=0)) == gm.ERROR_STEPS
+    assert gm.descriptor_error(conv(stride=0)) == gm.ERROR_STEPS
+    pool = gm.Descriptor(op=gm.OP_POOL, src=gm.BANK_A0, dst=gm.BANK_A1, cin=64, steps=60, count=5)
+    assert gm.descriptor_error(pool) == gm.ERROR_LANES
+    pool = gm.Descriptor(op=gm.OP_POOL, src=gm.BANK_A0, dst=gm.BANK_A1, cin=32, steps=60, count=2)
+    assert gm.descriptor_error(pool) == gm.ERROR_LANES
 
 
 def test_feature_window_ring():
