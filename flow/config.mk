@@ -1,0 +1,78 @@
+# ORFS design configuration of the gopak_core partition
+
+export DESIGN_NAME     = gopak_core
+export DESIGN_NICKNAME = gopak_core
+export PLATFORM        = ihp-sg13g2
+
+FLOW_DIR    := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+KIT_DIR      = $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Sources and constraints
+# GOPAK_SCRATCH names a scratch netlist directory under build/ for bring-up
+# before the RTL elaborates; it holds its own sources and SDC.
+ifneq ($(GOPAK_SCRATCH),)
+export VERILOG_FILES = $(wildcard $(GOPAK_SCRATCH)/*_full.sv) \
+                       $(foreach m,clock_gate clock_mux sram_port sram_1024x64 sram_512x64 sram_64x64,$(PROJECT_DIR)/rtl/$(m).sv)
+export SDC_FILE      = $(GOPAK_SCRATCH)/scratch.sdc
+else
+export VERILOG_FILES = $(filter-out %/gopak_chip.sv %/pad_%.sv, \
+                         $(addprefix $(PROJECT_DIR)/,$(shell grep -v '^\s*\(#\|//\|$$\)' $(PROJECT_DIR)/rtl/files.f)))
+export SDC_FILE      = $(PROJECT_DIR)/constraints/gopak_core.sdc
+endif
+export SYNTH_HDL_FRONTEND = slang
+
+# Memories
+# The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF
+# units, which stops the resizer (RSZ-0169). The flow reads copies with the
+# 0.064 pF that the delay tables reach, made by the project Makefile.
+SRAMS     = RM_IHPSG13_1P_1024x64_c2_bm_bist \
+            RM_IHPSG13_1P_512x64_c2_bm_bist \
+            RM_IHPSG13_1P_64x64_c2_bm_bist
+SRAM_VIEWS = $(WORK_HOME)/views
+
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(KIT_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(SRAM_VIEWS)/$(m)_slow_1p08V_125C.lib)
+
+# Corners
+# Synthesis maps against the slow corner, where timing binds.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(SRAMS),$(SRAM_VIEWS)/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAMS),$(SRAM_VIEWS)/$(m)_fast_1p32V_m55C.lib)
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# Pad cells would otherwise serve ABC as input buffers.
+export DONT_USE_CELLS = sg13g2_IOPad*
+
+# Synthesis
+export SYNTH_HIERARCHICAL  = 0
+export ABC_AREA            = 1
+export REMOVE_ABC_BUFFERS  = 1
+
+# Floorplan
+export CORE_UTILIZATION_TARGET = 52
+export CORE_MARGIN_UM          = 10.08
+export MACRO_HALO_UM           = 20
+export MACRO_MOUTH_HALO_UM     = 40
+export SPINE_DENSITY           = 0.60
+export PRE_FLOORPLAN_TCL       = $(FLOW_DIR)/scan_and_size.tcl
+export MACRO_PLACEMENT_TCL     = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO        = $(MACRO_HALO_UM) $(MACRO_HALO_UM)
+export TAPCELL_TCL             = $(FLOW_DIR)/rows.tcl
+export MAKE_TRACKS             = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL           = $(FLOW_DIR)/fastroute.tcl
+export PDN_TCL                 = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER       = Metal2
+export MAX_ROUTING_LAYER       = Metal5
+
+# Placement
+export PLACE_DENSITY        = 0.60
+export GPL_TIMING_DRIVEN    = 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
+
+# Repair
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 0.03
+export TNS_END_PERCENT    = 100
