@@ -1,0 +1,374 @@
+Constraints and budgets
+=======================
+
+Gopak-KWS has two clocks. ``clk`` runs the core at 10 ns and the scan shift at
+40 ns, and ``spi_sck`` runs the SPI frame logic at 40 ns, asynchronous to
+``clk``. Both levels are constrained in three modes (``func``, ``shift`` and
+``mbist``), and each level also has a flow file that leaves ``test_mode``,
+``scan_en`` and ``mbist_en`` free, so that placement and repair see the shift
+paths as well as the functional ones. Every budget is counted from the clock
+at its pin, as the chip's are, because the core's clock tree is the chip's only
+tree and its latency belongs to every port path. No budget therefore uses the
+mean clock arrival.
+
+.. list-table:: Constraint files
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - use
+   * - ``constraints/gopak_core.sdc``
+     - core flow file, and the base that the core mode files source
+   * - ``constraints/gopak_core.func.sdc``, ``.shift.sdc``, ``.mbist.sdc``
+     - core sign-off modes: case analysis, then the base
+   * - ``constraints/gopak_chip.sdc``
+     - chip flow file, and the base of the chip mode files
+   * - ``constraints/gopak_chip.func.sdc``, ``.shift.sdc``, ``.mbist.sdc``
+     - chip sign-off modes
+   * - ``constraints/pad_budgets.tcl``
+     - prints the pad delays and the core budgets below
+       (``sta -no_splash -exit constraints/pad_budgets.tcl``)
+
+Clocks and modes
+----------------
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``spi_sck``
+     - ``test_mode``
+     - ``scan_en``
+     - ``mbist_en``
+     - also held
+   * - ``func``
+     - 10 ns
+     - 40 ns
+     - 0
+     - 0
+     - 0
+     -
+   * - ``shift``
+     - 40 ns
+     - none
+     - 1
+     - free
+     - 0
+     - ``rst_n`` 1, ``spi_sck`` 0
+   * - ``mbist``
+     - 10 ns
+     - 40 ns
+     - 0
+     - 0
+     - 1
+     -
+   * - flow
+     - 10 ns
+     - 40 ns
+     - free
+     - free
+     - free
+     -
+
+The SPI target stays live in ``mbist``, because ``test_mode`` is low and its
+flops still run on ``spi_sck``, so that mode keeps the SPI clock and its pins.
+In ``shift`` the clock mux ``u_clock_ctrl.u_spi_mux.u_cell`` gives the SPI
+flops ``clk``, and the SPI pins become tester pins like the scan pins.
+
+Every clock has a setup uncertainty of 0.3 ns and a hold uncertainty of
+0.05 ns. Cells and nets are derated by 5% early and late. At the chip pins the
+board gives a 1 ns edge on every input and a 10 pF load on every output. At the
+partition pins an input pad drives about like ``sg13g2_buf_2`` (its ``p2c`` slew
+lies between ``buf_2`` and ``buf_4`` up to 0.3 pF), and an output sees the pad's
+``c2p`` pin and the ring wiring, taken as 0.1 pF.
+
+Chip port budgets
+-----------------
+
+.. list-table:: Budgets at the chip pins
+   :header-rows: 1
+   :widths: 30 16 14 12 12
+
+   * - ports
+     - modes
+     - clock
+     - max (ns)
+     - min (ns)
+   * - ``spi_mosi``, ``spi_cs_n`` in
+     - ``func``, ``mbist``
+     - ``spi_sck``
+     - 16
+     - 0
+   * - ``spi_miso`` out
+     - ``func``, ``mbist``
+     - ``spi_sck``
+     - 20
+     - 0
+   * - ``scan_in``, ``scan_en``, ``spi_mosi``, ``spi_cs_n`` in
+     - ``shift``
+     - ``clk``
+     - 16
+     - 0
+   * - ``scan_out``, ``spi_miso`` out
+     - ``shift``
+     - ``clk``
+     - 16
+     - 0
+   * - ``scan_in`` in
+     - ``func``, ``mbist``
+     - ``clk``
+     - 4
+     - 0
+   * - ``mbist_done``, ``mbist_fail`` out
+     - all, two cycles
+     - ``clk``
+     - 0
+     - 0
+   * - ``rst_n``, ``i2s_*``, ``gpio_in`` in
+     - all (``rst_n`` not in ``shift``)
+     - bound
+     - 10
+     -
+   * - ``wake`` out
+     - all
+     - bound
+     - 10
+     -
+
+MISO leaves on the rising edge of ``spi_sck`` and the host samples it one full
+cycle later, so the 20 ns output delay leaves 20 ns for the pad, the wiring
+and the core. The tester moves and strobes its pins at 40% of the ``clk``
+period. A bound is a ``set_max_delay`` from the pin to the first flop, or from
+the flop to the pin, without clock latency.
+
+``spi_cs_n`` is not sampled by SCK on its way to MISO. It falls at most 16 ns
+after a rising edge and the host samples the first bit at the next one, with
+20 ns of setup, which would leave 4 ns for the input pad, the core and the
+pad enable. At the slow corner these take about 6 ns (1.25 ns in, 4.69 ns for
+the enable into 10 pF). That first bit belongs to the command byte, whose MISO
+carries no data, so the path gets a second SCK cycle (see Exceptions).
+
+Pad delays
+----------
+
+The pads are timed by ``constraints/pad_budgets.tcl`` with the kit's Liberty:
+a 1 ns edge and 0.1 pF on the core side for the input pad, a 0.3 ns edge from
+the core and 10 pF of board for the output pads. The figures include the 5%
+derate; each is the later of rise and fall, and the clock column is the input
+pad's rising edge alone.
+
+.. list-table:: Pad delays (ns, late)
+   :header-rows: 1
+
+   * - corner
+     - ``IOPadIn``
+     - clock in
+     - ``IOPadOut4mA``
+     - ``IOPadOut16mA``
+     - ``IOPadTriOut16mA``
+     - its enable
+   * - slow
+     - 1.25
+     - 0.23
+     - 9.15
+     - 4.57
+     - 4.68
+     - 4.69
+   * - typical
+     - 1.00
+     - 0.15
+     - 5.77
+     - 2.83
+     - 2.86
+     - 2.92
+   * - fast
+     - 0.84
+     - 0.09
+     - 4.03
+     - 2.02
+     - 2.02
+     - 2.05
+
+Note that the input pad is slow only on a falling edge (0.14 ns rising and
+1.08 ns falling at the slow corner, before the derate), which is why the
+clock pads cost so little.
+
+Core port budgets
+-----------------
+
+The core sees each chip budget moved across the pads. The wiring from a pad to
+its partition pin is taken as 0.1 ns, which holds for some 500 um of Metal3 or
+Metal4 when the partition pins face their pads. An input delay grows by the
+data pad and the wiring and shrinks by the clock pad. An output delay grows by
+the clock pad, the output pad and both wires. Each sum is taken at its own
+corner, and the worst corner is kept, rounded outwards to 0.1 ns. The hold
+side of an input takes the early data pad less the late clock pad and wire,
+which comes to -0.12 ns.
+
+.. list-table:: Core budgets at the partition pins
+   :header-rows: 1
+   :widths: 32 14 12 12 12 18
+
+   * - ports
+     - modes
+     - chip (ns)
+     - core max (ns)
+     - core min (ns)
+     - left for the core (ns)
+   * - ``spi_mosi``, ``spi_cs_n`` in
+     - ``func``, ``mbist``
+     - 16
+     - 17.2
+     - -0.2
+     - 22.8 of 40
+   * - ``spi_miso``, ``spi_miso_oe`` out
+     - ``func``, ``mbist``
+     - 20
+     - 25.2
+     - 0
+     - 14.8 of 40
+   * - ``scan_in``, ``scan_en``, ``spi_mosi``, ``spi_cs_n`` in
+     - ``shift``
+     - 16
+     - 17.2
+     - -0.2
+     - 22.8 of 40
+   * - ``spi_miso``, ``spi_miso_oe`` out
+     - ``shift``
+     - 16
+     - 21.2
+     - 0
+     - 18.8 of 40
+   * - ``scan_out`` out
+     - ``shift``
+     - 16
+     - 25.6
+     - 0
+     - 14.4 of 40
+   * - ``scan_in`` in
+     - ``func``, ``mbist``
+     - 4
+     - 5.2
+     - -0.2
+     - 4.8 of 10
+   * - ``mbist_done``, ``mbist_fail`` out
+     - all, two cycles
+     - 0
+     - 9.6
+     - 0
+     - 10.4 of 20
+   * - ``rst_n``, ``i2s_*``, ``gpio_in`` bound
+     - as the chip
+     - 10
+     - 8.6
+     -
+     - 8.6
+   * - ``wake`` bound
+     - all
+     - 10
+     - 1.8
+     -
+     - 1.8
+
+For an output, what is left for the core counts its clock insertion, its
+clock-to-output delay and its own wiring. ``spi_miso_oe`` follows the tristate
+pad's enable arc, whose figure matches the data arc within 10 ps. The ``wake``
+bound also gives up the 3.5 ns insertion budget, because at the chip the
+partition's timing view starts the path at its ``clk`` pin and so counts its
+own tree, while the bound ignores only the chip's part of the clock. The
+``wake`` flop must therefore sit at the east edge, next to its pin.
+
+Exceptions
+----------
+
+Every exception has its reason written above it in the file. The table gives
+the proof or the test that covers it.
+
+.. list-table:: Exceptions
+   :header-rows: 1
+   :widths: 26 12 32 30
+
+   * - exception
+     - where
+     - reason
+     - proof or test
+   * - case analysis on ``test_mode``, ``scan_en``, ``mbist_en``
+     - mode files
+     - the mode table
+     - the test pins are tied low on the board; the tester sets them in the
+       test modes
+   * - case analysis ``rst_n`` 1 and ``spi_sck`` 0
+     - ``shift``
+     - the tester holds reset off and SCK low through shift and capture, and
+       ``spi_sck`` reaches only the deselected leg of the SPI clock mux
+     - the scan shift simulation must hold them so; ``rst_n`` is timed in the
+       other modes
+   * - disabled ``A1`` to ``X`` arc of the SPI clock mux
+     - core ``func``, ``mbist``
+     - with ``test_mode`` low the mux passes only ``spi_sck``, but check_setup
+       still counts ``clk`` at the SPI flops
+     - the case analysis on ``test_mode`` already selects ``A0``; the arc
+       repeats it
+   * - multicycle 2 from ``spi_cs_n`` to ``spi_miso`` (and
+       ``spi_miso_oe``)
+     - ``func``, ``mbist``
+     - ``spi_cs_n`` moves only while SCK is idle; the pad enable and release
+       are bounded at 44 ns, and the first bit of a frame is not checked at
+       edge 0
+     - the first bit is a zero of the command byte, which carries no data;
+       ``test=spi`` checks high impedance on the chip port while ``spi_cs_n``
+       is high
+   * - false path to ``scan_out``
+     - ``func``, ``mbist``
+     - ``scan_out`` repeats the last flop of each chain and is read only in
+       shift mode
+     - nothing reads it outside test; ``shift`` times it
+   * - multicycle 2 to ``mbist_done``, ``mbist_fail``
+     - all
+     - level outputs behind a 4 mA pad that takes 9.2 ns into 10 pF
+     - both are flops set once at the end of the march and held until
+       ``mbist_en`` falls; the self-test run must check that they stay
+       constant over that time
+   * - ``set_max_delay`` and hold false path from ``rst_n``, ``i2s_*``,
+       ``gpio_in``
+     - all
+     - asynchronous inputs into two-flop synchronizers or asynchronous resets
+     - the crossings check of sign-off, from the listed synchronizers
+   * - ``set_max_delay`` and hold false path to ``wake``
+     - all
+     - sampled by the host without a clock
+     - ``wake`` is a ``csr`` flop with nothing after it; the bound is timed
+       at sign-off
+   * - ``set_max_delay`` 10 ns and hold false paths between ``clk`` and
+       ``spi_sck``
+     - core, all but ``shift``
+     - held words qualified by a synchronized toggle or level, captured two
+       or more edges later
+     - the crossings check of sign-off; ``test=spi`` raises ``spi_cs_n`` right
+       after a write in each phase of ``clk``, and ``test=resets`` resets in
+       mid-frame
+   * - multicycle 4 from the tester inputs and to ``scan_out``
+     - flow files
+     - the flow runs ``clk`` at 10 ns while the tester works at 40 ns
+     - ``shift`` times the same paths in one 40 ns cycle
+   * - false paths from ``spi_mosi``, ``spi_cs_n`` to ``clk`` and from
+       ``clk`` to ``spi_miso``, ``spi_miso_oe``
+     - core flow file
+     - with ``test_mode`` free the SPI flops also see ``clk``, where the
+       tester drives these pins
+     - ``shift`` times them on ``clk``
+
+Until the scan chains are stitched, ``scan_out`` is tied low and the false
+path to it matches no path.
+
+Partition views at the chip
+---------------------------
+
+The chip times the core through its Liberty view. A view written with the
+functional constraints serves ``func`` and ``mbist`` exactly. In ``shift`` the
+SPI pins belong to ``clk``, which such a view does not show, so the chip's
+``shift`` mode needs a view written with the ``shift`` constraints. A view
+from the flow file carries arcs from ``clk`` to ``spi_miso`` that are false
+in the functional modes. Each view is written in a session of its own, one
+corner and one mode at a time.
