@@ -142,10 +142,10 @@ A frame starts when ``spi_cs_n`` falls and ends when it rises. Its bytes are:
      - MISO
    * - 0
      - command: ``0x02`` write, ``0x03`` read
-     - zero
+     - undefined
    * - 1 to 3
      - byte address, bits 23 to 16, 15 to 8, 7 to 0
-     - zero
+     - undefined
    * - 4 (read)
      - ignored
      - status byte
@@ -154,9 +154,12 @@ A frame starts when ``spi_cs_n`` falls and ends when it rises. Its bytes are:
      - data from the address, then the address plus 1, and so on
    * - 4 on (write)
      - data for the address, then the address plus 1, and so on
-     - zero
+     - undefined
 
-A frame with any other command is ignored to its end. The address increments
+A frame with any other command is ignored to its end. MISO carries no
+information before the status byte, and the host must not rely on its level
+there: the path from the fall of ``spi_cs_n`` through the tri-state enable to
+the first MISO bit is timed over two SCK cycles (see Constraints and budgets). The address increments
 after each data byte and wraps within 24 bits. The status byte is sampled when
 the address is complete.
 

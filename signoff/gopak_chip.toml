@@ -1,0 +1,103 @@
+# Gopak-KWS chip: pad ring around the hardened core partition
+include = "signoff/gopak_chip.limits.toml"
+design = "designs/gopak_chip.json"
+
+[files]
+synth = "build/gopak_chip/synth.v"
+odb = "build/gopak_chip/final.odb"
+gds = "build/gopak_chip/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "gopak_core"
+lef = "build/gopak_core/views/gopak_core.lef"
+gds = "build/gopak_core/final.gds"
+lib = { slow = "build/gopak_core/views/gopak_core_slow.lib", typical = "build/gopak_core/views/gopak_core_typ.lib", fast = "build/gopak_core/views/gopak_core_fast.lib" }
+report = "build/signoff/gopak_core/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gopak_chip.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gopak_chip.shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/gopak_chip.mbist.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and their chains are added after synthesis of the core; functional mode holds scan_en and test_mode low"
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "verify_start_ns"
+to_ns = "verify_end_ns"
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[timing.clock]]
+name = ["spi_sck"]
+modes = ["mbist"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.port]]
+name = ["spi_mosi", "spi_cs_n"]
+modes = ["mbist"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["spi_miso"]
+modes = ["mbist"]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "mbist"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["spi_mosi", "spi_cs_n"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["spi_miso"]
+modes = ["shift"]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["mbist_done", "mbist_fail"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["*"]
+load_ff = 10000
