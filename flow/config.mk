@@ -9,15 +9,18 @@ PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 KIT_DIR      = $(FLOW_HOME)/platforms/ihp-sg13g2
 
 # Sources and constraints
-# GOPAK_SCRATCH names a scratch netlist directory under build/ for bring-up
-# before the RTL elaborates; it holds its own sources and SDC.
+# Every file of the list except the chip top and the pads belongs to the core.
+# GOPAK_SCRATCH names a scratch directory under build/ for bring-up before the
+# RTL elaborates; it holds its own sources and SDC.
+RTL_FILE_LIST ?= $(PROJECT_DIR)/rtl/files.f
+RTL_ENTRIES    = $(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_FILE_LIST))
 ifneq ($(GOPAK_SCRATCH),)
 export VERILOG_FILES = $(wildcard $(GOPAK_SCRATCH)/*_full.sv) \
                        $(foreach m,clock_gate clock_mux sram_port sram_1024x64 sram_512x64 sram_64x64,$(PROJECT_DIR)/rtl/$(m).sv)
 export SDC_FILE      = $(GOPAK_SCRATCH)/scratch.sdc
 else
 export VERILOG_FILES = $(filter-out %/gopak_chip.sv %/pad_%.sv, \
-                         $(addprefix $(PROJECT_DIR)/,$(shell grep -v '^\s*\(#\|//\|$$\)' $(PROJECT_DIR)/rtl/files.f)))
+                         $(foreach f,$(RTL_ENTRIES),$(firstword $(wildcard $(PROJECT_DIR)/$(f) $(PROJECT_DIR)/rtl/$(f) $(f)))))
 export SDC_FILE      = $(PROJECT_DIR)/constraints/gopak_core.sdc
 endif
 export SYNTH_HDL_FRONTEND = slang
@@ -53,6 +56,7 @@ export REMOVE_ABC_BUFFERS  = 1
 
 # Floorplan
 export CORE_UTILIZATION_TARGET = 52
+export PLACEMENT_GROWTH_PCT    = 6
 export CORE_MARGIN_UM          = 10.08
 export MACRO_HALO_UM           = 20
 export MACRO_MOUTH_HALO_UM     = 40
@@ -71,6 +75,9 @@ export MAX_ROUTING_LAYER       = Metal5
 export PLACE_DENSITY        = 0.60
 export GPL_TIMING_DRIVEN    = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 
 # Repair
 export SETUP_SLACK_MARGIN = 0

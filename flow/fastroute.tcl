@@ -1,8 +1,5 @@
-# Global routing layers and capacity
-# Metal2 carries most pin access and Metal3 the short horizontals, so they keep
-# more spare capacity than the upper layers; this halves detailed routing time.
+# Global routing layers and capacity during placement
+# The routability-driven placer reads these adjustments, so they stay flat and
+# moderate here; global routing takes the stronger ones in route_layers.tcl.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.3

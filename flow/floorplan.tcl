@@ -170,17 +170,17 @@ utl::info FLW 913 [format "East column cells %.0f um2 over %.0f um." \
 
 # Macro placement
 # Every macro's top edge sits on a row boundary, which is also a Metal1,
-# Metal3 and Metal5 track (a row is nine 0.42 um tracks). Columns are flush
-# with the west edge of the core.
-proc on_row { y } {
-  return [expr { $::core_ly + round(($y - $::core_ly) / $::row_height) * $::row_height }]
+# Metal3 and Metal5 track (a row is nine 0.42 um tracks). Bands are stacked
+# from the north edge with their tops rounded down, and the lowest band sits
+# on the south edge, so the array spine takes what rounding leaves.
+proc row_below { y } {
+  return [expr { $::core_ly + floor(($y - $::core_ly) / $::row_height + 1e-6) * $::row_height }]
 }
 
 proc place_band { insts top orient } {
   set x $::core_lx
   foreach inst $insts {
-    set height [macro_height $inst]
-    set y [expr { [on_row $top] - $height }]
+    set y [expr { $top - [macro_height $inst] }]
     $inst setOrient $orient
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $inst setPlacementStatus FIRM
@@ -190,22 +190,61 @@ proc place_band { insts top orient } {
   }
 }
 
-set top $core_uy
-place_band [list $rb0 $rb1] $top R0
-set top [expr { $top - [macro_height $rb0] - $halo }]
-set front_end_top $top
-set top [expr { $top - [dict get $spine_height front_end] - $halo }]
-place_band [list $f $fb] $top MX
-set top [expr { $top - [macro_height $f] - $gap }]
-place_band [list $a0 $a1] $top R0
-set top [expr { $top - [macro_height $a0] - $halo }]
-set activation_top $top
-set top [expr { $top - [dict get $spine_height activation] - $halo }]
-place_band [list $w0 $w1] $top R0
-set top [expr { $top - [macro_height $w0] - $halo }]
-set array_top $top
-set top [expr { $top - [dict get $spine_height array] - $halo }]
-place_band [list $w2 $w3] $top MX
+set rb_top $core_uy
+place_band [list $rb0 $rb1] $rb_top R0
+set front_end_top [expr { $rb_top - [macro_height $rb0] - $halo }]
+set f_top [row_below [expr { $front_end_top - [dict get $spine_height front_end] - $halo }]]
+place_band [list $f $fb] $f_top MX
+set a_top [row_below [expr { $f_top - [macro_height $f] - $gap }]]
+place_band [list $a0 $a1] $a_top R0
+set activation_top [expr { $a_top - [macro_height $a0] - $halo }]
+set w_top [row_below [expr { $activation_top - [dict get $spine_height activation] - $halo }]]
+place_band [list $w0 $w1] $w_top R0
+set array_top [expr { $w_top - [macro_height $w0] - $halo }]
+set w_low_top [expr { $core_ly + ceil([macro_height $w2] / $row_height) * $row_height }]
+place_band [list $w2 $w3] $w_low_top MX
+
+dict set spine_height front_end [expr { $front_end_top - $f_top - $halo }]
+dict set spine_height activation [expr { $activation_top - $w_top - $halo }]
+dict set spine_height array [expr { $array_top - $w_low_top - $halo }]
+foreach spine {front_end activation array} {
+  utl::info FLW 915 [format "Spine %-10s placed height %6.1f um." $spine [dict get $spine_height $spine]]
+}
+
+# Clock root
+# The root clock gates sit in the activation spine where the column channel
+# meets it, about a third of the core's width in from the west edge. From
+# there the gated branches reach every band through the channel, and the
+# longest branch stays inside the insertion budget.
+set root_x [expr { $core_lx + $column_width + $halo }]
+set root_y [expr { $activation_top - [dict get $spine_height activation] / 2.0 }]
+set root_row {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [ord::dbu_to_microns [$box yMin]] <= $root_y && [ord::dbu_to_microns [$box yMax]] > $root_y
+       && [ord::dbu_to_microns [$box xMin]] <= $root_x && [ord::dbu_to_microns [$box xMax]] > $root_x } {
+    set root_row $row
+  }
+}
+set gates {}
+foreach inst [$block getInsts] {
+  if { [string first u_clock_ctrl.u_gate_ [$inst getName]] == 0
+       && [[$inst getMaster] getName] == "sg13g2_slgcp_1" } {
+    lappend gates $inst
+  }
+}
+if { $root_row == {} || [llength $gates] == 0 } {
+  utl::error FLW 916 "No row at the clock root ($root_x, $root_y) or no root clock gate."
+}
+set x [expr { $core_lx + round(($root_x - $core_lx) / $site_width) * $site_width }]
+set y [ord::dbu_to_microns [[$root_row getBBox] yMin]]
+foreach inst [lsort $gates] {
+  $inst setOrient [$root_row getOrient]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+  utl::info FLW 917 [format "%-40s at (%.3f, %.3f)" [$inst getName] $x $y]
+  set x [expr { $x + 10 * $site_width + [ord::dbu_to_microns [[$inst getMaster] getWidth]] }]
+}
 
 # Mouth blockages
 # The halo is cut out of the rows around every macro. In front of each pin
@@ -280,8 +319,8 @@ proc bus { name width } {
   return $bits
 }
 
-set front_end_middle [expr { $front_end_top - $halo - [dict get $spine_height front_end] / 2.0 }]
-set activation_middle [expr { $activation_top - $halo - [dict get $spine_height activation] / 2.0 }]
+set front_end_middle [expr { $front_end_top - [dict get $spine_height front_end] / 2.0 }]
+set activation_middle [expr { $activation_top - [dict get $spine_height activation] / 2.0 }]
 set east_middle [expr { ($core_lx + $spine_width + $halo + $core_ux) / 2.0 }]
 
 place_side west Metal3 {clk rst_n} $activation_middle

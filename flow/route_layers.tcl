@@ -1,0 +1,7 @@
+# Global routing capacity
+# Metal2 carries most pin access and Metal3 the short horizontals, so they keep
+# more spare capacity than the upper layers, which halves detailed routing.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
