@@ -20,6 +20,8 @@ module mac_lane (
   logic signed [15:0] product;
   logic signed [23:0] accumulator;
   logic signed [23:0] product_wide;
+  logic signed [23:0] product_taken;
+  logic signed [23:0] accumulator_kept;
 
   // lane weight and activation registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -52,20 +54,18 @@ module mac_lane (
   // accumulator and shadow
   // The shadow shifts on every cycle without a copy, so a drain needs no strobe
   // and the chain fills with zeros behind it.
+  // acc <= first ? product : acc + product, written as a gated sum so that an
+  // idle cycle adds zero instead of needing a hold multiplexer
   assign product_wide = 24'(product);
+  assign product_taken = mac_valid ? product_wide : 24'sd0;
+  assign accumulator_kept = mac_first ? 24'sd0 : accumulator;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator <= 24'sd0;
       shadow_out <= 24'd0;
     end else begin
-      if (mac_valid) begin
-        if (mac_first) begin
-          accumulator <= product_wide;
-        end else begin
-          accumulator <= accumulator + product_wide;
-        end
-      end
+      accumulator <= accumulator_kept + product_taken;
       if (shadow_copy) begin
         shadow_out <= accumulator;
       end else begin

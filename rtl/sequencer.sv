@@ -138,9 +138,6 @@ module sequencer #(
   logic [6:0]  input_steps;
   logic [6:0]  newest;
   logic [6:0]  groups_last;
-  logic [11:0] step_stride;
-  logic [11:0] tap_stride;
-  logic [11:0] group_stride;
   logic [3:0]  check_code;
   logic [13:0] taps_times_cin;
   logic [11:0] stride_times_cin;
@@ -164,6 +161,9 @@ module sequencer #(
   logic [2:0]  param_count;
   logic [1:0]  copy_gap;
   logic [11:0] step_next;
+  logic [11:0] step_stride;
+  logic [11:0] tap_stride;
+  logic [11:0] group_stride;
 
   // copy side
   logic [11:0] copy_row;
@@ -189,7 +189,8 @@ module sequencer #(
   logic        copy_ready;
 
   // control pipeline, stage a one cycle ahead of the weight issue
-  logic        a_act;
+  logic        a_act_a;
+  logic        a_act_f;
   logic [8:0]  a_act_addr;
   logic [1:0]  a_tap;
   logic        a_weight;
@@ -275,7 +276,6 @@ module sequencer #(
   assign is_depthwise = (op == OP_DEPTHWISE);
   assign is_layer = is_conv | is_depthwise;
 
-  assign act_from_f = (src == 2'd0);
   assign dst_bank = (dst == 2'd2);
 
   assign pool_h_bank = (src == 2'd2);
@@ -340,9 +340,22 @@ module sequencer #(
   // copies must be QUADS cycles apart so that requant has read the shadows
   assign copy_ready = (copy_gap == 2'(QUADS - 1));
 
-  assign pipeline_busy = a_weight | a_act | a_copy | b_weight | b_copy | c_param | c_desc | d_param | d_desc
+  assign pipeline_busy = a_weight | a_act_a | a_act_f | a_copy | b_weight | b_copy | c_param | c_desc | d_param | d_desc
                          | c_mac | c_copy | d_mac | d_copy | e_mac | e_copy | f_mac | f_copy;
   assign drained = ~pipeline_busy & ~requant_busy;
+
+  // pointer steps: a CONV step moves by S x cin, a DEPTHWISE tap and step by one row
+  always_comb begin
+    if (is_depthwise) begin
+      step_stride = 12'(cin);
+      tap_stride = 12'(cin);
+      group_stride = 12'(LANES);
+    end else begin
+      step_stride = stride_bytes;
+      tap_stride = 12'd1;
+      group_stride = 12'd0;
+    end
+  end
 
   assign step_next = step_ptr + step_stride;
 
@@ -414,7 +427,8 @@ module sequencer #(
   // control pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      a_act <= 1'b0;
+      a_act_a <= 1'b0;
+      a_act_f <= 1'b0;
       a_act_addr <= 9'd0;
       a_tap <= 2'd0;
       a_weight <= 1'b0;
@@ -474,7 +488,8 @@ module sequencer #(
       f_copy <= 1'b0;
       f_flush <= 1'b0;
     end else begin
-      a_act <= issue_act;
+      a_act_a <= issue_act & ~act_from_f;
+      a_act_f <= issue_act & act_from_f;
       a_act_addr <= issue_act_addr;
       a_tap <= issue_tap;
       a_weight <= issue_weight;
@@ -544,10 +559,10 @@ module sequencer #(
   // reads
   assign w_rd_en = b_weight;
   assign w_rd_addr = b_weight_addr;
-  assign a_rd_en = a_act & (src != 2'd0);
+  assign a_rd_en = a_act_a;
   assign a_rd_bank = (src == 2'd2);
   assign a_rd_addr = a_act_addr;
-  assign f_rd_en = a_act & (src == 2'd0);
+  assign f_rd_en = a_act_f;
   assign f_rd_addr = a_act_addr;
 
   // lane strobes
@@ -632,6 +647,7 @@ module sequencer #(
       post_value <= 8'd0;
       pool_req <= 1'b0;
       pool_active <= 1'b0;
+      act_from_f <= 1'b0;
       inputs <= 14'd0;
       inputs_last <= 9'd0;
       no_inputs <= 1'b0;
@@ -639,9 +655,6 @@ module sequencer #(
       input_steps <= 7'd0;
       newest <= 7'd0;
       groups_last <= 7'd0;
-      step_stride <= 12'd0;
-      tap_stride <= 12'd0;
-      group_stride <= 12'd0;
       group <= 7'd0;
       step <= 8'd0;
       index <= 9'd0;
@@ -716,15 +729,7 @@ module sequencer #(
         S_CHECK: begin
           inputs_last <= inputs[8:0] - 9'd1;
           no_inputs <= (inputs == 14'd0);
-          if (is_depthwise) begin
-            step_stride <= 12'(cin);
-            tap_stride <= 12'(cin);
-            group_stride <= 12'(LANES);
-          end else begin
-            step_stride <= stride_bytes;
-            tap_stride <= 12'd1;
-            group_stride <= 12'd0;
-          end
+          act_from_f <= (src == 2'd0);
           if (src == 2'd0) begin
             group_ptr <= {first_slot, 5'd0};
           end else begin
