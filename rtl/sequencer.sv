@@ -680,6 +680,7 @@ module sequencer #(
 
       case (state)
         S_IDLE: begin
+          busy <= 1'b0;
           fault <= 4'd0;
           posterior_seen <= 1'b0;
           fetch_half <= 1'b0;
@@ -845,7 +846,8 @@ module sequencer #(
             error_line <= line;
           end
           post_valid <= posterior_seen & ~job_verifier;
-          busy <= 1'b0;
+          // busy falls one cycle after the end pulses, so the array clock
+          // still runs at the edge that clears them
           state <= S_IDLE;
         end
 
