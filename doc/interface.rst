@@ -478,9 +478,10 @@ Where requests meet
    * - host access to F while the sequencer runs or a frame is written
      - refused
    * - host write to a register while a run uses it
-     - takes effect at once; ``DET_SCHEDULE``, ``VER_SCHEDULE``, ``THETA`` and
-       ``SMOOTH`` are read by a run at its start, so a change applies to the
-       next run
+     - takes effect at once; ``DET_SCHEDULE``, ``VER_SCHEDULE`` and
+       ``THETA`` are read by a run at its start, so a change applies to the
+       next run; ``SMOOTH`` is read when a detector run delivers its
+       posterior, so a change during a run applies to that run
    * - host read of RB while recording
      - performed; the sample may be older or newer than the write pointer
        suggests, since the order is free
