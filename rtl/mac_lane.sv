@@ -52,10 +52,9 @@ module mac_lane (
   end
 
   // accumulator and shadow
-  // The shadow shifts on every cycle without a copy, so a drain needs no strobe
-  // and the chain fills with zeros behind it.
-  // acc <= first ? product : acc + product, written as a gated sum so that an
-  // idle cycle adds zero instead of needing a hold multiplexer
+  // The accumulator is written as a gated sum, so an idle cycle adds zero and
+  // needs no hold multiplexer. The shadow shifts on every cycle without a copy,
+  // so a drain needs no strobe and the chain fills with zeros behind it.
   assign product_wide = 24'(product);
   assign product_taken = mac_valid ? product_wide : 24'sd0;
   assign accumulator_kept = mac_first ? 24'sd0 : accumulator;
