@@ -448,7 +448,8 @@ value given; counters reset to zero.
      - ``SEQ_ERROR``
      - RO
      -
-     - bits 3:0, code of the first descriptor error since ``clear_errors``;
+     - bits 3:0, code of the first descriptor error since ``clear_errors``
+       (1 to 8, see below);
        bits 14:4, its line address
 
 The sequencer's error codes are: 1, unknown operation; 2, more than 511 inputs
@@ -457,7 +458,8 @@ other than 64 or more than four voiceprints); 4, source and destination are
 the same bank, or a bank code that names no bank; 5, a feature source with
 other than 32 input channels; 6, zero time steps, taps or stride; 7, a
 depthwise layer with stride other than 1 or input and output channels that
-differ. A descriptor that breaks several rules reports the lowest code.
+differ; 8, a destination address that is not a multiple of 4, or a depthwise
+source in A0 or A1 whose address is not a multiple of 8. A descriptor that breaks several rules reports the lowest code.
 Addresses past the end of a bank wrap within the bank, and are not errors.
 
 Where requests meet

@@ -322,7 +322,7 @@ def write_hex(path, words, digits):
 
 
 def error_descriptors():
-    """One descriptor per error code 1 to 7, each breaking only its own rule."""
+    """One descriptor per error code 1 to 8, each breaking only its own rule."""
     base = dict(op=CONV, src=A1, dst=A0, relu=1, cin=16, cout=32, taps=1, stride=1, steps=13,
                 weights=0, params=0)
     variants = (
@@ -333,6 +333,7 @@ def error_descriptors():
         dict(src=F, cin=16),
         dict(steps=0),
         dict(op=DEPTHWISE, cin=16, cout=16, taps=3, stride=2),
+        dict(dst_base=2),
     )
     return [gm.Descriptor(**{**base, **variant}) for variant in variants]
 

@@ -33,6 +33,7 @@ ERROR_BANKS = 4
 ERROR_FEATURE_CHANNELS = 5
 ERROR_STEPS = 6
 ERROR_DEPTHWISE = 7
+ERROR_ALIGNMENT = 8
 
 NO_MATCH = 7
 
@@ -338,6 +339,8 @@ def descriptor_errors(descriptor, lanes=LANES):
         codes.append(ERROR_STEPS)
     if d.op == OP_DEPTHWISE and (d.stride != 1 or d.cin != d.cout):
         codes.append(ERROR_DEPTHWISE)
+    if d.dst_base % 4 or (d.op == OP_DEPTHWISE and d.src in (BANK_A0, BANK_A1) and d.src_base % 8):
+        codes.append(ERROR_ALIGNMENT)
     return codes
 
 

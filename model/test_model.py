@@ -272,7 +272,7 @@ def test_error_stops_the_job():
 
 def test_committed_error_descriptors():
     lines = read_hex("descriptor_errors.hex")
-    assert len(lines) == 7
+    assert len(lines) == 8
     for code, value in enumerate(lines, start=1):
         assert gm.descriptor_errors(gm.Descriptor.decode(value)) == [code]
 
@@ -422,7 +422,7 @@ def test_vectors_regenerate_exactly(tmp_path):
     ("workload.hex", 64, 8),
     ("frame_expected.hex", 32, 2),
     ("embedding_expected.hex", 64, 2),
-    ("descriptor_errors.hex", 7, 32),
+    ("descriptor_errors.hex", 8, 32),
 ])
 def test_vector_shapes(name, lines, digits):
     with open(os.path.join(CASES, name)) as handle:
