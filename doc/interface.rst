@@ -118,7 +118,7 @@ sees one sample every 6,250 cycles. The testbench uses 32-bit slots (a bit
 clock of 1.024 MHz).
 
 The sample is complete after its 16th bit. All three I2S inputs pass through
-two-flop synchronizers, so a sample reaches the core four to six core cycles
+two-flop synchronizers, so a sample reaches the core two to three core cycles
 after the rising edge of its last bit.
 
 SPI protocol
@@ -380,7 +380,8 @@ value given; counters reset to zero.
      - RO
      -
      - bits 13:0, samples recorded since recording last resumed (at most
-       8,192)
+       8,192); recording resumes at ``release``, at the end of privacy and
+       when ``CTRL.record`` is set again
    * - ``0x30``
      - ``TRIGGER_POS``
      - RO

@@ -169,7 +169,9 @@ Frames and log energy
 ~~~~~~~~~~~~~~~~~~~~~
 
 A frame is 160 consecutive samples processed while ``CTRL.listen`` is set and
-privacy is off. After the 160th, the filterbank hands each band's energy to
+privacy is off. Samples that arrive while ``CTRL.listen`` is clear are
+discarded without ending the frame, which resumes when ``CTRL.listen`` is set
+again; only the end of privacy restarts it. After the 160th, the filterbank hands each band's energy to
 ``log_energy`` and clears the energy. The feature of an energy E is one byte:
 
 .. code-block:: text
@@ -210,7 +212,9 @@ and ``REWIND_VALID`` grows to at most 8,192. A trigger copies ``REWIND_PTR``
 into ``TRIGGER_POS`` unless the buffer is frozen. An accepted verification
 freezes the buffer. ``COMMAND.release`` unfreezes it and restarts
 ``REWIND_VALID`` at zero, so the host never sees audio spliced across a
-freeze. After a wake the host reads ``REWIND_VALID`` samples ending just
+freeze. The count also restarts when privacy ends and when ``CTRL.record`` is
+set again, for the same reason. An acceptance and a release in the same cycle
+leave the buffer frozen. After a wake the host reads ``REWIND_VALID`` samples ending just
 before ``REWIND_PTR``; the trigger lies at ``TRIGGER_POS``. Recording goes on
 during the verification, so the samples before the trigger are at most the
 8,192 samples less those recorded during the verification (about 40 at the
@@ -385,7 +389,9 @@ beyond it hold older or cleared data; they serve enrollment and test. A
 detector request comes after a frame is written (see Frames) or from
 ``COMMAND.run_detector``; a verifier request comes from a trigger while
 ``CTRL.verify`` is set, or from ``COMMAND.run_verifier``. Each request waits in
-one pending flag until the sequencer is free, and the verifier goes first. A
+one pending flag until the sequencer is free and no frame write is in
+progress, so a job never reads a frame slot while it is being written, and
+the verifier goes first. A
 trigger during a verifier run is ignored and counted.
 
 A descriptor that breaks a rule (see the error codes in the interface
