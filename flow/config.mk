@@ -63,6 +63,7 @@ export MACRO_MOUTH_HALO_UM     = 40
 export SPINE_DENSITY           = 0.60
 export PRE_FLOORPLAN_TCL       = $(FLOW_DIR)/scan_and_size.tcl
 export MACRO_PLACEMENT_TCL     = $(FLOW_DIR)/floorplan.tcl
+export POST_MACRO_PLACE_TCL    = $(FLOW_DIR)/clock_root.tcl
 export MACRO_PLACE_HALO        = $(MACRO_HALO_UM) $(MACRO_HALO_UM)
 export TAPCELL_TCL             = $(FLOW_DIR)/rows.tcl
 export MAKE_TRACKS             = $(FLOW_DIR)/tracks.tcl

@@ -211,41 +211,6 @@ foreach spine {front_end activation array} {
   utl::info FLW 915 [format "Spine %-10s placed height %6.1f um." $spine [dict get $spine_height $spine]]
 }
 
-# Clock root
-# The root clock gates sit in the activation spine where the column channel
-# meets it, about a third of the core's width in from the west edge. From
-# there the gated branches reach every band through the channel, and the
-# longest branch stays inside the insertion budget.
-set root_x [expr { $core_lx + $column_width + $halo }]
-set root_y [expr { $activation_top - [dict get $spine_height activation] / 2.0 }]
-set root_row {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if { [ord::dbu_to_microns [$box yMin]] <= $root_y && [ord::dbu_to_microns [$box yMax]] > $root_y
-       && [ord::dbu_to_microns [$box xMin]] <= $root_x && [ord::dbu_to_microns [$box xMax]] > $root_x } {
-    set root_row $row
-  }
-}
-set gates {}
-foreach inst [$block getInsts] {
-  if { [string first u_clock_ctrl.u_gate_ [$inst getName]] == 0
-       && [[$inst getMaster] getName] == "sg13g2_slgcp_1" } {
-    lappend gates $inst
-  }
-}
-if { $root_row == {} || [llength $gates] == 0 } {
-  utl::error FLW 916 "No row at the clock root ($root_x, $root_y) or no root clock gate."
-}
-set x [expr { $core_lx + round(($root_x - $core_lx) / $site_width) * $site_width }]
-set y [ord::dbu_to_microns [[$root_row getBBox] yMin]]
-foreach inst [lsort $gates] {
-  $inst setOrient [$root_row getOrient]
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $inst setPlacementStatus FIRM
-  utl::info FLW 917 [format "%-40s at (%.3f, %.3f)" [$inst getName] $x $y]
-  set x [expr { $x + 10 * $site_width + [ord::dbu_to_microns [[$inst getMaster] getWidth]] }]
-}
-
 # Mouth blockages
 # The halo is cut out of the rows around every macro. In front of each pin
 # edge a further soft blockage keeps global placement out of the pin escape,
@@ -272,6 +237,19 @@ foreach inst [list $rb0 $rb1 $a0 $a1 $w0 $w1] {
 }
 foreach inst [list $f $fb $w2 $w3] {
   mouth_blockage $inst north
+}
+
+# Pocket under FB
+# FB is a third of F's height, which leaves a pocket between FB and A1 that
+# opens only to the east. Global routing overflowed at its mouth when the
+# placer filled it, so it gets a soft blockage too.
+set pocket_box [$fb getBBox]
+set pocket_top [expr { [ord::dbu_to_microns [$pocket_box yMin]] - $halo }]
+set pocket_bottom [expr { [ord::dbu_to_microns [[$a1 getBBox] yMax]] + $halo }]
+if { $pocket_top > $pocket_bottom } {
+  set blockage [odb::dbBlockage_create $block [$pocket_box xMin] [ord::microns_to_dbu $pocket_bottom] \
+    [$pocket_box xMax] [ord::microns_to_dbu $pocket_top]]
+  $blockage setSoft
 }
 
 # Pins

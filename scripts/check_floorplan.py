@@ -183,6 +183,27 @@ def check_macros(report, block, core, site, macros, halo, mouth):
                          f"soft blockage across the {pin_edge} pin edge out to {mouth:.0f} um")
 
 
+def check_pocket(report, block, macros, halo):
+    fb = macros.get("u_filterbank.u_fb.u_macro")
+    a1 = macros.get("u_array.u_act_mem.u_a1.u_macro")
+    if fb is None or a1 is None:
+        report.item("FAIL", "pocket under FB", "macros missing")
+        return
+    halo_dbu = round(halo * block.getDbUnitsPerMicron())
+    fb_box, a1_box = box_of(fb), box_of(a1)
+    pocket = (fb_box[0], a1_box[3] + halo_dbu, fb_box[2], fb_box[1] - halo_dbu)
+    if pocket[3] <= pocket[1]:
+        report.item("PASS", "pocket under FB", "no pocket")
+        return
+    covered = any(blockage.isSoft()
+                  and blockage.getBBox().xMin() <= pocket[0] and blockage.getBBox().xMax() >= pocket[2]
+                  and blockage.getBBox().yMin() <= pocket[1] and blockage.getBBox().yMax() >= pocket[3]
+                  for blockage in block.getBlockages())
+    report.check(covered, "pocket under FB",
+                 f"soft blockage over {microns(block, pocket[2] - pocket[0]):.0f} x "
+                 f"{microns(block, pocket[3] - pocket[1]):.0f} um")
+
+
 def check_keepouts(report, block, macros, halo):
     halo_dbu = round(halo * block.getDbUnitsPerMicron())
     keepouts = []
@@ -338,6 +359,11 @@ def main():
         sys.exit(subprocess.run(command).returncode)
 
     report = Report()
+    for path in (args.odb, args.config):
+        if not os.path.isfile(path):
+            report.item("FAIL", "input", f"{path} not found")
+            print(f"{report.failures} failed")
+            sys.exit(1)
     settings = read_config(args.config)
     halo = float(settings.get("MACRO_HALO_UM", "0"))
     mouth = float(settings.get("MACRO_MOUTH_HALO_UM", "0")) - halo
@@ -354,6 +380,7 @@ def main():
     check_square(report, block, core, site)
     macros = find_macros(report, block)
     check_macros(report, block, core, site, macros, halo, mouth)
+    check_pocket(report, block, macros, halo)
     check_keepouts(report, block, macros, halo)
     check_pins(report, block)
     check_layers(report, settings, block)

@@ -1,0 +1,46 @@
+# Clock root
+# The root clock gates sit in the activation spine where the column channel
+# meets it, about a third of the core's width in from the west edge. From
+# there the gated branches reach every band through the channel, and the
+# longest branch stays inside the insertion budget.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach key {u_a0 u_a1 u_w0} {
+    if { [string match "*.$key.u_macro" $name] && [[$inst getMaster] isBlock] } {
+      set macro($key) [$inst getBBox]
+    }
+  }
+}
+set root_x [expr { ([$macro(u_a0) xMax] + [$macro(u_a1) xMin]) / 2 }]
+set root_y [expr { ([$macro(u_a0) yMin] + [$macro(u_w0) yMax]) / 2 }]
+
+set root_row {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMin] <= $root_y && [$box yMax] > $root_y && [$box xMin] <= $root_x && [$box xMax] > $root_x } {
+    set root_row $row
+  }
+}
+set gates {}
+foreach inst [$block getInsts] {
+  if { [string first u_clock_ctrl.u_gate_ [$inst getName]] == 0
+       && [[$inst getMaster] getName] == "sg13g2_slgcp_1" } {
+    lappend gates $inst
+  }
+}
+if { $root_row == {} || [llength $gates] == 0 } {
+  utl::error FLW 916 "No row at the clock root or no root clock gate."
+}
+
+set row_box [$root_row getBBox]
+set site_width [[$root_row getSite] getWidth]
+set x [expr { [$row_box xMin] + (($root_x - [$row_box xMin]) / $site_width) * $site_width }]
+foreach inst [lsort $gates] {
+  $inst setOrient [$root_row getOrient]
+  $inst setLocation $x [$row_box yMin]
+  $inst setPlacementStatus FIRM
+  utl::info FLW 917 [format "%-40s at (%.3f, %.3f)" [$inst getName] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns [$row_box yMin]]]
+  set x [expr { $x + 10 * $site_width + [[$inst getMaster] getWidth] }]
+}
