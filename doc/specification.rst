@@ -83,8 +83,8 @@ freezes the rewind buffer and raises ``wake``.
      - always-on
      - March C- over all ten memories through their BIST ports
 
-LANES is 16. The design also builds with 8 lanes, which is how the first
-synthesis compared the two (see Size).
+LANES is 8. The design builds with 8 or 16 lanes, and the first synthesis
+chose between them (see Size).
 
 Memories
 --------
@@ -574,6 +574,20 @@ all 2,048 lines over 128 steps would take about 2,048 x 128 x 16 / 15, or
 280,000 cycles. 1.6 million cycles at 16 lanes would need about 183 KB of
 weights, which W cannot hold, so the figure stands as an upper bound only.
 The measured cycles are given in the run records.
+
+Size
+----
+
+The requirements estimate the core at about 31,000 cells and let the lane
+count follow from trial synthesis. The first synthesis of the whole core gave
+54,332 logic cells (synthesized cells less buffers, ties and macros) at 16
+lanes and 47,535 at 8 (run record "First synthesis: choosing LANES"). Both lie
+above the estimate, because the shared parts (the requantizer with its four
+multipliers and parameter registers, the pooling unit, the filterbank and the
+frame buffers) do not shrink with the lanes, and 8 lies nearer, so LANES is 8.
+At 8 lanes the reference verifier needs 125,952 dense multiply cycles against
+62,976 at 16, and the requirement of 1.6 million cycles at 16 lanes becomes
+3.2 million at 8.
 
 Clocks, resets and modes
 ------------------------

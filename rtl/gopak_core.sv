@@ -1,6 +1,6 @@
 // Core partition: the units on their clock branches, with the SRAMs inside them
 module gopak_core #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   input  logic       clk,
   input  logic       rst_n,
@@ -78,6 +78,8 @@ module gopak_core #(
   // jobs
   logic        det_req;
   logic        ver_req;
+  logic        det_req_ready;
+  logic        ver_req_ready;
   logic [10:0] det_schedule;
   logic [10:0] ver_schedule;
   logic        det_start;
@@ -324,13 +326,18 @@ module gopak_core #(
   );
 
   // array branch
+  // A job waits while a frame is being written, so that it never reads a
+  // slot halfway through its write.
+  assign det_req_ready = det_req & ~window_busy;
+  assign ver_req_ready = ver_req & ~window_busy;
+
   array_core #(
     .LANES(LANES)
   ) u_array (
     .clk            (clk_array),
     .rst_n          (core_rst_n),
-    .det_req        (det_req),
-    .ver_req        (ver_req),
+    .det_req        (det_req_ready),
+    .ver_req        (ver_req_ready),
     .det_schedule   (det_schedule),
     .ver_schedule   (ver_schedule),
     .newest_slot    (newest_slot),
