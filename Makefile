@@ -10,7 +10,7 @@ ORFS = nice -n 10 $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(BUILD) \
          NUM_CORES=$(THREADS) FLOW_VARIANT=base
 
-.PHONY: synth floorplan place check_floorplan clean_flow sram_views
+.PHONY: synth floorplan place check_floorplan place_image clean_flow sram_views
 
 KIT_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIBS := $(foreach m,1024x64 512x64 64x64,$(foreach c,slow_1p08V_125C fast_1p32V_m55C, \
@@ -45,6 +45,13 @@ place: sram_views
 
 check_floorplan:
 	python3 $(PROJECT)/scripts/check_floorplan.py --odb $(BUILD)/placed.odb --config $(PROJECT)/flow/config.mk
+
+# Picture of the placed core for the run records
+place_image:
+	PLACED_DB=$(BUILD)/placed.odb IMAGE_FILE=$(BUILD)/placed_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit $(PROJECT)/flow/place_image.tcl
+	python3 $(PROJECT)/flow/png_palette.py $(BUILD)/placed_full.png $(PROJECT)/runs/gopak_core_place.png \
+	  "Placed gopak_core, written by make place_image"
 
 clean_flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects

@@ -204,6 +204,43 @@ def check_pocket(report, block, macros, halo):
                  f"{microns(block, pocket[3] - pocket[1]):.0f} um")
 
 
+def check_fixed_cells(report, block, macros):
+    a0 = macros.get("u_array.u_act_mem.u_a0.u_macro")
+    a1 = macros.get("u_array.u_act_mem.u_a1.u_macro")
+    w0 = macros.get("u_array.u_weight_mem.u_w0.u_macro")
+    gates = [inst for inst in block.getInsts()
+             if inst.getName().startswith("u_clock_ctrl.u_gate_") and inst.getMaster().getName() == "sg13g2_slgcp_1"]
+    if None in (a0, a1, w0) or not gates:
+        report.item("FAIL", "clock root", "macros or root clock gates missing")
+    else:
+        channel = (box_of(a0)[2], box_of(w0)[3], box_of(a1)[0], box_of(a0)[1])
+        reach = round(100 * block.getDbUnitsPerMicron())
+        near = [inst for inst in gates
+                if channel[0] - reach <= box_of(inst)[0] <= channel[2] + reach
+                and channel[1] <= box_of(inst)[1] <= channel[3]]
+        report.check(len(near) == len(gates), "clock root",
+                     f"{len(near)} of {len(gates)} root clock gates in the activation spine within 100 um of the column channel")
+
+    wake = block.findBTerm("wake")
+    flop = None
+    if wake is not None and wake.getNet() is not None:
+        for iterm in wake.getNet().getITerms():
+            if iterm.isOutputSignal():
+                flop = iterm.getInst()
+        # an output buffer may stand between the flop and the pin
+        if flop is not None and not flop.getMaster().isSequential():
+            for iterm in flop.getITerms():
+                if iterm.isInputSignal() and iterm.getNet() is not None:
+                    for driver in iterm.getNet().getITerms():
+                        if driver.isOutputSignal():
+                            flop = driver.getInst()
+    if flop is None or not flop.getMaster().isSequential():
+        report.item("FAIL", "wake flop", "no flop drives wake")
+    else:
+        distance = microns(block, block.getDieArea().xMax() - box_of(flop)[2])
+        report.check(distance <= 50.0, "wake flop", f"{flop.getName()} {distance:.1f} um from the east edge (at most 50)")
+
+
 def check_keepouts(report, block, macros, halo):
     halo_dbu = round(halo * block.getDbUnitsPerMicron())
     keepouts = []
@@ -381,6 +418,7 @@ def main():
     macros = find_macros(report, block)
     check_macros(report, block, core, site, macros, halo, mouth)
     check_pocket(report, block, macros, halo)
+    check_fixed_cells(report, block, macros)
     check_keepouts(report, block, macros, halo)
     check_pins(report, block)
     check_layers(report, settings, block)

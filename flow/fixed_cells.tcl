@@ -1,3 +1,5 @@
+# Cells fixed before placement
+
 # Clock root
 # The root clock gates sit in the activation spine where the column channel
 # meets it, about a third of the core's width in from the west edge. From
@@ -43,4 +45,32 @@ foreach inst [lsort $gates] {
   utl::info FLW 917 [format "%-40s at (%.3f, %.3f)" [$inst getName] \
     [ord::dbu_to_microns $x] [ord::dbu_to_microns [$row_box yMin]]]
   set x [expr { $x + 10 * $site_width + [[$inst getMaster] getWidth] }]
+}
+
+# wake flop
+# wake leaves its flop for the 16 mA pad with a bound of one core period at
+# the chip pin, so the flop is fixed at the east edge beside its pin.
+set wake_net [[$block findBTerm wake] getNet]
+set wake_flop {}
+foreach iterm [$wake_net getITerms] {
+  if { [$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential] } {
+    set wake_flop [$iterm getInst]
+  }
+}
+if { $wake_flop == {} } {
+  utl::error FLW 918 "wake is not driven by a flop."
+}
+set pin_box [lindex [[lindex [[$block findBTerm wake] getBPins] 0] getBoxes] 0]
+set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMin] <= $pin_y && [$box yMax] > $pin_y && [$box xMax] == [[$block getCoreArea] xMax] } {
+    set site_width [[$row getSite] getWidth]
+    set x [expr { [$box xMax] - [[$wake_flop getMaster] getWidth] - 4 * $site_width }]
+    $wake_flop setOrient [$row getOrient]
+    $wake_flop setLocation $x [$box yMin]
+    $wake_flop setPlacementStatus FIRM
+    utl::info FLW 919 [format "%-40s at (%.3f, %.3f)" [$wake_flop getName] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns [$box yMin]]]
+  }
 }
