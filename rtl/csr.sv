@@ -149,6 +149,7 @@ module csr #(
   logic rb_region;
   logic register_region;
   logic memory_region;
+  logic init_refuse;
 
   // register file
   logic [3:0]  ctrl;
@@ -198,6 +199,7 @@ module csr #(
   logic [31:0] register_value;
   logic [31:0] read_word;
   logic        local_pending;
+  logic        local_refused;
 
   // memory answers
   logic       w_answer;
@@ -210,6 +212,7 @@ module csr #(
   logic [7:0] memory_rdata;
 
   // jobs
+  logic [2:0] array_tail;
   logic detect_after_frame;
   logic trigger_start;
   logic job_end;
@@ -222,6 +225,10 @@ module csr #(
   assign rb_region = (hb_addr[23:14] == 10'h004);
   assign register_region = (hb_addr[23:8] == 16'h0200);
   assign memory_region = w_region | a_region | f_region | fb_region | rb_region;
+
+  // The filterbank finishes its part of the clear long before F does, so F
+  // and FB are both refused here until the whole clear is over
+  assign init_refuse = (f_region | fb_region) & (filterbank_init_busy | window_init_busy);
 
   assign register_word = hb_addr[7:2];
   assign byte_select = 4'b0001 << hb_addr[1:0];
@@ -440,7 +447,7 @@ module csr #(
         error_flag <= 1'b0;
       end
 
-      if (memory_refused) begin
+      if (memory_refused || local_refused) begin
         conflict_flag <= 1'b1;
       end else if (clear_errors) begin
         conflict_flag <= 1'b0;
@@ -577,6 +584,7 @@ module csr #(
       host_fb_req <= 1'b0;
       host_rb_req <= 1'b0;
       local_pending <= 1'b0;
+      local_refused <= 1'b0;
       read_word <= 32'd0;
       hb_done <= 1'b0;
       hb_rdata <= 8'd0;
@@ -600,13 +608,13 @@ module csr #(
         host_a_req <= 1'b0;
       end
 
-      if (hb_req && f_region) begin
+      if (hb_req && f_region && !init_refuse) begin
         host_f_req <= 1'b1;
       end else if (host_f_ack) begin
         host_f_req <= 1'b0;
       end
 
-      if (hb_req && fb_region) begin
+      if (hb_req && fb_region && !init_refuse) begin
         host_fb_req <= 1'b1;
       end else if (host_fb_ack) begin
         host_fb_req <= 1'b0;
@@ -618,13 +626,27 @@ module csr #(
         host_rb_req <= 1'b0;
       end
 
-      local_pending <= hb_req & ~memory_region;
+      local_pending <= hb_req & (~memory_region | init_refuse);
+      local_refused <= hb_req & init_refuse;
       hb_done <= local_pending | memory_answer;
       if (local_pending) begin
         hb_rdata <= read_word[8 * hb_addr[1:0] +: 8];
       end else if (memory_answer) begin
         hb_rdata <= memory_rdata;
       end
+    end
+  end
+
+  // The smoother judges the last posterior of a run three edges after the
+  // sequencer has gone idle, and needs a fourth to end its trigger pulse, so
+  // the array branch runs on for four cycles after busy falls
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      array_tail <= 3'd0;
+    end else if (seq_busy) begin
+      array_tail <= 3'd4;
+    end else if (array_tail != 3'd0) begin
+      array_tail <= array_tail - 3'd1;
     end
   end
 
@@ -636,7 +658,7 @@ module csr #(
       window_en <= 1'b0;
       verifier_en <= 1'b0;
     end else begin
-      array_en <= det_req | ver_req | seq_busy | host_w_req | host_a_req | clear_req;
+      array_en <= det_req | ver_req | seq_busy | (array_tail != 3'd0) | host_w_req | host_a_req | clear_req;
       window_en <= sample_pending | filterbank_busy | filterbank_init_busy
                    | window_busy | window_init_busy | restart_req
                    | host_f_req | host_fb_req | seq_busy;
