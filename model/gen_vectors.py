@@ -328,7 +328,7 @@ def error_descriptors():
     variants = (
         dict(op=4),
         dict(cin=64, taps=8),
-        dict(cout=24),
+        dict(cout=20),
         dict(dst=A1),
         dict(src=F, cin=16),
         dict(steps=0),
