@@ -64,9 +64,6 @@ if {$sdc_mode in {func mbist}} {
   set_input_delay -min -0.2 -clock clk [get_ports scan_in*]
 } else {
   set tester_inputs [get_ports {scan_in* scan_en}]
-  if {$sdc_mode eq "flow"} {
-    set tester_inputs [get_ports {scan_in* scan_en test_mode mbist_en}]
-  }
   set_input_delay -max 17.2 -clock clk $tester_inputs
   set_input_delay -min -0.2 -clock clk $tester_inputs
 }
@@ -82,6 +79,11 @@ if {$sdc_mode eq "shift"} {
 }
 
 if {$sdc_mode eq "flow"} {
+  # test_mode and mbist_en are static in every mode, and each sign-off mode
+  # holds them by case analysis. In this file they are free only so that the
+  # flow sees the paths they select; their own changes are never timed.
+  set_false_path -from [get_ports {test_mode mbist_en}]
+
   # The flow runs clk at the functional 10 ns, while the tester moves these
   # pins at the 40 ns shift period. We give their paths four cycles.
   set_multicycle_path -setup 4 -from $tester_inputs
