@@ -24,12 +24,16 @@ foreach row [$block getRows] {
     set root_row $row
   }
 }
-set gates {}
+set gate_names {}
 foreach inst [$block getInsts] {
   if { [string first u_clock_ctrl.u_gate_ [$inst getName]] == 0
        && [[$inst getMaster] getName] == "sg13g2_slgcp_1" } {
-    lappend gates $inst
+    lappend gate_names [$inst getName]
   }
+}
+set gates {}
+foreach name [lsort $gate_names] {
+  lappend gates [$block findInst $name]
 }
 if { $root_row == {} || [llength $gates] == 0 } {
   utl::error FLW 916 "No row at the clock root or no root clock gate."
@@ -38,7 +42,7 @@ if { $root_row == {} || [llength $gates] == 0 } {
 set row_box [$root_row getBBox]
 set site_width [[$root_row getSite] getWidth]
 set x [expr { [$row_box xMin] + (($root_x - [$row_box xMin]) / $site_width) * $site_width }]
-foreach inst [lsort $gates] {
+foreach inst $gates {
   $inst setOrient [$root_row getOrient]
   $inst setLocation $x [$row_box yMin]
   $inst setPlacementStatus FIRM

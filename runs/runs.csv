@@ -1,0 +1,7 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,note
+scratch_bringup,2026-12-25,539fb86,place,1.451,0.000,-0.44,,,,,"scratch netlist (ports, ten macros, filler logic); PDN-0179, IFP-0028 and RSZ-0169 fixed"
+place_rtl1,2026-12-25,539fb86,place,-9.053,-449.25,-0.64,,,942349,52.87,"RTL before the file list; -9.05 is test_mode to the SPI resets under the SDC's clk to spi_sck bound; inside the core -0.092 (requant); placer congestion 1.155"
+place_rtl2,2026-12-25,fbbe0d1,place,-9.083,-450.34,-0.63,9,,942539,51.88,"clock root fixed, 6% growth; trial global route overflows at the pocket under FB; inside the core -0.021 (requant)"
+place_rtl3,2026-12-25,10bc7cb,place,-9.132,-452.59,-0.62,0,,942583,51.89,"soft blockage over the pocket; inside the core +0.093 (smoother)"
+place_rtl4,2026-12-25,10bc7cb,place,-9.018,-448.73,-0.64,0,,936628,51.95,"committed RTL and file list; inside the core +0.801 (requant); wake flop 575 um from its pin, wake +0.777"
+place_rtl5,2026-12-25,82dda01,place,-8.957,-443.81,-0.64,0,,936448,51.94,"wake flop fixed at the east edge, wake +1.182; inside the core +0.719 (MAC lane, mac_first)"
