@@ -297,7 +297,7 @@ Registers
 Registers are 32 bits wide at ``0x020000`` + offset, little-endian, and can be
 accessed a byte at a time. Reserved bits read as zero. A register write takes
 effect in the cycle after its byte arrives. ``RW`` registers reset to the
-value given; counters reset to zero.
+value given; read-only registers and counters reset to zero.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -437,14 +437,14 @@ value given; counters reset to zero.
      - ``TRIGGERS``
      - RO
      -
-     - triggers since reset; bits 31:16 count triggers ignored because a
-       verification was running
+     - bits 15:0, every trigger since reset; bits 31:16, the triggers that
+       came while a verification was running and were ignored
    * - ``0x64``
      - ``MBIST``
      - RO
      -
      - bits 9:0, failed memories (W0 to W3, A0, A1, F, FB, RB0, RB1); bit 16
-       done; bit 17 fail
+       done (while ``mbist_en`` is high); bit 17 fail
    * - ``0x68``
      - ``SEQ_ERROR``
      - RO
@@ -537,7 +537,8 @@ count restarts at zero.
 While ``gpio_in`` is high the core records no audio and computes no frames,
 and so runs no detector. When it falls, the filterbank state is cleared, the
 valid frame count and ``REWIND_VALID`` restart at zero, and the smoother's
-history is emptied.
+history is emptied. A frozen rewind buffer keeps ``REWIND_VALID`` through
+privacy until ``release``.
 
 Self-test
 ---------
@@ -547,5 +548,5 @@ memory to its BIST port and runs a March C- test (six elements, ten operations
 for each word, with all-zero and all-one data) over all ten memories together,
 about 10,300 cycles. It then returns the memories to their functional ports,
 sets ``mbist_done`` and sets ``mbist_fail`` if any read differed. Both stay
-until ``mbist_en`` falls; the per-memory result stays in the ``MBIST``
-register until the next self-test or reset.
+until ``mbist_en`` falls; the per-memory result and the fail bit stay in
+the ``MBIST`` register until the next self-test or reset.

@@ -217,8 +217,8 @@ set again, for the same reason. An acceptance and a release in the same cycle
 leave the buffer frozen. After a wake the host reads ``REWIND_VALID`` samples ending just
 before ``REWIND_PTR``; the trigger lies at ``TRIGGER_POS``. Recording goes on
 during the verification, so the samples before the trigger are at most the
-8,192 samples less those recorded during the verification (about 40 at the
-reference schedule). A keyword that started more than about 500 ms before its
+8,192 samples less those recorded during the verification (23 with the
+reference verifier at 8 lanes, run ``test=workload``). A keyword that started more than about 500 ms before its
 trigger is clipped by the buffer's length.
 
 Array
@@ -565,9 +565,11 @@ four voiceprint slots they take 1,888 of the 2,048 lines of W.
      -
      - about 12,000
 
-The cycle columns count multiply cycles only. With parameter reads, pipeline
-fill and pooling, the verifier is expected to take about 80,000 cycles, far
-below the 1.6 million cycles that the requirements allow. The bound on a
+The cycle columns count multiply cycles at 16 lanes only. With parameter
+reads, pipeline fill and pooling, the bench's workload run measured 141,826
+cycles for a verification at 8 lanes (``VERIFY_CYCLES``, run
+``test=workload``), and 78,362 at 16 lanes in a trial build, far below the
+1.6 million cycles at 16 lanes that the requirements allow. The bound on a
 verification comes from W: the lanes read a new weight word on every busy
 cycle and reuse a weight once per time step, so even a verifier that filled
 all 2,048 lines over 128 steps would take about 2,048 x 128 x 16 / 15, or

@@ -78,7 +78,8 @@ module rewind_buf (
         rewind_ptr <= rewind_ptr + 13'd1;
       end
 
-      if (release_cmd | restart | record_resume) begin
+      // a frozen snapshot keeps its count through privacy until release
+      if (release_cmd | (restart & ~frozen) | record_resume) begin
         rewind_valid <= 14'd0;
       end else if (sample_write & ~rewind_valid[13]) begin
         rewind_valid <= rewind_valid + 14'd1;
