@@ -55,3 +55,25 @@ place_image:
 
 clean_flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects
+
+# Checks on every landing
+include $(PROJECT)/scripts/checks.mk
+
+SIGNOFF_THREADS ?= 8
+
+.PHONY: ci model_test vectors function early
+
+ci: model_test function synth floorplan place check_floorplan early
+
+model_test:
+	python3 -m pytest -q $(PROJECT)/model/test_model.py
+
+vectors:
+	python3 $(PROJECT)/model/gen_vectors.py
+
+function:
+	signoff run $(PROJECT)/signoff/gopak_chip.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(PROJECT)/build/signoff/function_chip
+	signoff run $(PROJECT)/signoff/gopak_core.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(PROJECT)/build/signoff/function_core
+
+early:
+	signoff run $(PROJECT)/signoff/gopak_core.toml -j $(SIGNOFF_THREADS) --early $(BUILD)/placed.odb --out $(PROJECT)/build/signoff/early_core
