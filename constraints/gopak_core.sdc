@@ -144,6 +144,9 @@ if {$sdc_mode eq "flow"} {
   # where the tester, not the SPI host, drives these pins.
   set_false_path -from [get_ports {spi_mosi spi_cs_n}] -to [get_clocks clk]
   set_false_path -from [get_clocks clk] -to [get_ports {spi_miso spi_miso_oe}]
+  # The tester pins reach the SPI flops only in shift mode, where those flops
+  # run on clk; the functional spi_sck never launches or captures them.
+  set_false_path -from [get_ports {scan_in* scan_en}] -to [get_clocks spi_sck]
 }
 
 unset sdc_mode

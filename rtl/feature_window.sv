@@ -84,7 +84,11 @@ module feature_window (
     if (!rst_n) begin
       gather <= 256'd0;
     end else if (feature_valid) begin
-      gather[{feature_band, 3'b000} +: 8] <= feature;
+      for (int band = 0; band < 32; band++) begin
+        if (feature_band == 5'(band)) begin
+          gather[8 * band +: 8] <= feature;
+        end
+      end
     end
   end
 

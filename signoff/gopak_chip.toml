@@ -36,10 +36,10 @@ name = "mbist"
 sdc = ["constraints/gopak_chip.mbist.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "sg13g2_slgcp_1/SCE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and their chains are added after synthesis of the core; functional mode holds scan_en and test_mode low"
+reason = "scan flops, their chains and lockup latches are added after synthesis, and the root clock gates take scan_en as test enable of the core; functional mode holds scan_en and test_mode low"
 
 [power]
 mode = "func"

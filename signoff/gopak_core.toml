@@ -29,10 +29,10 @@ name = "mbist"
 sdc = ["constraints/gopak_core.mbist.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "sg13g2_slgcp_1/SCE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and their chains are added after synthesis; functional mode holds scan_en and test_mode low"
+reason = "scan flops, their chains and lockup latches are added after synthesis, and the root clock gates take scan_en as test enable; functional mode holds scan_en and test_mode low"
 
 [power]
 mode = "func"
@@ -103,3 +103,8 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between scan flops of different clock branches keep shift hold safe"
