@@ -51,6 +51,109 @@ foreach inst $gates {
   set x [expr { $x + 10 * $site_width + [[$inst getMaster] getWidth] }]
 }
 
+# SRAM read registers
+# Each macro's A_DOUT is registered at its pins, with only the load-enable
+# multiplexer in between. Placed freely, the registers drifted 100 to 600 um
+# towards their loads and the read path took two repeaters, so each register
+# is fixed in the rows just beyond the halo, as close as it fits to its pin.
+proc read_register { iterm } {
+  set frontier [list [$iterm getNet]]
+  for { set depth 0 } { $depth < 3 } { incr depth } {
+    set next {}
+    foreach net $frontier {
+      if { $net == "NULL" } {
+        continue
+      }
+      foreach sink [$net getITerms] {
+        if { ![$sink isInputSignal] } {
+          continue
+        }
+        set inst [$sink getInst]
+        if { [[$inst getMaster] isSequential] && [[$sink getMTerm] getName] == "D" } {
+          return $inst
+        }
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] } {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return {}
+}
+
+set halo [ord::microns_to_dbu $::env(MACRO_HALO_UM)]
+set placed_registers 0
+foreach sram [$block getInsts] {
+  if { ![[$sram getMaster] isBlock] } {
+    continue
+  }
+  set sram_box [$sram getBBox]
+  set facing_north [expr { [$sram getOrient] == "MX" }]
+
+  # rows beyond the halo on the pin side, nearest first
+  set rows {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if { [$row_box xMin] > [$sram_box xMin] || [$row_box xMax] < [$sram_box xMax] } {
+      continue
+    }
+    if { $facing_north } {
+      set gap [expr { [$row_box yMin] - [$sram_box yMax] }]
+    } else {
+      set gap [expr { [$sram_box yMin] - [$row_box yMax] }]
+    }
+    if { $gap >= $halo && $gap < $halo + 4 * [$row_box dy] } {
+      lappend rows [list $gap $row]
+    }
+  }
+  set rows [lsort -integer -index 0 $rows]
+  foreach entry $rows {
+    set free([lindex $entry 1]) [$sram_box xMin]
+  }
+
+  set bits {}
+  foreach iterm [$sram getITerms] {
+    if { [string match "A_DOUT*" [[$iterm getMTerm] getName]] } {
+      set register [read_register $iterm]
+      if { $register != {} } {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        lappend bits [list $pin_x $register]
+      }
+    }
+  }
+  # each register takes the row where it lands nearest its pin
+  foreach bit [lsort -integer -index 0 $bits] {
+    lassign $bit pin_x register
+    set width [[$register getMaster] getWidth]
+    set best {}
+    foreach entry $rows {
+      set row [lindex $entry 1]
+      set row_box [$row getBBox]
+      set site [[$row getSite] getWidth]
+      set x [expr { min($pin_x - $width / 2, [$sram_box xMax] - $width) }]
+      set x [expr { max($x, $free($row)) }]
+      set x [expr { [$row_box xMin] + (($x - [$row_box xMin] + $site - 1) / $site) * $site }]
+      set cost [expr { abs($x + $width / 2 - $pin_x) + [lindex $entry 0] }]
+      if { $x + $width <= [$sram_box xMax] + $site && ($best == {} || $cost < [lindex $best 0]) } {
+        set best [list $cost $row $x]
+      }
+    }
+    if { $best != {} } {
+      lassign $best cost row x
+      $register setOrient [$row getOrient]
+      $register setLocation $x [[$row getBBox] yMin]
+      $register setPlacementStatus FIRM
+      set free($row) [expr { $x + $width }]
+      incr placed_registers
+    }
+  }
+  array unset free
+}
+utl::info FLW 920 "Fixed $placed_registers SRAM read registers at their macros' pins."
+
 # wake flop
 # wake leaves its flop for the 16 mA pad with a bound of one core period at
 # the chip pin, so the flop is fixed at the east edge beside its pin.

@@ -241,6 +241,44 @@ def check_fixed_cells(report, block, macros):
         report.check(distance <= 50.0, "wake flop", f"{flop.getName()} {distance:.1f} um from the east edge (at most 50)")
 
 
+def read_register(iterm):
+    frontier = [iterm.getNet()]
+    for _ in range(3):
+        following = []
+        for net in frontier:
+            if net is None:
+                continue
+            for sink in net.getITerms():
+                if not sink.isInputSignal():
+                    continue
+                inst = sink.getInst()
+                if inst.getMaster().isSequential() and sink.getMTerm().getName() == "D":
+                    return inst
+                following += [output.getNet() for output in inst.getITerms() if output.isOutputSignal()]
+        frontier = following
+    return None
+
+
+def check_read_registers(report, block, macros, limit=60.0):
+    for name, inst in macros.items():
+        distances = []
+        missing = 0
+        for iterm in inst.getITerms():
+            if not iterm.getMTerm().getName().startswith("A_DOUT"):
+                continue
+            register = read_register(iterm)
+            if register is None:
+                missing += 1
+                continue
+            _, pin_x, pin_y = iterm.getAvgXY()
+            box = box_of(register)
+            distances.append(microns(block, abs((box[0] + box[2]) // 2 - pin_x) + abs((box[1] + box[3]) // 2 - pin_y)))
+        worst = max(distances) if distances else 0.0
+        report.check(missing == 0 and worst <= limit, f"{name} read registers",
+                     f"{len(distances)} registers, farthest {worst:.1f} um from its pin (at most {limit:.0f}), "
+                     f"{missing} pins without one")
+
+
 def check_keepouts(report, block, macros, halo):
     halo_dbu = round(halo * block.getDbUnitsPerMicron())
     keepouts = []
@@ -419,6 +457,7 @@ def main():
     check_macros(report, block, core, site, macros, halo, mouth)
     check_pocket(report, block, macros, halo)
     check_fixed_cells(report, block, macros)
+    check_read_registers(report, block, macros)
     check_keepouts(report, block, macros, halo)
     check_pins(report, block)
     check_layers(report, settings, block)
