@@ -1,10 +1,10 @@
 Floorplan, clock tree and power grid
 ------------------------------------
 
-The core partition is a square of about 2.41 mm. Its ten SRAMs stand in five
+The core partition is a square of about 2.35 mm. Its ten SRAMs stand in five
 bands of two, flush with the west edge of the core, and each band turns its
 pin edge towards a logic spine that runs across both macro columns. The east
-column, about 780 um wide, holds the SPI target, the registers, sequencer
+column, about 730 um wide, holds the SPI target, the registers, sequencer
 control, ``verifier_post``, the self-test and the rest of the control logic,
 next to the SPI pins. From north to south:
 
@@ -26,7 +26,7 @@ next to the SPI pins. From north to south:
 Every macro has its signal pins on Metal2 along one long edge, so R0 faces
 them south and MX north. The plan is built by ``flow/floorplan.tcl``, which
 finds each macro by its master and instance name, and the figures below come
-from the placement recorded in the run table as ``place_rtl5``.
+from the placement recorded in the run table as ``place_rtl8``.
 
 .. image:: ../runs/gopak_core_place.png
    :width: 60%
@@ -45,28 +45,28 @@ rounded to whole rows, and the width to whole sites.
 
    * - quantity
      - value
-   * - cells from synthesis (115,602 cells)
-     - 1,364,331 um2
-   * - less 61,269 ABC buffers
-     - 788,003 um2
-   * - plus scan flops (6,846 x 14.52 um2)
-     - 887,407 um2
+   * - cells from synthesis (100,763 cells)
+     - 1,175,744 um2
+   * - less 53,149 ABC buffers
+     - 673,781 um2
+   * - plus scan flops (5,792 x 14.52 um2)
+     - 757,853 um2
    * - with 6% placement growth, A\ :sub:`c`
-     - 940,651 um2
+     - 803,324 um2
    * - macros, A\ :sub:`m` (six 1024x64, three 512x64, one 64x64)
      - 2,084,473 um2
    * - side, sqrt((A\ :sub:`c` + A\ :sub:`m`) / 0.52)
-     - 2,412.0 um
-   * - core height, 638 rows of 3.78 um
-     - 2,411.64 um
-   * - core width, 5,024 sites of 0.48 um
-     - 2,411.52 um
+     - 2,356.6 um
+   * - core height, 623 rows of 3.78 um
+     - 2,354.94 um
+   * - core width, 4,906 sites of 0.48 um
+     - 2,354.88 um
    * - die, square, core at (10.08, 11.34)
-     - 2,434.32 um
+     - 2,377.62 um
 
 The core's corner lies on the site grid and on the row grid, and a row is
 exactly nine Metal1, Metal3 and Metal5 tracks (0.42 um), so row boundaries
-are track positions too. The placed design came to 51.94% utilization.
+are track positions too. The placed design came to 52.00% utilization.
 
 Macro bands
 ~~~~~~~~~~~
@@ -88,42 +88,42 @@ so the south band stands 3.74 um above the core edge, less than a row.
      - 1024x64
      - R0
      - 10.08
-     - 2086.52
+     - 2029.82
    * - ``u_rewind_buf.u_rb1.u_macro``
      - 1024x64
      - R0
      - 834.72
-     - 2086.52
+     - 2029.82
    * - ``u_feature_window.u_f.u_macro``
      - 512x64
      - MX
      - 10.08
-     - 1641.96
+     - 1551.24
    * - ``u_filterbank.u_fb.u_macro``
      - 64x64
      - MX
      - 834.72
-     - 1768.94
+     - 1678.22
    * - ``u_array.u_act_mem.u_a0.u_macro``
      - 512x64
      - R0
      - 10.08
-     - 1407.60
+     - 1316.88
    * - ``u_array.u_act_mem.u_a1.u_macro``
      - 512x64
      - R0
      - 834.72
-     - 1407.60
+     - 1316.88
    * - ``u_array.u_weight_mem.u_w0.u_macro``
      - 1024x64
      - R0
      - 10.08
-     - 672.80
+     - 578.30
    * - ``u_array.u_weight_mem.u_w1.u_macro``
      - 1024x64
      - R0
      - 834.72
-     - 672.80
+     - 578.30
    * - ``u_array.u_weight_mem.u_w2.u_macro``
      - 1024x64
      - MX
@@ -148,10 +148,10 @@ netlist. The front-end spine takes ``i2s_rx``, ``rewind_buf``,
 and ``mac_array``. The rest counts for the east column.
 
 A spine spans both columns, W = 2 x 784.48 + 40 = 1,609 um, so at a density d
-its height is h = A / (W d). At d = 0.60 the three spines need 696 um. The
-core leaves 2,411.64 - 1,392.06 (bands) - 8 x 20 (halos) = 860 um, so the
-heights are scaled by 1.24, which brings all three spines to one density of
-0.49. The band tops are then rounded down to rows, and the array spine takes
+its height is h = A / (W d). At d = 0.60 the three spines need 561 um. The
+core leaves 2,354.94 - 1,392.06 (bands) - 8 x 20 (halos) = 803 um, so the
+heights are scaled by 1.43, which brings all three spines to one density of
+0.42. The band tops are then rounded down to rows, and the array spine takes
 what the rounding leaves.
 
 .. list-table:: Spine heights
@@ -163,32 +163,34 @@ what the rounding leaves.
      - scaled (um)
      - placed (um)
    * - front end
-     - 164,856
-     - 170.8
-     - 211.1
-     - 213.2
+     - 166,324
+     - 172.3
+     - 246.8
+     - 247.2
    * - activation
-     - 279,057
-     - 289.1
-     - 357.3
-     - 358.3
+     - 242,525
+     - 251.2
+     - 359.8
+     - 362.1
    * - array
-     - 227,393
-     - 235.6
-     - 291.2
-     - 281.3
+     - 132,319
+     - 137.1
+     - 196.3
+     - 186.8
    * - east column
-     - 220,883
+     - 221,467
      -
      -
      -
 
-The array spine holds 16 lanes in 98 um slices under their weight bytes, and
-the activation spine is the tallest because ``requant`` keeps the parameters
-of a whole group (1,480 flops with its pipeline).
+At eight lanes a weight word is one macro, so every lane takes its byte
+from all four W macros, and the array spine holds their read registers with
+the lanes between them. The activation spine is the tallest because
+``requant`` keeps the parameters of a whole group beside its four-lane
+pipeline (1,119 flops).
 
-Halos, blockages and the clock root
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Halos, blockages and fixed cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every macro has a 20 um halo, cut out of the rows, so no cell can sit there.
 In front of each pin edge a soft blockage reaches a further 20 um into the
@@ -204,6 +206,14 @@ meets it, at x = 814.56 um, about a third of the core's width in from the
 west edge. The gated branches reach the front-end and array spines through
 the channel. The SPI clock mux is left to the placer, which puts it in the
 east column beside the SPI flops.
+
+Each macro's ``A_DOUT`` is registered at its pins, with only the load-enable
+multiplexer in between. The read registers are fixed before global placement
+in the four rows just beyond the halo on the pin side, each in the row where
+it lands nearest its pin, so that none is more than 29 um from it. Placed
+freely, they drifted 90 to 600 um (median) towards their loads and the read
+path took two repeaters, which cost 0.55 ns on a path that has about 1.6 ns
+to spare after the derated 7.7 ns access, the setup time and the uncertainty.
 
 The ``wake`` flop is fixed at the east edge beside its pin, 14.6 um from the
 die edge, because ``wake`` has one core period from the flop to the chip pin
@@ -283,7 +293,7 @@ the global-route capacity of every layer is reduced by 0.3, a flat value,
 because the routability-driven placer reads it. Global routing then uses 0.65
 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5
 (``flow/route_layers.tcl``), which keeps Metal2 free for pin access. A trial
-global route of the placed design used 15.5% of the capacity with no
+global route of the placed design used 14.9% of the capacity with no
 overflow. Over the macros only Metal5 is free, so every vertical connection
 between the bands
 goes through the column channel or the east column.
@@ -293,7 +303,7 @@ Scan flops
 
 The flops are replaced by scan flops in the floorplan step, ahead of the
 power grid, because ``scan_replace`` fails on IHP once the grid exists. All
-6,846 flops become ``sg13g2_sdfrbpq_1``, whose scan input and enable stay open
+5,792 flops become ``sg13g2_sdfrbpq_1``, whose scan input and enable stay open
 until the chains are stitched by location after global placement. The
 floorplan check reports the chain count as not applicable until then.
 
@@ -311,7 +321,8 @@ are in the run table (``runs/runs.csv``).
 ``scripts/check_floorplan.py`` holds a placed database and the flow settings
 to this plan: utilization within 52 +- 2%, a square core, every macro in its
 band, orientation, halo and column, the mouth and pocket blockages, no cell
-in a keep-out, the clock root and the ``wake`` flop in place, every pin on
+in a keep-out, the clock root, the SRAM read registers and the ``wake`` flop
+in place, every pin on
 its side, signal routing on Metal1 to Metal5,
 supply pins on TopMetal1 only, no TopMetal2, and eight scan chains once they
 exist. ``make check_floorplan`` runs it on ``build/gopak_core/placed.odb``.

@@ -5,3 +5,6 @@ place_rtl2,2026-12-25,fbbe0d1,place,-9.083,-450.34,-0.63,9,,942539,51.88,"clock 
 place_rtl3,2026-12-25,10bc7cb,place,-9.132,-452.59,-0.62,0,,942583,51.89,"soft blockage over the pocket; inside the core +0.093 (smoother)"
 place_rtl4,2026-12-25,10bc7cb,place,-9.018,-448.73,-0.64,0,,936628,51.95,"committed RTL and file list; inside the core +0.801 (requant); wake flop 575 um from its pin, wake +0.777"
 place_rtl5,2026-12-25,82dda01,place,-8.957,-443.81,-0.64,0,,936448,51.94,"wake flop fixed at the east edge, wake +1.182; inside the core +0.719 (MAC lane, mac_first)"
+place_rtl6,2026-12-25,6a12b90,place,0.876,0.000,-0.63,0,,801212,52.04,"constraints without the test_mode paths; LANES 8; worst is an SRAM read through two repeaters, read registers up to 1 mm from their pins"
+place_rtl7,2026-12-25,6a12b90,place,0.661,0.000,-0.62,,,798891,51.99,"first read-register placement, before 73b4451: 630 of 640 SRAM read registers fixed from the west; SRAM read +1.117; worst requant"
+place_rtl8,2026-12-25,73b4451,place,0.489,0.000,-0.62,0,,799470,52.00,"all 640 read registers within 29 um of their pins; SRAM read +1.422; worst requant quad to s1_value"
