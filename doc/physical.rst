@@ -24,8 +24,9 @@ next to the SPI pins. From north to south:
    south +-----------------------------------------------+
 
 Every macro has its signal pins on Metal2 along one long edge, so R0 faces
-them south and MX north. The plan is built by ``flow/floorplan.tcl``, which
-finds each macro by its master and instance name, and the figures below come
+them south and MX north. The plan is built by ``flow/floorplan.tcl`` and
+``flow/fixed_cells.tcl``, which find each macro and cell by its master,
+instance name or connections, and the figures below come
 from the placement recorded in the run table as ``place_rtl8``.
 
 .. image:: ../runs/gopak_core_place.png

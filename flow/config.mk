@@ -10,19 +10,11 @@ KIT_DIR      = $(FLOW_HOME)/platforms/ihp-sg13g2
 
 # Sources and constraints
 # Every file of the list except the chip top and the pads belongs to the core.
-# GOPAK_SCRATCH names a scratch directory under build/ for bring-up before the
-# RTL elaborates; it holds its own sources and SDC.
 RTL_FILE_LIST ?= $(PROJECT_DIR)/rtl/files.f
 RTL_ENTRIES    = $(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_FILE_LIST))
-ifneq ($(GOPAK_SCRATCH),)
-export VERILOG_FILES = $(wildcard $(GOPAK_SCRATCH)/*_full.sv) \
-                       $(foreach m,clock_gate clock_mux sram_port sram_1024x64 sram_512x64 sram_64x64,$(PROJECT_DIR)/rtl/$(m).sv)
-export SDC_FILE      = $(GOPAK_SCRATCH)/scratch.sdc
-else
-export VERILOG_FILES = $(filter-out %/gopak_chip.sv %/pad_%.sv, \
-                         $(foreach f,$(RTL_ENTRIES),$(firstword $(wildcard $(PROJECT_DIR)/$(f) $(PROJECT_DIR)/rtl/$(f) $(f)))))
+RTL_CORE       = $(foreach f,$(RTL_ENTRIES),$(if $(filter gopak_chip.sv pad_%.sv,$(notdir $(f))),,$(f)))
+export VERILOG_FILES = $(foreach f,$(RTL_CORE),$(firstword $(wildcard $(PROJECT_DIR)/$(f) $(PROJECT_DIR)/rtl/$(f) $(f))))
 export SDC_FILE      = $(PROJECT_DIR)/constraints/gopak_core.sdc
-endif
 export SYNTH_HDL_FRONTEND = slang
 
 # Memories
