@@ -22,16 +22,15 @@ endif
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES   = gopak_core
 export SDC_FILE           = $(PROJECT_DIR)/constraints/gopak_chip.sdc
+export SYNTH_SCRIPT       = $(CHIP_DIR)/synth.tcl
 
 # Core partition view
-# CORE_ODB is the core's latest layout (its floorplan until it is routed).
-# The chip reads a LEF abstract of it, written by core_abstract.tcl.
-CORE_ODB ?= $(PROJECT_DIR)/build/gopak_core/results/ihp-sg13g2/gopak_core/base/2_floorplan.odb
-CORE_LEF ?= $(PROJECT_DIR)/build/chip/gopak_core.lef
-
-$(CORE_LEF): $(CORE_ODB) $(CHIP_DIR)/core_abstract.tcl
-	mkdir -p $(dir $@)
-	CORE_ODB=$(CORE_ODB) CORE_LEF=$@ $(OPENROAD_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit $(CHIP_DIR)/core_abstract.tcl
+# The routed core's LEF is used once it exists. Until then the chip reads an
+# abstract of the core's latest database (CORE_ODB), written by
+# core_abstract.tcl; chip.mk makes it before the flow reads this file.
+CORE_VIEW_LEF = $(PROJECT_DIR)/build/gopak_core/views/gopak_core.lef
+CORE_ODB ?= $(PROJECT_DIR)/build/gopak_core/floorplan.odb
+CORE_LEF ?= $(if $(wildcard $(CORE_VIEW_LEF)),$(CORE_VIEW_LEF),$(PROJECT_DIR)/build/gopak_chip/gopak_core_abstract.lef)
 
 # The SRAMs sit inside the core, and their Liberty only lets its RTL elaborate.
 SRAMS = RM_IHPSG13_1P_1024x64_c2_bm_bist \
@@ -48,12 +47,34 @@ export DONT_USE_CELLS    = sg13g2_IOPad*
 export DONT_BUFFER_PORTS = 1
 
 # Floorplan
-# Die: seal ring 70 um, bond pads 70 um, pads 180 um and the 40 um core ring
-# band on each side of the partition, then rounded up to 3.1 mm.
-export DIE_AREA        = 0 0 3100 3100
-export CORE_AREA       = 360 360 2740 2740
-export FOOTPRINT_TCL   = $(CHIP_DIR)/pad_ring.tcl
-export IO_SEALRING_OFFSET  = 70
-export IO_BONDPAD_SIZE     = 70
-export IO_LENGTH           = 180
-export CORE_RING_BAND      = 40
+# From the die edge: seal ring 70 um, bond pads 70 um, pads 180 um, the core
+# ring band 40 um and a routing margin of at least 40 um to the partition. The
+# die side follows from the partition's and is rounded up to 10 um.
+export IO_SEALRING_OFFSET = 70
+export IO_BONDPAD_SIZE    = 70
+export IO_LENGTH          = 180
+export CORE_RING_BAND     = 40
+CORE_MARGIN = 40
+RING_STACK := $(shell echo $$(( $(IO_SEALRING_OFFSET) + $(IO_BONDPAD_SIZE) + $(IO_LENGTH) + $(CORE_RING_BAND) )))
+CORE_SIDE  := $(shell awk '$$1 == "SIZE" { print $$2; exit }' $(CORE_LEF) 2>/dev/null)
+ifeq ($(CORE_SIDE),)
+$(error No core view $(CORE_LEF): run make chip_abstract)
+endif
+DIE_SIDE := $(shell awk 'BEGIN { side = $(CORE_SIDE) + 2 * ($(RING_STACK) + $(CORE_MARGIN)); \
+                                 printf "%d", int((side + 9.999) / 10) * 10 }')
+export DIE_AREA  = 0 0 $(DIE_SIDE) $(DIE_SIDE)
+CORE_END := $(shell echo $$(( $(DIE_SIDE) - $(RING_STACK) )))
+export CORE_AREA = $(RING_STACK) $(RING_STACK) $(CORE_END) $(CORE_END)
+export FOOTPRINT_TCL = $(CHIP_DIR)/pad_ring.tcl
+# The partition is placed by the pad ring script; rows stop 10 um from it.
+export MACRO_PLACE_HALO = 10 10
+
+# Power grid
+export PDN_TCL      = $(CHIP_DIR)/pdn.tcl
+export POST_PDN_TCL = $(CHIP_DIR)/pad_feeds.tcl
+
+# Routing
+# Signals stay on Metal2 to Metal5; TopMetal1 and TopMetal2 carry the rings
+# and the straps.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,159 @@
+#!/usr/bin/env python3
+"""Seal ring and fill into the merged GDS of gopak_chip, both in the top cell."""
+
+import argparse
+import time
+
+import klayout.db as kdb
+
+EDGE_SEAL = (39, 0)
+TRANS = (26, 0)
+NWELL = (31, 0)
+NO_METAL_FILL = (160, 0)
+
+# Drawn layer, fill datatype 22, no-fill datatype 23
+ACTIV = 1
+GATPOLY = 5
+METALS = [8, 10, 30, 50, 67]
+TOPMETAL1 = 126
+TOPMETAL2 = 134
+
+# Fill patterns in um after the kit's own fill scripts. A metal square is
+# 3.5 um at a 5 um pitch (49%). TopMetal tiles are 5 x 10 um, 3.05 um apart.
+# Activ and GatPoly share one 5 x 7 um tile: a 3.4 um Activ square and a
+# 3.4 x 1.4 um GatPoly bar 1.1 um above it.
+METAL_SQUARE = 3.5
+METAL_PITCH = 5.0
+METAL_CLEARANCE = 1.0
+TOP_TILE = (5.0, 10.0)
+TOP_SPACE = 3.05
+TOP_CLEARANCE = 3.0
+DEVICE_TILE = (5.0, 7.0)
+DEVICE_CLEARANCE = 1.1
+
+
+def um(value):
+    return int(round(value * 1000))
+
+
+def layer_region(layout, cell, layer, datatype=0):
+    index = layout.find_layer(layer, datatype)
+    if index is None:
+        return kdb.Region()
+    region = kdb.Region(cell.begin_shapes_rec(index))
+    region.merge()
+    return region
+
+
+def fill_cell(layout, name, boxes):
+    cell = layout.create_cell(name)
+    for (layer, datatype), box in boxes:
+        cell.shapes(layout.layer(layer, datatype)).insert(box)
+    return cell
+
+
+def merge_seal_ring(layout, top, seal_file):
+    # The seal ring's shapes go flat into the top cell, which stays the only
+    # top cell of the file.
+    before = set(cell.cell_index() for cell in layout.each_cell())
+    layout.read(seal_file)
+    for cell in layout.top_cells():
+        if cell.cell_index() == top.cell_index() or cell.cell_index() in before:
+            continue
+        for index in layout.layer_indexes():
+            for shape in cell.begin_shapes_rec(index).each():
+                top.shapes(index).insert(shape.shape(), shape.trans())
+        layout.delete_cell_rec(cell.cell_index())
+
+
+def fill(top, region, cell, pitch_x, pitch_y):
+    if region.is_empty():
+        return 0
+    count_before = top.child_instances()
+    top.fill_region(region, cell.cell_index(), kdb.Box(0, 0, um(pitch_x), um(pitch_y)),
+                    kdb.Point(0, 0), None, kdb.Vector(), None, kdb.Box())
+    return top.child_instances() - count_before
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--input", required=True)
+    parser.add_argument("--seal", required=True)
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--top", default="gopak_chip")
+    parser.add_argument("--abstract", action="append", default=[],
+                        help="cell that stands for a block by its pins only; no fill below TopMetal2 over it")
+    args = parser.parse_args()
+
+    start = time.time()
+    layout = kdb.Layout()
+    layout.read(args.input)
+    top = layout.cell(args.top)
+    merge_seal_ring(layout, top, args.seal)
+
+    # Fill stays inside the seal ring, off every I/O cell and bond pad.
+    inside = layer_region(layout, top, *EDGE_SEAL).holes().sized(-um(2.0))
+    outlines = kdb.Region()
+    io_outlines = kdb.Region()
+    abstract_outlines = kdb.Region()
+    for instance in top.each_inst():
+        name = instance.cell.name
+        outlines.insert(instance.bbox())
+        if name.startswith("sg13g2_IOPad") or name.startswith("sg13g2_Filler") or \
+                name.startswith("sg13g2_Corner") or name.startswith("bondpad"):
+            io_outlines.insert(instance.bbox())
+        if name in args.abstract:
+            abstract_outlines.insert(instance.bbox())
+    outlines.merge()
+    io_outlines.merge()
+    trans = layer_region(layout, top, *TRANS)
+    no_metal = layer_region(layout, top, *NO_METAL_FILL)
+
+    report = []
+
+    # Activ and GatPoly, off every cell outline
+    device_area = inside - outlines.sized(um(DEVICE_CLEARANCE)) \
+        - layer_region(layout, top, *NWELL).sized(um(DEVICE_CLEARANCE)) \
+        - trans.sized(um(DEVICE_CLEARANCE)) \
+        - layer_region(layout, top, ACTIV, 23) - layer_region(layout, top, GATPOLY, 23)
+    width, height = DEVICE_TILE
+    device_cell = fill_cell(layout, "FILL_ACTIV_GATPOLY", [
+        ((ACTIV, 22), kdb.Box(um(0.8), um(0.55), um(4.2), um(3.95))),
+        ((GATPOLY, 22), kdb.Box(um(0.8), um(5.05), um(4.2), um(6.45))),
+    ])
+    report.append(("Activ, GatPoly", fill(top, device_area, device_cell, width, height)))
+
+    # Metal1 to Metal5
+    margin = (METAL_PITCH - METAL_SQUARE) / 2.0
+    for layer in METALS:
+        keep_out = layer_region(layout, top, layer).sized(um(METAL_CLEARANCE)) \
+            + layer_region(layout, top, layer, 23) + io_outlines + abstract_outlines \
+            + trans.sized(um(METAL_CLEARANCE)) + no_metal
+        cell = fill_cell(layout, "FILL_METAL_%d" % layer, [
+            ((layer, 22), kdb.Box(um(margin), um(margin), um(margin + METAL_SQUARE), um(margin + METAL_SQUARE))),
+        ])
+        report.append(("layer %d" % layer, fill(top, inside - keep_out, cell, METAL_PITCH, METAL_PITCH)))
+
+    # TopMetal1 and TopMetal2
+    width, height = TOP_TILE
+    for layer in (TOPMETAL1, TOPMETAL2):
+        keep_out = layer_region(layout, top, layer).sized(um(TOP_CLEARANCE)) \
+            + layer_region(layout, top, layer, 23) + io_outlines \
+            + trans.sized(um(4.9)) + no_metal
+        if layer == TOPMETAL1:
+            keep_out += abstract_outlines
+        cell = fill_cell(layout, "FILL_TOPMETAL_%d" % layer, [
+            ((layer, 22), kdb.Box(um(TOP_SPACE / 2), um(TOP_SPACE / 2),
+                                  um(TOP_SPACE / 2 + width), um(TOP_SPACE / 2 + height))),
+        ])
+        report.append(("layer %d" % layer, fill(top, inside - keep_out, cell,
+                                                width + TOP_SPACE, height + TOP_SPACE)))
+
+    for name, count in report:
+        print("fill %-15s %8d tiles" % (name, count))
+    layout.write(args.output)
+    print("finished in %.0f s" % (time.time() - start))
+
+
+if __name__ == "__main__":
+    main()
