@@ -1,5 +1,12 @@
 # Clock root and spare cells, ahead of the tree
 
+# Clock layers
+# Clock nets route on Metal4 and Metal5, whose resistance is a quarter of
+# Metal2's. The tree is built and balanced with their wire model, which
+# global routing then keeps to.
+set_routing_layers -clock Metal4-Metal5
+set_wire_rc -clock -layers {Metal4 Metal5}
+
 set block [ord::get_db_block]
 set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getBBox] dy]]
 
@@ -29,7 +36,9 @@ foreach inst [$block getInsts] {
     -location [list [ord::dbu_to_microns [$box xMin]] [expr { [ord::dbu_to_microns [$box yMin]] + $row_height }]] \
     -buffer_name clkroot_$gate_name -net_name ${net_name}_gate
   set gate_box $box
+  lappend gate_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
 }
+set channel_x [expr { [tcl::mathop::+ {*}$gate_x] / [llength $gate_x] }]
 
 # Always-on branch
 # The always-on flops, the rewind buffer's SRAMs and the SPI clock mux leave
@@ -44,6 +53,103 @@ foreach pin [get_pins -of_objects [get_nets [$root_net getName]] -filter "direct
 insert_buffer -net [$root_net getName] -load_pins $always_on -buffer_cell sg13g2_buf_16 \
   -location [list [ord::dbu_to_microns [$gate_box xMax]] [expr { [ord::dbu_to_microns [$gate_box yMin]] + $row_height }]] \
   -buffer_name clkroot_always_on -net_name clk_always_on
+
+# Region buffers
+# Over a macro only Metal5 is free, and it runs east-west, so a clock wire
+# crosses a band of macros only through the column channel or the east
+# column. A branch built as one tree across the bands took such detours that
+# global routing put 0.46 pF on single tree nets. Each branch therefore gets
+# a buffer amid its sinks in every region that it reaches, a spine (rows from
+# the west edge of the core) or the east column, and the tree builder grows a
+# tree inside each region.
+set core_x [[$block getCoreArea] xMin]
+set runs {}
+foreach row [lsort -command { apply { { a b } { expr { [[$a getBBox] yMin] - [[$b getBBox] yMin] } } } } [$block getRows]] {
+  set box [$row getBBox]
+  if { [$box xMin] != $core_x } {
+    set region east
+  } elseif { [llength $runs] > 0 && [$box yMin] <= [lindex $runs end 2] } {
+    lset runs end 2 [$box yMax]
+    set region [lindex $runs end 0]
+  } else {
+    set region spine[llength $runs]
+    lappend runs [list $region [$box yMin] [$box yMax]]
+  }
+  lappend row_regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $region]
+}
+
+proc clock_region { x y rows } {
+  set best {}
+  set best_distance {}
+  foreach row $rows {
+    lassign $row x0 y0 x1 y1 region
+    if { $x < $x0 || $x > $x1 } {
+      continue
+    }
+    set distance [expr { $y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0) }]
+    if { $best_distance eq {} || $distance < $best_distance } {
+      set best $region
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+foreach root [get_cells {clkroot_u_gate_* clkroot_always_on*}] {
+  set root_inst [sta::sta_to_db_inst $root]
+  set net [[$root_inst findITerm X] getNet]
+  array unset region_pins
+  array unset region_sum
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set region [clock_region $x $y $row_regions]
+    lappend region_pins($region) $pin
+    lappend region_sum($region) $x $y
+  }
+  if { [array size region_pins] < 2 } {
+    continue
+  }
+  set root_box [$root_inst getBBox]
+  set root_x [expr { ([$root_box xMin] + [$root_box xMax]) / 2 }]
+  set root_y [$root_box yMin]
+  set root_region [clock_region $root_x $root_y $row_regions]
+  foreach region [array names region_pins] {
+    set count [llength $region_pins($region)]
+    if { $region eq $root_region } {
+      set x 0.0
+      set y 0.0
+      foreach { pin_x pin_y } $region_sum($region) {
+        set x [expr { $x + $pin_x / double($count) }]
+        set y [expr { $y + $pin_y / double($count) }]
+      }
+    } else {
+      set x $channel_x
+      set y $root_y
+    }
+
+    # The buffer of the root's own region goes amid its sinks. Any other
+    # region's buffer goes to its row nearest the root gates, which for a
+    # spine lies straight up or down the column channel that they sit in.
+    set best {}
+    foreach row $row_regions {
+      lassign $row x0 y0 x1 y1 row_region
+      if { $row_region ne $region } {
+        continue
+      }
+      set row_x [expr { min(max($x, $x0), $x1 - 20000) }]
+      set distance [expr { abs($row_x - $x) + abs($y0 - $y) }]
+      if { $best eq {} || $distance < [lindex $best 0] } {
+        set best [list $distance $row_x $y0]
+      }
+    }
+    insert_buffer -net [$net getName] -load_pins $region_pins($region) -buffer_cell sg13g2_buf_16 \
+      -location [list [ord::dbu_to_microns [expr { int([lindex $best 1]) }]] [ord::dbu_to_microns [lindex $best 2]]] \
+      -buffer_name [regsub {\d+$} [get_name $root] {}]_$region -net_name [$net getName]_$region
+    utl::info FLW 933 [format "Clock region %-8s of %-36s %5d sinks" $region [get_full_name $root] $count]
+  }
+}
 
 # The tree builder takes a net whose driver the resizer made for a finished
 # tree and skips it, so the root buffers are marked as netlist cells. It then

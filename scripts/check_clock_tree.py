@@ -161,14 +161,14 @@ def pad_delay(corner, work):
     sys.exit(f"no pad delay at corner {corner}")
 
 
-def measure(odb, spef, corner, mode, sdc_dir, threads, log):
+def measure(odb, spef, corner, mode, sdc_dir, threads, log, estimate="placement"):
     cells, srams, _ = CORNERS[corner]
     libs = [KIT / "sg13g2_stdcell" / "lib" / f"sg13g2_stdcell_{cells}.lib"]
     libs += [KIT / "sg13g2_sram" / "lib" / f"{name}_{srams}.lib" for name in SRAMS]
     if spef:
         parasitics = f"read_spef {spef}"
     else:
-        parasitics = f"source {FLOW_HOME}/platforms/ihp-sg13g2/setRC.tcl\nestimate_parasitics -placement"
+        parasitics = f"source {FLOW_HOME}/platforms/ihp-sg13g2/setRC.tcl\nestimate_parasitics -{estimate}"
     script = TREE_TCL.format(libs=" ".join(str(lib) for lib in libs), odb=odb, parasitics=parasitics,
                              sdc=Path(sdc_dir) / f"gopak_core.{mode}.sdc")
     sinks, slews, limits = [], {}, []
@@ -188,8 +188,8 @@ def main():
     parser.add_argument("--odb", default=str(PROJECT / "build/gopak_core/final.odb"))
     parser.add_argument("--spef", action="append", default=[], metavar="[CORNER=]FILE",
                         help="parasitics, for every corner or for one; extracted from the database if absent")
-    parser.add_argument("--estimate", action="store_true",
-                        help="placement estimates in place of extraction, for a database before routing")
+    parser.add_argument("--estimate", choices=["placement", "global_routing"],
+                        help="estimated parasitics in place of extraction, for a database before detailed routing")
     parser.add_argument("--sdc-dir", default=str(PROJECT / "constraints"))
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=sorted(CORNERS))
     parser.add_argument("--modes", nargs="+", default=["func", "shift", "mbist"])
@@ -225,7 +225,7 @@ def main():
     with ThreadPoolExecutor(max_workers=sessions) as pool:
         pads = {corner: pool.submit(pad_delay, corner, work) for corner in args.corners}
         runs = {job: pool.submit(measure, args.odb, spefs[job[0]], job[0], job[1], args.sdc_dir, 1,
-                                 log_dir / f"{job[0]}_{job[1]}.log" if log_dir else None)
+                                 log_dir / f"{job[0]}_{job[1]}.log" if log_dir else None, args.estimate)
                 for job in jobs}
         pads = {corner: future.result() for corner, future in pads.items()}
         runs = {job: future.result() for job, future in runs.items()}
