@@ -67,6 +67,8 @@ export MAX_ROUTING_LAYER       = Metal5
 # Placement
 export PLACE_DENSITY        = 0.60
 export GPL_TIMING_DRIVEN    = 1
+# Scan chains are stitched by location once the flops have places
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 
 # Routing
