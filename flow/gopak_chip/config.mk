@@ -48,12 +48,12 @@ export DONT_BUFFER_PORTS = 1
 
 # Floorplan
 # From the die edge: seal ring 70 um, bond pads 70 um, pads 180 um, the core
-# ring band 40 um and a routing margin of at least 40 um to the partition. The
+# ring band 60 um and a routing margin of at least 40 um to the partition. The
 # die side follows from the partition's and is rounded up to 10 um.
 export IO_SEALRING_OFFSET = 70
 export IO_BONDPAD_SIZE    = 70
 export IO_LENGTH          = 180
-export CORE_RING_BAND     = 40
+export CORE_RING_BAND     = 60
 CORE_MARGIN = 40
 RING_STACK := $(shell echo $$(( $(IO_SEALRING_OFFSET) + $(IO_BONDPAD_SIZE) + $(IO_LENGTH) + $(CORE_RING_BAND) )))
 CORE_SIDE  := $(shell awk '$$1 == "SIZE" { print $$2; exit }' $(CORE_LEF) 2>/dev/null)

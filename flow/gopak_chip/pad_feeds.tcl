@@ -56,14 +56,16 @@ proc pad_side { pad } {
   return [expr { [$box yMin] < [$die dy] / 2 ? "S" : "N" }]
 }
 
-# Wires and vias of a net on one layer, in microns
+# Wires and vias of a net on one layer (TopVia2: the vias between the top
+# metals), in microns
 proc net_boxes { net_name layer } {
   set boxes {}
   foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if { [$box isVia] } {
         set via [expr { [$box getTechVia] != "NULL" ? [$box getTechVia] : [$box getBlockVia] }]
-        if { [[$via getTopLayer] getName] != $layer && [[$via getBottomLayer] getName] != $layer } {
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        if { $layer ni $layers && !($layer == "TopVia2" && $layers == {TopMetal1 TopMetal2}) } {
           continue
         }
       } elseif { [[$box getTechLayer] getName] != $layer } {
@@ -87,23 +89,39 @@ proc clear_of { rect boxes clearance } {
   return 1
 }
 
-# Single-cut TopVia2 at 1.96 um pitch over a rectangle, landings inside it
+# Single-cut TopVia2 at 1.96 um pitch over a rectangle, landings inside it.
+# Cuts that would come closer than 1.06 um to a via already there (pdngen's,
+# where a strap crosses the ring under the feed) are left out.
 proc add_topvia2_array { swire via rect } {
   lassign $rect x0 y0 x1 y1
   set pitch 1.96
   set landing 0.95
+  set cut 0.45
+  set cut_space 1.06
+  set existing {}
+  foreach box [net_boxes [[$swire getNet] getName] TopVia2] {
+    lappend existing $box
+  }
   set columns [expr { int(($x1 - $x0 - 2 * $landing) / $pitch) + 1 }]
   set rows [expr { int(($y1 - $y0 - 2 * $landing) / $pitch) + 1 }]
   set start_x [expr { ($x0 + $x1 - ($columns - 1) * $pitch) / 2.0 }]
   set start_y [expr { ($y0 + $y1 - ($rows - 1) * $pitch) / 2.0 }]
+  set cuts 0
   for { set column 0 } { $column < $columns } { incr column } {
     for { set row 0 } { $row < $rows } { incr row } {
-      set x [ord::microns_to_dbu [expr { $start_x + $column * $pitch }]]
-      set y [ord::microns_to_dbu [expr { $start_y + $row * $pitch }]]
+      set x [expr { $start_x + $column * $pitch }]
+      set y [expr { $start_y + $row * $pitch }]
+      set cut_box [list [expr { $x - $cut }] [expr { $y - $cut }] [expr { $x + $cut }] [expr { $y + $cut }]]
+      if { ![clear_of $cut_box $existing $cut_space] } {
+        continue
+      }
+      set x [ord::microns_to_dbu $x]
+      set y [ord::microns_to_dbu $y]
       odb::dbSBox_create $swire $via [expr { $x / 5 * 5 }] [expr { $y / 5 * 5 }] STRIPE
+      incr cuts
     }
   }
-  return [expr { $columns * $rows }]
+  return $cuts
 }
 
 # The west ring lines must lie where the feeds expect them.

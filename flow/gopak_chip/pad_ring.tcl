@@ -234,4 +234,24 @@ foreach name [concat $west $east $north $south] {
 }
 place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset [list 5.0 -$::env(IO_BONDPAD_SIZE)] $pads
 
+# The bond pad is a stack of Metal2 to TopMetal2, and the pad placer puts
+# each port's pin on its TopMetal2. Signal ports move to the stack's Metal5,
+# since no signal may appear above Metal5; supply ports stay on TopMetal2.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if { [$bterm getSigType] != "SIGNAL" } {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbBox_destroy $box
+    }
+    foreach box $boxes {
+      odb::dbBox_create $bpin $metal5 {*}$box
+    }
+  }
+}
+
 remove_io_rows

@@ -11,16 +11,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Ring and straps
 # The ring runs horizontally on TopMetal2 and vertically on TopMetal1, VDD
-# outside, 5 um from the pads. Straps are 10 um wide at a pitch of 75.6 um for
-# each net, so neighbours stand 27.8 um apart and the TopMetal2 lines keep the
-# 5 um that wide lines need (TM2.bR).
-set ring_width 10.0
-set ring_space 5.0
+# outside. Within the core ring band it keeps 5 um from the pads, 5 um between
+# its lines and 10 um from the rows, and the lines take the rest. Straps are
+# 20 um wide at a pitch of 75.6 um for each net, so neighbours stand 17.8 um
+# apart and the TopMetal2 lines keep the 5 um that wide lines need (TM2.bR).
 set pad_gap 5.0
-set strap_width 10.0
+set ring_space 5.0
+set ring_width [expr { ($::env(CORE_RING_BAND) - $pad_gap - $ring_space - 10.0) / 2.0 }]
+set strap_width 20.0
 set strap_pitch 75.6
 if { $strap_pitch / 2.0 - $strap_width < 5.0 || $ring_space < 5.0 } {
   utl::error FLW 960 "TopMetal2 straps or ring lines closer than 5 um."
+}
+if { $ring_width > 30.0 || $strap_width > 30.0 } {
+  utl::error FLW 965 "Ring lines or straps wider than 30 um would need slits."
 }
 
 set block [ord::get_db_block]
