@@ -4,7 +4,11 @@ Chip floorplan
 ``gopak_chip`` is the core partition ``u_core``, placed as a hardened block in
 the middle of the die, inside a ring of 52 pads with four corner cells, I/O
 fillers and a bond pad on every pad. A VDD/VSS core ring on TopMetal1 and
-TopMetal2 runs between the pads and the partition. The seal ring and the fill
+TopMetal2 runs between the pads and the partition, fed by the six VDD and six
+VSS pads, and TopMetal2 straps carry both supplies across the partition to its
+TopMetal1 supply pins. The chip has no logic of its own: 33 signal nets run on
+Metal2 to Metal5 from the pads to the partition's pins, with an antenna diode
+at each end that the partition's abstract hides. The seal ring and the fill
 are added to the GDS.
 
 Die size
@@ -29,21 +33,18 @@ every side:
      - 180
      - 320
    * - core ring band
-     - 40
-     - 360
+     - 60
+     - 380
    * - margin to the partition
-     - at least 10
-     - 370
+     - at least 40
+     - 420
 
-The core ring band holds a 5 um gap to the pads, VSS 10 um wide, a 5 um space,
-VDD 10 um wide, and 10 um to the partition's rows. Both nets are drawn on
-TopMetal1 and TopMetal2. The ring lines are wider than 5 um and run beside each
-other over the whole side, so TopMetal2 needs the 5 um between them.
-
-A 3,100 um die leaves 2,380 um inside the ring band, which takes a partition of
-up to 2,360 um. The partition planned at about 2,300 um then keeps some 40 um a
-side for wiring from the pads. The floorplan script stops if the partition
-leaves less than 10 um.
+The die side is the partition's side plus twice 420 um, rounded up to 10 um,
+and ``flow/gopak_chip/config.mk`` takes it from the partition's LEF each time
+the flow runs. The partition floorplan of 2,377.62 um gives a die of
+3,220 um. The partition is centred on the placement grid and locked, at
+(420.96, 419.58) um with 39.6 um to the band on its closest side. The floorplan
+script stops if that margin falls under 10 um.
 
 Pad ring
 --------
@@ -91,45 +92,227 @@ another pad. Fillers then close every gap, the corner cells go in, the pad
 rings join by abutment, and each pad gets a 70 um bond pad centred on it,
 just outside it.
 
-The partition is centred in the die on the placement grid and locked.
+The chip's ports are the bond pads, which are stacks of Metal2 to TopMetal2.
+The pad placer puts each port pin on TopMetal2; signal ports are moved to the
+Metal5 of the same stack, since no signal may appear above Metal5 (a locked
+limit), and the supply ports stay on TopMetal2.
+
+Power grid
+----------
+
+The core ring runs horizontally on TopMetal2 and vertically on TopMetal1, with
+VDD outside. Within the 60 um band it keeps 5 um from the pads, 5 um between
+its lines and 10 um from the rows, and the two lines share the rest.
+
+.. list-table:: Core ring band, from the pads' inner edge
+   :header-rows: 1
+
+   * - item
+     - from (um)
+     - to (um)
+   * - gap to the pads
+     - 0
+     - 5
+   * - VDD line
+     - 5
+     - 25
+   * - space
+     - 25
+     - 30
+   * - VSS line
+     - 30
+     - 50
+   * - clearance to the rows
+     - 50
+     - 60
+
+TopMetal2 straps, 20 um wide, run east to west over the partition at a pitch of
+75.6 um for each net, VDD and VSS in turn, and reach the ring's TopMetal1 sides,
+where TopVia2 arrays join each strap to its own line. The straps cross the
+partition's TopMetal1 pins, 2.2 um wide every 75.6 um for each net, and a macro
+grid with nothing but ``add_pdn_connect`` puts five TopVia2 cuts at every
+crossing of a net with itself, 961 crossings a net on the current floorplan.
+
+The pads' own supply rails lie inside the cells: VDD on TopMetal1 at 140 to
+158 um from the bond pad edge, VSS at 160 to 178 um, and ``sg13g2_IOPadVdd``
+brings VDD up to a TopMetal2 pin at 141.5 to 156.5 um. Because the VSS rail is
+the inner one, each feed from a supply pad to the ring takes the layer that
+crosses the other net's lines:
+
+.. list-table:: Feeds from the supply pads (``flow/gopak_chip/pad_feeds.tcl``)
+   :header-rows: 1
+
+   * - pad
+     - sides
+     - feed
+     - joins
+   * - VDD
+     - north, south
+     - TopMetal2 from the pad's pin
+     - the VDD line on the same layer
+   * - VDD
+     - east, west
+     - TopMetal2 from the pad's pin
+     - the VDD line through TopVia2
+   * - VSS
+     - north, south
+     - TopMetal1 from the pad's rail, over the VDD line
+     - the VSS line through TopVia2
+   * - VSS
+     - east, west
+     - TopMetal2, TopVia2 down to the pad's rail, over the VDD line
+     - the VSS line through TopVia2
+
+A feed is 30 um wide, or 25 or 20 um where 30 do not fit, since wider
+TopMetal1 or TopMetal2 would need slits. The script places it as near the
+middle of its pad as it can while it keeps 5 um from every shape of the other
+net, and leaves out any cut that would come within 1.06 um of a via already
+there.
+
+Metal1 rails follow the rows outside the partition and reach the ring's
+TopMetal1 sides through via stacks, for the antenna cells.
+
+TopMetal2 spacing
+~~~~~~~~~~~~~~~~~
+
+TopMetal2 lines wider than 5 um need 5 um to any line running beside them for
+over 50 um (the kit's TM2.bR), and the grid keeps it by construction:
+
+* neighbouring straps stand 75.6 / 2 - 20 = 17.8 um apart;
+* the ring's two TopMetal2 lines stand 5 um apart, and the outermost strap
+  lies more than 10 um inside the inner line;
+* a feed keeps 5 um from every shape of the other net.
+
+The flow refuses a strap pitch or ring spacing that breaks the first two.
+``scripts/check_tm2_spacing.py`` measures the rule on the final GDS: it
+merges the TopMetal2 drawing layer (134/0), takes the parts wider than 5 um by
+an opening of 2.5 um, and reports every pair of edges closer than 5 um that
+face each other over more than 50 um, between two wide parts or between a wide
+part and the rest, with both edges and the distance. It exits with 1 on any
+pair. On the current GDS the closest such pairs are exactly 5 um apart: the
+ring's lines, and the I/O supply rails inside the kit's pad cells.
+
+Supply drop
+~~~~~~~~~~~
+
+The requirement leaves 0.6% of the supply to the chip at the verification load
+(1.0% to the partition). OpenROAD's ``analyze_power_grid`` on the floorplan,
+with 100 mW drawn by the partition and its pins on the abstract, gave 0.34% on
+VDD and 0.59% on VSS. These are estimates: the tool draws the partition's
+current at the pin nearest its centre, so the figure is mostly the spread
+along one TopMetal1 pin. VSS is worse because its pads sit near the ends of
+the east and west sides, where the straps draw least. The placed partition's
+vectorless estimate is 66 mW at the slow corner, which would give about 0.4%.
+
+Antenna protection
+------------------
+
+The partition's abstract has no antenna values, so ``check_antennas`` sees no
+gate behind its pins. ``flow/gopak_chip/route.tcl`` places an
+``sg13g2_antennanp`` beside each of the partition's 20 inputs and beside each
+of the 13 pad inputs that the partition drives (``c2p`` of the twelve output
+pads and ``c2p_en`` of ``spi_miso``), just outside the partition's halo or on
+the first row inside the band, and legalizes them.
+
+Routing
+-------
+
+The 33 signal nets are routed on Metal2 to Metal5 by OpenROAD's global and
+detailed routers. TopMetal1 and TopMetal2 carry only the supplies.
+
+GDS
+---
+
+The routed DEF is streamed by ORFS's ``def2stream.py`` with the kit's
+standard-cell, I/O and bond pad GDS and the partition's GDS. Until the routed
+partition exists, ``flow/gopak_chip/abstract_gds.py`` stands in for it with
+the outline and pin metal of its LEF (the abstract's blockages would be metal
+sheets). The kit's ``sealring.py`` draws the seal ring at the die's size, and
+``flow/gopak_chip/finish_gds.py`` copies it flat into the top cell and adds
+the fill there, in tiles of about 500 um on each pattern's grid, inside the
+seal ring and off every I/O cell and bond pad:
+
+.. list-table:: Fill
+   :header-rows: 1
+
+   * - layers
+     - pattern
+     - keeps off
+   * - Activ, GatPoly
+     - 5 x 7 um tile: 3.4 um Activ square, 3.4 x 1.4 um GatPoly bar 1.1 um
+       above it
+     - every cell outline by 1.1 um
+   * - Metal1 to Metal5
+     - 3.5 um squares at a 5 um pitch
+     - drawn metal by 1 um, and the partition while it is an abstract
+   * - TopMetal1, TopMetal2
+     - 5 x 10 um tiles 3.05 um apart
+     - drawn metal by 3 um; TopMetal1 also the abstract partition
+
+Metal fill over the routed partition avoids its drawn metal, so it lies on the
+partition's wires without being in the partition's own extraction.
 
 Running it
 ----------
 
-The chip runs in ORFS from ``flow/gopak_chip/config.mk``. The partition is
-read as a LEF abstract, which ``flow/gopak_chip/core_abstract.tcl`` writes to
-``build/chip/gopak_core.lef`` from the partition's latest layout
-(``CORE_ODB``, by default its floorplan). Every layer that the partition uses
-is blocked over its outline in that abstract.
+``flow/gopak_chip/chip.mk`` holds the chip's targets; outputs go to
+``build/gopak_chip/``.
 
-.. code-block:: sh
+.. list-table:: Targets
+   :header-rows: 1
 
-   make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/gopak_chip/config.mk \
-        WORK_HOME=$PWD/build/chip/orfs NUM_CORES=4 \
-        synth do-2_1_floorplan do-2_2_floorplan_macro
+   * - target
+     - does
+     - writes
+   * - ``chip_abstract``
+     - abstract of the partition's floorplan, while its routed LEF is missing
+     - ``gopak_core_abstract.lef``
+   * - ``chip_synth``
+     - chip netlist from the RTL with ``gopak_core`` as a black box (ORFS)
+     - ``synth.v``
+   * - ``chip_floorplan``
+     - pad ring, partition placement, power grid and feeds (ORFS)
+     - ``floorplan.odb``
+   * - ``chip_route``
+     - antenna cells, global and detailed routing
+     - ``final.odb``, ``final.v``
+   * - ``chip_gds``
+     - merge, seal ring, fill
+     - ``final.gds``
+   * - ``chip_check_tm2``
+     - TopMetal2 spacing of wide lines on ``final.gds``
+     -
+   * - ``chip``
+     - all of the above in order
+     -
 
-``CHIP_NETLIST`` names a netlist to start from in place of synthesis.
+``CHIP_THREADS`` sets the thread count (2 by default). The routed partition's
+``build/gopak_core/views/gopak_core.lef`` and ``build/gopak_core/final.gds``
+are taken as soon as they exist; the die then follows the routed outline.
 
-Bring-up run
-------------
+Results
+-------
 
-The floorplan was run through macro placement on a chip netlist elaborated
-from ``gopak_chip`` with the core as a black box, and a partition floorplan of
-2,147.04 um square. The power grid of the chip was not run.
+The figures below come from the partition's floorplan abstract, so
+everything about the partition's contents is still open. See the run record
+of the first chip build for the runs behind them.
 
-.. list-table:: Bring-up floorplan
+.. list-table:: Chip on the partition's floorplan abstract
    :header-rows: 1
 
    * - item
      - result
-   * - partition origin
-     - (476.64, 476.28) um, 116.3 um beside the core ring band
-   * - pads, corners, bond pads
-     - 52, 4, 52
-   * - I/O fillers
-     - 181
-   * - closest pads
-     - 10 um apart
-   * - west pads
-     - ``clk`` group from 1,324 um, I2S group from 1,980 um (the partition
-       pins at 1,611 and 2,198 um)
+   * - die
+     - 3,220 x 3,220 um
+   * - pads, corners, bond pads, I/O fillers
+     - 52, 4, 52, 200
+   * - antenna cells
+     - 33
+   * - signal wire
+     - 12.0 mm, 124 vias, no router violation
+   * - sign-off placement, grid, routing
+     - pass
+   * - TopMetal2 spacing check
+     - pass, closest 5.0 um
+   * - supply drop at 100 mW (estimate)
+     - VDD 0.34%, VSS 0.59%

@@ -30,6 +30,7 @@ TOP_SPACE = 3.05
 TOP_CLEARANCE = 3.0
 DEVICE_TILE = (5.0, 7.0)
 DEVICE_CLEARANCE = 1.1
+TILE_UM = 500.0
 
 
 def um(value):
@@ -66,13 +67,34 @@ def merge_seal_ring(layout, top, seal_file):
         layout.delete_cell_rec(cell.cell_index())
 
 
-def fill(top, region, cell, pitch_x, pitch_y):
-    if region.is_empty():
-        return 0
-    count_before = top.child_instances()
-    top.fill_region(region, cell.cell_index(), kdb.Box(0, 0, um(pitch_x), um(pitch_y)),
-                    kdb.Point(0, 0), None, kdb.Vector(), None, kdb.Box())
-    return top.child_instances() - count_before
+def tiles(die, pitch_x, pitch_y):
+    # Tiles of about 500 um on the fill pattern's own grid, so that no tile
+    # edge cuts a pattern and the partition's shapes are read a tile at a time
+    step_x = um(max(1, round(TILE_UM / pitch_x)) * pitch_x)
+    step_y = um(max(1, round(TILE_UM / pitch_y)) * pitch_y)
+    for x in range(0, die.right, step_x):
+        for y in range(0, die.top, step_y):
+            yield kdb.Box(x, y, x + step_x, y + step_y)
+
+
+def shapes_near(layout, cell, box, layer, datatype=0):
+    index = layout.find_layer(layer, datatype)
+    if index is None:
+        return kdb.Region()
+    return kdb.Region(cell.begin_shapes_rec_overlapping(index, box))
+
+
+def fill_layers(layout, top, name, pattern, pitch, keep_out, area):
+    """Fills area less keep_out tile by tile; keep_out(box) gives the
+    keep-out region near one tile."""
+    cell = fill_cell(layout, name, pattern)
+    pitch_x, pitch_y = pitch
+    for box in tiles(top.bbox(), pitch_x, pitch_y):
+        region = (area & kdb.Region(box)) - keep_out(box)
+        if not region.is_empty():
+            top.fill_region(region, cell.cell_index(), kdb.Box(0, 0, um(pitch_x), um(pitch_y)),
+                            kdb.Point(0, 0), None, kdb.Vector(), None, kdb.Box())
+    return cell
 
 
 def main():
@@ -106,51 +128,65 @@ def main():
             abstract_outlines.insert(instance.bbox())
     outlines.merge()
     io_outlines.merge()
-    trans = layer_region(layout, top, *TRANS)
-    no_metal = layer_region(layout, top, *NO_METAL_FILL)
-
-    report = []
+    fills = []
 
     # Activ and GatPoly, off every cell outline
-    device_area = inside - outlines.sized(um(DEVICE_CLEARANCE)) \
-        - layer_region(layout, top, *NWELL).sized(um(DEVICE_CLEARANCE)) \
-        - trans.sized(um(DEVICE_CLEARANCE)) \
-        - layer_region(layout, top, ACTIV, 23) - layer_region(layout, top, GATPOLY, 23)
-    width, height = DEVICE_TILE
-    device_cell = fill_cell(layout, "FILL_ACTIV_GATPOLY", [
+    def device_keep_out(box):
+        near = box.enlarged(um(5.0), um(5.0))
+        return outlines.sized(um(DEVICE_CLEARANCE)) \
+            + shapes_near(layout, top, near, *NWELL).sized(um(DEVICE_CLEARANCE)) \
+            + shapes_near(layout, top, near, *TRANS).sized(um(DEVICE_CLEARANCE)) \
+            + shapes_near(layout, top, near, ACTIV, 23) + shapes_near(layout, top, near, GATPOLY, 23)
+
+    fills.append(fill_layers(layout, top, "FILL_ACTIV_GATPOLY", [
         ((ACTIV, 22), kdb.Box(um(0.8), um(0.55), um(4.2), um(3.95))),
         ((GATPOLY, 22), kdb.Box(um(0.8), um(5.05), um(4.2), um(6.45))),
-    ])
-    report.append(("Activ, GatPoly", fill(top, device_area, device_cell, width, height)))
+    ], DEVICE_TILE, device_keep_out, inside))
 
     # Metal1 to Metal5
     margin = (METAL_PITCH - METAL_SQUARE) / 2.0
     for layer in METALS:
-        keep_out = layer_region(layout, top, layer).sized(um(METAL_CLEARANCE)) \
-            + layer_region(layout, top, layer, 23) + io_outlines + abstract_outlines \
-            + trans.sized(um(METAL_CLEARANCE)) + no_metal
-        cell = fill_cell(layout, "FILL_METAL_%d" % layer, [
+        def metal_keep_out(box, layer=layer):
+            near = box.enlarged(um(5.0), um(5.0))
+            return shapes_near(layout, top, near, layer).sized(um(METAL_CLEARANCE)) \
+                + shapes_near(layout, top, near, layer, 23) + io_outlines + abstract_outlines \
+                + shapes_near(layout, top, near, *TRANS).sized(um(METAL_CLEARANCE)) \
+                + shapes_near(layout, top, near, *NO_METAL_FILL)
+
+        fills.append(fill_layers(layout, top, "FILL_METAL_%d" % layer, [
             ((layer, 22), kdb.Box(um(margin), um(margin), um(margin + METAL_SQUARE), um(margin + METAL_SQUARE))),
-        ])
-        report.append(("layer %d" % layer, fill(top, inside - keep_out, cell, METAL_PITCH, METAL_PITCH)))
+        ], (METAL_PITCH, METAL_PITCH), metal_keep_out, inside))
 
     # TopMetal1 and TopMetal2
     width, height = TOP_TILE
     for layer in (TOPMETAL1, TOPMETAL2):
-        keep_out = layer_region(layout, top, layer).sized(um(TOP_CLEARANCE)) \
-            + layer_region(layout, top, layer, 23) + io_outlines \
-            + trans.sized(um(4.9)) + no_metal
-        if layer == TOPMETAL1:
-            keep_out += abstract_outlines
-        cell = fill_cell(layout, "FILL_TOPMETAL_%d" % layer, [
+        def top_keep_out(box, layer=layer):
+            near = box.enlarged(um(10.0), um(10.0))
+            region = shapes_near(layout, top, near, layer).sized(um(TOP_CLEARANCE)) \
+                + shapes_near(layout, top, near, layer, 23) + io_outlines \
+                + shapes_near(layout, top, near, *TRANS).sized(um(4.9)) \
+                + shapes_near(layout, top, near, *NO_METAL_FILL)
+            if layer == TOPMETAL1:
+                region += abstract_outlines
+            return region
+
+        fills.append(fill_layers(layout, top, "FILL_TOPMETAL_%d" % layer, [
             ((layer, 22), kdb.Box(um(TOP_SPACE / 2), um(TOP_SPACE / 2),
                                   um(TOP_SPACE / 2 + width), um(TOP_SPACE / 2 + height))),
-        ])
-        report.append(("layer %d" % layer, fill(top, inside - keep_out, cell,
-                                                width + TOP_SPACE, height + TOP_SPACE)))
+        ], (width + TOP_SPACE, height + TOP_SPACE), top_keep_out, inside))
 
-    for name, count in report:
-        print("fill %-15s %8d tiles" % (name, count))
+    # Fill area by layer, as a share of the die
+    die_area = top.bbox().area()
+    for cell in fills:
+        count = sum(instance.size() for instance in top.each_inst()
+                    if instance.cell_index == cell.cell_index())
+        for index in layout.layer_indexes():
+            area = sum(shape.bbox().area() for shape in cell.shapes(index).each())
+            if area:
+                info = layout.get_info(index)
+                print("fill %d/%d: %d tiles, %.1f%% of the die" % (
+                    info.layer, info.datatype, count, 100.0 * count * area / die_area))
+
     layout.write(args.output)
     print("finished in %.0f s" % (time.time() - start))
 
