@@ -58,12 +58,14 @@ clean_flow:
 
 # Checks on every landing
 include $(PROJECT)/scripts/checks.mk
+include $(PROJECT)/flow/gopak_chip/chip.mk
+include $(PROJECT)/scripts/own_checks.mk
 
 SIGNOFF_THREADS ?= 8
 
 .PHONY: ci model_test vectors function early
 
-ci: model_test function synth floorplan place check_floorplan early
+ci: model_test function synth floorplan place check_floorplan chip_synth early
 
 model_test:
 	python3 -m pytest -q $(PROJECT)/model/test_model.py
@@ -72,8 +74,9 @@ vectors:
 	python3 $(PROJECT)/model/gen_vectors.py
 
 function:
-	signoff run $(PROJECT)/signoff/gopak_chip.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(PROJECT)/build/signoff/function_chip
+	signoff run $(PROJECT)/signoff/gopak_chip.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(PROJECT)/build/signoff/function_chip
 	signoff run $(PROJECT)/signoff/gopak_core.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(PROJECT)/build/signoff/function_core
 
 early:
 	signoff run $(PROJECT)/signoff/gopak_core.toml -j $(SIGNOFF_THREADS) --early $(BUILD)/placed.odb --out $(PROJECT)/build/signoff/early_core
+	signoff run $(PROJECT)/signoff/gopak_chip.toml -j $(SIGNOFF_THREADS) --early $(CHIP_BUILD)/synth.v --out $(PROJECT)/build/signoff/early_chip
