@@ -35,7 +35,7 @@ export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
 # Decap and fill
 # Decap goes in before detailed routing, where IHP's decap cells stay clean
 # of M1.b. Plain fill cells take the gaps after routing.
-export DECAP_SHARE_PCT      = 60
+export DECAP_SHARE_PCT      = 55
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
 export FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
