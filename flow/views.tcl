@@ -1,0 +1,53 @@
+# Liberty view of gopak_core at one corner and mode, and its LEF abstract
+# VIEW_CORNER (slow, typ or fast), VIEW_MODE, VIEW_DB, VIEW_DIR; VIEW_SPEF, else global-route estimates; VIEW_LEF=1 adds the abstract
+
+# One corner a session
+# With several corners loaded, the fast view took the slow corner's
+# clock-to-output, which hides hold misses at the chip.
+set project [file normalize [file join [file dirname [info script]] ..]]
+set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set names {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  typ  {typ_1p20V_25C typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+lassign [dict get $names $corner] cell_corner sram_corner
+
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+foreach sram {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
+  read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
+}
+read_db $::env(VIEW_DB)
+
+# Constraints without driving cells
+# write_timing_model counts an input's driving cell into every arc from it,
+# which the chip's pad then counts again, so the mode's SDC is read with
+# set_driving_cell ignored.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell { args } {}
+set ::clock_tree_built 1
+source $project/constraints/gopak_core.$mode.sdc
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+set_propagated_clock [all_clocks]
+if { [info exists ::env(VIEW_SPEF)] } {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -global_routing
+}
+
+# The model includes the tree's latency, which the chip's tree allows for.
+set_clock_latency -source 0 [all_clocks]
+
+set suffix $corner
+if { $mode ne "func" } {
+  set suffix ${mode}_$corner
+}
+write_timing_model -library_name gopak_core_$suffix -cell_name gopak_core $::env(VIEW_DIR)/gopak_core_$suffix.lib
+
+if { [info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) } {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/gopak_core.lef
+}
