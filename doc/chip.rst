@@ -229,8 +229,9 @@ partition exists, ``flow/gopak_chip/abstract_gds.py`` stands in for it with
 the outline and pin metal of its LEF (the abstract's blockages would be metal
 sheets). The kit's ``sealring.py`` draws the seal ring at the die's size, and
 ``flow/gopak_chip/finish_gds.py`` copies it flat into the top cell and adds
-the fill there, in tiles of about 500 um on each pattern's grid, inside the
-seal ring and off every I/O cell and bond pad:
+the fill there as plain shapes (sign-off holds the GDS's cells to the
+database's), in tiles of about 500 um on each pattern's grid, inside the seal
+ring and off every I/O cell and bond pad:
 
 .. list-table:: Fill
    :header-rows: 1

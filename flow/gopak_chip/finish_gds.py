@@ -187,6 +187,17 @@ def main():
                 print("fill %d/%d: %d tiles, %.1f%% of the die" % (
                     info.layer, info.datatype, count, 100.0 * count * area / die_area))
 
+    # Sign-off holds the GDS's cells to the database's, so the fill goes in as
+    # plain shapes of the top cell.
+    fill_indexes = [cell.cell_index() for cell in fills]
+    for index in layout.layer_indexes():
+        shapes = top.begin_shapes_rec(index)
+        shapes.unselect_all_cells()
+        shapes.select_cells(fill_indexes)
+        top.shapes(index).insert(kdb.Region(shapes))
+    for index in fill_indexes:
+        layout.delete_cell(index)
+
     layout.write(args.output)
     print("finished in %.0f s" % (time.time() - start))
 
