@@ -26,7 +26,13 @@ CHIP_CORE_LEF      = $(if $(wildcard $(CHIP_CORE_VIEW_LEF)),$(CHIP_CORE_VIEW_LEF
 
 .PHONY: chip chip_abstract chip_synth chip_floorplan chip_route chip_gds chip_check_tm2 chip_clean
 
-chip: chip_synth chip_floorplan chip_route chip_gds chip_check_tm2
+# Stages run in order, each from the results of the one before.
+chip:
+	$(MAKE) -f $(CHIP_FLOW)/chip.mk chip_synth
+	$(MAKE) -f $(CHIP_FLOW)/chip.mk chip_floorplan
+	$(MAKE) -f $(CHIP_FLOW)/chip.mk chip_route
+	$(MAKE) -f $(CHIP_FLOW)/chip.mk chip_gds
+	$(MAKE) -f $(CHIP_FLOW)/chip.mk chip_check_tm2
 
 $(CHIP_CORE_ABSTRACT): $(CHIP_CORE_ODB) $(CHIP_FLOW)/core_abstract.tcl
 	mkdir -p $(dir $@)

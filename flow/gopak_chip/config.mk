@@ -26,10 +26,9 @@ export SYNTH_SCRIPT       = $(CHIP_DIR)/synth.tcl
 
 # Core partition view
 # The routed core's LEF is used once it exists. Until then the chip reads an
-# abstract of the core's latest database (CORE_ODB), written by
-# core_abstract.tcl; chip.mk makes it before the flow reads this file.
+# abstract of the core's floorplan, which chip.mk writes before the flow reads
+# this file.
 CORE_VIEW_LEF = $(PROJECT_DIR)/build/gopak_core/views/gopak_core.lef
-CORE_ODB ?= $(PROJECT_DIR)/build/gopak_core/floorplan.odb
 CORE_LEF ?= $(if $(wildcard $(CORE_VIEW_LEF)),$(CORE_VIEW_LEF),$(PROJECT_DIR)/build/gopak_chip/gopak_core_abstract.lef)
 
 # The SRAMs sit inside the core, and their Liberty only lets its RTL elaborate.
