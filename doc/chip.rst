@@ -245,10 +245,11 @@ ring and off every I/O cell and bond pad:
      - every cell outline by 1.1 um
    * - Metal1 to Metal5
      - 3.5 um squares at a 5 um pitch
-     - drawn metal by 1 um, and the partition while it is an abstract
+     - drawn metal and fill by 1 um, the SRAMs below Metal5, and the
+       partition while it is an abstract
    * - TopMetal1, TopMetal2
      - 5 x 10 um tiles 3.05 um apart
-     - drawn metal by 3 um; TopMetal1 also the abstract partition
+     - drawn metal and fill by 3 um; TopMetal1 also the abstract partition
 
 Metal fill over the routed partition avoids its drawn metal, so it lies on the
 partition's wires without being in the partition's own extraction.

@@ -157,5 +157,9 @@ kit's own cells.
      - Activ 4.8%, GatPoly 2.0%, Metal1 6.0%, Metal2 to Metal5 7.6 to 7.7%,
        TopMetal1 6.4%, TopMetal2 4.2%
 
-Not run: LVS, timing, power and IR through sign-off, and the strict antenna
-deck, all of which need the routed partition.
+The stricter copy of the kit's antenna deck (diodes not counted) ran in
+1.3 minutes and found nothing. On the abstract it sees only the 13 nets into
+the pads' gates; the nets into the partition end at its pins.
+
+Not run: LVS, timing, power and IR through sign-off, which need the routed
+partition.

@@ -10,6 +10,7 @@ EDGE_SEAL = (39, 0)
 TRANS = (26, 0)
 NWELL = (31, 0)
 NO_METAL_FILL = (160, 0)
+SRAM = (25, 0)
 
 # Drawn layer, fill datatype 22, no-fill datatype 23
 ACTIV = 1
@@ -77,17 +78,25 @@ def tiles(die, pitch_x, pitch_y):
             yield kdb.Box(x, y, x + step_x, y + step_y)
 
 
+# Fill cells made by this script, left out when existing shapes are read
+own_fill_cells = []
+
+
 def shapes_near(layout, cell, box, layer, datatype=0):
     index = layout.find_layer(layer, datatype)
     if index is None:
         return kdb.Region()
-    return kdb.Region(cell.begin_shapes_rec_overlapping(index, box))
+    shapes = cell.begin_shapes_rec_overlapping(index, box)
+    if own_fill_cells:
+        shapes.unselect_cells(own_fill_cells)
+    return kdb.Region(shapes)
 
 
 def fill_layers(layout, top, name, pattern, pitch, keep_out, area):
     """Fills area less keep_out tile by tile; keep_out(box) gives the
     keep-out region near one tile."""
     cell = fill_cell(layout, name, pattern)
+    own_fill_cells.append(cell.cell_index())
     pitch_x, pitch_y = pitch
     for box in tiles(top.bbox(), pitch_x, pitch_y):
         region = (area & kdb.Region(box)) - keep_out(box)
@@ -148,10 +157,15 @@ def main():
     for layer in METALS:
         def metal_keep_out(box, layer=layer):
             near = box.enlarged(um(5.0), um(5.0))
-            return shapes_near(layout, top, near, layer).sized(um(METAL_CLEARANCE)) \
+            region = shapes_near(layout, top, near, layer).sized(um(METAL_CLEARANCE)) \
+                + shapes_near(layout, top, near, layer, 22).sized(um(METAL_CLEARANCE)) \
                 + shapes_near(layout, top, near, layer, 23) + io_outlines + abstract_outlines \
                 + shapes_near(layout, top, near, *TRANS).sized(um(METAL_CLEARANCE)) \
                 + shapes_near(layout, top, near, *NO_METAL_FILL)
+            # The SRAMs' own metal stops at Metal4; no fill goes among it.
+            if layer != METALS[-1]:
+                region += shapes_near(layout, top, near, *SRAM).sized(um(METAL_CLEARANCE))
+            return region
 
         fills.append(fill_layers(layout, top, "FILL_METAL_%d" % layer, [
             ((layer, 22), kdb.Box(um(margin), um(margin), um(margin + METAL_SQUARE), um(margin + METAL_SQUARE))),
@@ -163,6 +177,7 @@ def main():
         def top_keep_out(box, layer=layer):
             near = box.enlarged(um(10.0), um(10.0))
             region = shapes_near(layout, top, near, layer).sized(um(TOP_CLEARANCE)) \
+                + shapes_near(layout, top, near, layer, 22).sized(um(TOP_CLEARANCE)) \
                 + shapes_near(layout, top, near, layer, 23) + io_outlines \
                 + shapes_near(layout, top, near, *TRANS).sized(um(4.9)) \
                 + shapes_near(layout, top, near, *NO_METAL_FILL)
