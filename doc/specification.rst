@@ -667,3 +667,7 @@ cycle before the switch until one cycle after.
 .. include:: units.rst
 
 .. include:: physical.rst
+
+.. include:: backend.rst
+
+.. include:: model.rst
