@@ -58,8 +58,9 @@ First review
      - serious
      - the root gates sit in the activation spine a third of the way in from
        the west edge
-     - the placement run's clock gate positions (runs/); insertion delay is
-       measured after the clock tree
+     - the floorplan check (clock root gates fixed in the activation spine,
+       run ``place_rtl9``) and ``scripts/check_clock_tree.py`` (record "Clock
+       tree"); routed insertion not yet measured
    * - DR-6
      - a three-tap depthwise layer at 16 lanes copies shadows every 3 cycles
        while a one-lane requantizer needs 16
@@ -82,8 +83,8 @@ First review
      - moderate
      - FB state and all of F are cleared after reset; valid counts restart
        after reset and privacy
-     - ``test=resets``, ``test=privacy``; the four-state Icarus run is not
-       written yet
+     - ``test=resets``, ``test=privacy`` and the four-state Icarus run
+       ``make check-xprop`` (record "Reset check in four-state simulation")
    * - DR-9
      - 512 inputs of -128 x -128 wrap the 24-bit accumulator
      - moderate
@@ -100,19 +101,22 @@ First review
      - a 3.0 mm die leaves 23 um a side for the core ring
      - moderate
      - the die is about 3.1 mm, derived from the ring stack
-     - the chip floorplan run (runs/)
+     - the chip floorplan and its TopMetal2 spacing check (record
+       ``chip_abstract``)
    * - DR-12
      - an 80 um array spine is 91% full of lane flops before any logic
      - moderate
      - the array spine is about 200 um, and every spine height is derived
        from its cell area
-     - the placement run's density map (runs/)
+     - spine heights derived from cell area in the floorplan section, and the
+       placement runs ``place_rtl6`` to ``place_rtl9`` with no global-route
+       overflow
    * - DR-13
      - ``wake`` through a 4 mA pad into 10 pF takes 9.7 ns of its 10 ns bound
      - moderate
      - ``sg13g2_IOPadOut16mA`` with the ``wake`` flop at the east edge
-     - sign-off timing of the ``set_max_delay`` on ``wake`` (chip level, not
-       yet run)
+     - placed timing of the bound on ``wake`` (+1.25 ns in ``place_rtl9``, the
+       flop fixed beside its pin); chip-level sign-off timing not yet run
 
 Second review
 -------------
