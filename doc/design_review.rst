@@ -84,7 +84,7 @@ First review
      - FB state and all of F are cleared after reset; valid counts restart
        after reset and privacy
      - ``test=resets``, ``test=privacy`` and the four-state Icarus run
-       ``make check-xprop`` (record "Reset check in four-state simulation")
+       ``make check-xprop`` (record "Reset X check")
    * - DR-9
      - 512 inputs of -128 x -128 wrap the 24-bit accumulator
      - moderate
