@@ -19,6 +19,13 @@ mismatch prints ``BENCH FAIL`` with the register, address or sample, the
 expected and the seen value, and calls ``$error``. A run passes when its last
 line is ``BENCH PASS``.
 
+Every run starts with ``rst_n`` high and ``spi_cs_n`` low at time 0, and both
+change 1 ns later. The edges make the asynchronous resets and the frame set
+act in simulation from any start state, including flops whose gated clock does
+not run during the reset, so a run behaves the same from all zeros, all ones
+or a random start. The core then clears FB's state words and F, and every run
+waits for ``init_busy`` to fall before it touches FB or F.
+
 Running the bench
 -----------------
 
@@ -29,7 +36,7 @@ entry of the bench's plusargs in ``designs/gopak_chip.json``:
 
    signoff run signoff/gopak_chip.toml --only design,bench
 
-All runs together take about 25 s. The workload streams audio at 16 kHz with
+All runs together take about 25 s in Verilator. The workload streams audio at 16 kHz with
 32-bit slots, so a sample takes 6,250 cycles as in use. The other runs that
 need frames use the fastest I2S timing the interface allows, a 4 MHz bit clock
 with 16-bit slots (800 core cycles a sample), so that a frame takes 1.28 ms.
@@ -66,7 +73,9 @@ Test plan
        depthwise), Pooling and scoring, Rewind buffer; DR-3, DR-4, DR-6,
        DR-7
    * - ``+test=spi``
-     - reset values of every register; every RW register with four
+     - A0 and A1 written and read back as the first accesses after
+       power-up, before anything else runs the array branch; reset values
+       of every register; every RW register with four
        patterns and its reserved bits; writes to read-only registers; byte
        writes and byte reads; ``COMMAND`` reads as zero; unmapped addresses
        read zero and alias nothing; frames with other commands are ignored;
@@ -76,9 +85,12 @@ Test plan
        run holds the sequencer (W write and read, A0, A1, F) while FB, RB
        and registers stay open; a ``run_detector`` held during a run;
        ``spi_cs_n`` raised at the earliest edge after a write in ten phases
-       of ``clk``, then read back
-     - SPI protocol, Address map, Registers, Where requests meet; DR-1,
-       DR-10
+       of ``clk``, then read back; a W write frame in ``test_mode``, shifted
+       on ``clk`` from the release of ``rst_n`` with each MOSI bit held only
+       from 3 ns before to 2 ns after its rising edge (its inverse in
+       between), read back after a functional reset
+     - SPI protocol, Address map, Registers, Where requests meet, Resets
+       and privacy (``test_mode``); DR-1, DR-10
    * - ``+test=resets +seed=1``
      - ``spi_cs_n`` alone: frames cut in the address, inside and right after
        a data byte, inside a read and inside a W burst; back-to-back frames
@@ -113,28 +125,158 @@ Test plan
        prints the visits of each state and the hits of each rare handoff
      - Where requests meet, Rewind buffer, Smoother, Pooling and scoring
    * - ``+test=mbist``
-     - the self-test from idle and during a run: ``mbist_done`` after 10,240
-       to 10,600 cycles, ``mbist_fail`` low, ``MBIST`` with ``mbist_done``
-       high and after ``mbist_en`` falls, then a reset and functional use
-     - Self-test
+     - a self-test cut short by ``mbist_en`` after 3,000 cycles reports no
+       ``mbist_done``; the self-test from idle and during a run:
+       ``mbist_done`` after 10,240 to 10,600 cycles, ``mbist_fail`` low,
+       ``MBIST`` with ``mbist_done`` high and after ``mbist_en`` falls, then a
+       reset and functional use; in every run, ``mbist_done`` and
+       ``mbist_fail`` constant from the rise of ``mbist_done`` until
+       ``mbist_en`` falls and low four cycles after it
+     - Self-test; the two-cycle paths to ``mbist_done`` and ``mbist_fail``
+       in the constraints
    * - ``+test=privacy``
      - a first frame from cleared state; part of a second frame, then
        ``gpio_in`` high: ``STATUS.privacy``, no recording and no frames;
        after release ``REWIND_VALID`` and the valid frame count restart, 159
        samples end no frame and the 160th does, its features equal the
        first frame's (filter state cleared), and the rewind readback holds
-       only audio sent after privacy
-     - Resets and privacy, Frames and log energy, Clearing; DR-8
+       only audio sent after privacy; after another privacy pulse a quiet
+       frame, whose band energies fall through every exponent from 12 to 0
+       and to zero, against the model; then a job of more than 150,000
+       multiply cycles across two frame ends: the first frame is held, the
+       second replaces it, ``frame_dropped`` is set, ``FRAMES`` holds one
+       valid frame in the next slot, and F holds the quiet frame and the
+       replacing frame; FB reads while samples are processed, each either
+       the coefficient byte or zero with ``STATUS.conflict``, and both seen;
+       a full-scale square wave at 1 kHz whose frame saturates the band
+       outputs at both ends, against the model
+     - Resets and privacy, Frames and log energy, Biquads, Clearing,
+       Address map (FB), Where requests meet (second frame end); DR-8
    * - ``+test=review``
-     - a descriptor with 512 inputs per output (and with 2 taps of 256
-       channels) refused with code 2 and no output written, 511 accepted;
-       every error code from the model's descriptor file, with
-       ``SEQ_ERROR`` holding code and line; an error in
-       a verifier job ends it rejected; a verification rejected at the
-       model's rejecting ``THETA`` leaves recording running with no freeze,
-       then the same window accepted freezes with ``TRIGGER_POS`` at the new
-       trigger and ``REWIND_VALID`` continuous
-     - Jobs, Layer descriptors, Rewind buffer; DR-7, DR-9
+     - the model's one-input schedule (a layer with no output channels, a
+       ``CONV`` with one input per output and stride 3, a one-tap
+       ``DEPTHWISE``, so every step is shorter than a drain) as the first job
+       after power-up and again right after a core reset, both outputs
+       against the model; a descriptor with 512 inputs per output (and with
+       2 taps of 256 channels) refused with code 2 and no output written,
+       511 accepted; every error code from the model's descriptor file, with
+       ``SEQ_ERROR`` holding code and line; code 3 for 9, 10, 12 and 17
+       output channels and for 24 at 16 lanes; an error in a verifier job
+       ends it rejected; a verification rejected at the model's rejecting
+       ``THETA`` leaves recording running with no freeze, then the same
+       window accepted freezes with ``TRIGGER_POS`` at the new trigger and
+       ``REWIND_VALID`` continuous; a ``POOL`` over 255 steps, whose rows
+       wrap within A0 and A1, and one over 2 steps, shorter than the
+       divider of the channel before, on the banks that verification left:
+       ``RESULT``, ``DOT0`` to ``DOT3``, ``EMB_NORM`` and the embedding
+       against the model; ``SMOOTH`` windows of 8 and 6 over repeated
+       detector runs: the smoothed sum in ``RESULT`` after every run, no
+       trigger one below the threshold with a full history, one trigger at
+       the threshold, and a history that starts again after it
+     - Jobs, Layer descriptors, Loop order and pipeline, Pooling and
+       scoring, Smoother, Rewind buffer; DR-7, DR-9
 
 A run that fails because the RTL disagrees with the specification stays in the
-plan and is listed in ``tb/pending`` with the reason.
+plan and is listed with the reason in the project's list of open items
+(``signoff/pending``).
+
+Vectors for the added cases
+---------------------------
+
+Besides the reference vectors, the generator writes the files below, and
+workload words 24 to 50 give their addresses and the expected scalars.
+
+.. list-table:: Added vector files in tests/cases
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``stream_audio.hex``
+     - 320 samples: a quiet frame, a chirp from 100 Hz to 7.2 kHz whose
+       amplitude decays from 640, then a loud frame, a full-scale square wave
+       at 1 kHz
+   * - ``stream_expected.hex``
+     - 128 features: the quiet frame from cleared filter state, two frames
+       of streamed audio samples 0 to 159 that follow it, then the loud
+       frame
+   * - ``pool_embedding_expected.hex``
+     - the 64 embedding bytes of the long ``POOL``, then those of the short
+       one
+   * - ``short_layers.hex``
+     - the W lines of the one-input schedule from its first line on (the
+       same at 8 and 16 lanes)
+   * - ``short_input.hex``
+     - the schedule's input bytes in A0
+   * - ``short_expected.hex``
+     - the first layer's output in A1, then the second layer's in A0
+
+.. list-table:: Workload words 24 to 50
+   :header-rows: 1
+   :widths: 12 88
+
+   * - word
+     - contents
+   * - 24
+     - W line of the long ``POOL`` descriptor (an ``END`` follows it)
+   * - 25 to 28
+     - its steps (255), h base in A0, score base in A1 and embedding address
+       in A0, which lies in the same column of 64 as the h base so that no
+       later channel reads an embedding byte
+   * - 29, 30
+     - its voiceprint line and count (those of the reference ``POOL``)
+   * - 31
+     - expected ``RESULT`` bits 11:0
+   * - 32 to 34
+     - expected ``DOT0``, ``DOT1`` and ``EMB_NORM``
+   * - 35, 36
+     - first W line and line count of the one-input schedule
+   * - 37, 38
+     - A0 byte address and length of its input
+   * - 39 to 42
+     - A1 address and length of the first layer's output, A0 address and
+       length of the second's
+   * - 43 to 46
+     - steps (2), h base, score base and embedding address of the short
+       ``POOL``, which uses the same descriptor line and voiceprints
+   * - 47 to 50
+     - its expected ``RESULT`` bits 11:0, ``DOT0``, ``DOT1`` and
+       ``EMB_NORM``
+
+The long ``POOL`` reads every byte of both banks. The model takes the banks as
+the reference detector and verifier leave them, and A1 bytes 3,968 to 4,095,
+which no reference layer writes, as zero, so the bench clears them first. The
+short ``POOL`` runs next, on the banks as the long one leaves them.
+
+Mutants
+-------
+
+The mutant runs of sign-off start every run from all ones where it passes
+from there, which is every run of this bench. The survivors of the last run
+are listed here with the reason that no port-level test reaches them.
+
+.. list-table:: Survivors
+   :header-rows: 1
+   :widths: 34 66
+
+   * - mutant
+     - reason
+   * - ``mbist_fail`` cleared while ``mbist_en`` is still high
+     - shows only after a failing memory; the kit's models never fail, and
+       no access from the ports can disturb the march
+   * - BIST write enable of FB stuck at 1, BIST read of A0 stuck at 0
+     - a read of the march writes the value that it expects, and the model
+       writes through, so both change only what a faulty macro would report
+   * - test enable of the array clock gate stuck at 1
+     - keeps the array branch clocked; every flop there is idle or reloaded
+       on each edge, so only the power changes
+   * - broadcast byte of the lanes not reset
+     - reloaded on every array edge and used only through registers whose
+       valid flags are reset
+   * - ``copy_wait`` of the feature window held at 0
+     - needs a frame end within the four cycles of the previous frame's
+       write after a job, which the ports cannot place to the cycle
+   * - ``host_issue`` inverted for the F operation address
+     - the address register already holds the host address from the cycle
+       before, since every case that loads another address refuses the host
+

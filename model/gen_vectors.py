@@ -120,6 +120,21 @@ def synthetic_audio(length, rng):
     return samples
 
 
+def quiet_audio():
+    samples = []
+    phase = 0.0
+    for n in range(gm.FRAME_SAMPLES):
+        frequency = 100.0 * (7200.0 / 100.0) ** (n / (gm.FRAME_SAMPLES - 1))
+        phase += 2 * math.pi * frequency / SAMPLE_RATE
+        amplitude = QUIET_PEAK * math.exp(-QUIET_DECAY * n / gm.FRAME_SAMPLES)
+        samples.append(gm.sat16(int(round(amplitude * math.sin(phase)))))
+    return samples
+
+
+def loud_audio():
+    return [32767 if (n // LOUD_HALF_PERIOD) % 2 == 0 else -32768 for n in range(gm.FRAME_SAMPLES)]
+
+
 # Reference schedules
 
 @dataclass
@@ -175,6 +190,38 @@ VERIFIER = (
 )
 
 POOL_STEPS = 60
+
+# Extra cases: a POOL over more than 128 steps, whose addresses wrap within
+# the banks, and a schedule of one-input layers, whose steps are shorter than
+# a drain of the shadow registers
+LONG_POOL_LINE = 1920
+LONG_POOL_STEPS = 255
+LONG_POOL_H_BASE = 0x025
+LONG_POOL_SCORE_BASE = 0x3C1
+LONG_POOL_EMBEDDING = 0x7E5
+A1_UNWRITTEN = 3968
+SHORT_LINE = 1888
+SHORT_INPUT_BASE = 0x100
+
+SHORT_LAYERS = (
+    Layer("S1", CONV, 1, 3, 1, 16, 20, A0, A1, src_base=SHORT_INPUT_BASE, dst_base=0x200),
+    Layer("S2", DEPTHWISE, 1, 1, 16, 16, 20, A1, A0, relu=0, src_base=0x200, dst_base=0x400),
+)
+
+# POOL over two steps, shorter than the divider of the previous channel
+SHORT_POOL_STEPS = 2
+SHORT_POOL_H_BASE = 0x600
+SHORT_POOL_SCORE_BASE = 0x208
+SHORT_POOL_EMBEDDING = 0xC40
+
+# Quiet frame: a chirp from 100 Hz to 7.2 kHz whose amplitude decays from 640,
+# so that the band energies fall through every exponent from 13 to 0
+QUIET_PEAK = 640.0
+QUIET_DECAY = 3.0
+
+# Loud frame: a full-scale square wave at 1 kHz, whose fundamental drives the
+# bands around it past both ends of the 16-bit output
+LOUD_HALF_PERIOD = 8
 
 
 # Calibration
@@ -312,6 +359,74 @@ def unrelated_voiceprint(embedding, rng):
             return values
 
 
+# Extra cases
+
+def build_short_schedule(rng):
+    """One-input layers from random A0 bytes, calibrated like the reference layers."""
+    inputs = [rng.int8() for _ in range(SHORT_LAYERS[0].descriptor().input_steps())]
+    activations = [[value] for value in inputs]
+    built = []
+    for layer in SHORT_LAYERS:
+        weights = random_weights(layer, rng)
+        if layer.op == CONV:
+            sums = gm.conv_sums(activations, weights, layer.taps, layer.stride, layer.steps)
+        else:
+            sums = gm.depthwise_sums(activations, weights, layer.taps, layer.steps)
+        parameters = calibrate(sums, layer, rng)
+        activations = gm.requantize_rows(sums, parameters, layer.relu)
+        built.append((layer, weights, parameters, activations))
+
+    # a layer with no output channels comes first and writes nothing
+    empty = Layer("S0", CONV, 1, 1, 1, 0, 4, A0, A1, src_base=SHORT_INPUT_BASE, dst_base=0x200)
+    images = {}
+    for lanes in (16, 8):
+        memory = gm.WeightMemory()
+        memory.store_descriptor(SHORT_LINE, empty.descriptor())
+        next_line = SHORT_LINE + len(SHORT_LAYERS) + 2
+        next_line = place_schedule(memory, built, SHORT_LINE + 1, next_line, lanes)
+        memory.store_descriptor(SHORT_LINE + len(SHORT_LAYERS) + 1, gm.Descriptor())
+        images[lanes] = (memory, next_line - SHORT_LINE)
+    # one input per output puts every weight word in the same place at 8 and 16 lanes
+    assert images[16][0].data == images[8][0].data
+    memory, lines = images[16]
+
+    expected = []
+    for lanes in (16, 8):
+        sequencer = gm.Sequencer(memory, gm.FeatureWindow(), lanes)
+        for offset, value in enumerate(inputs):
+            sequencer.banks[A0][SHORT_INPUT_BASE + offset] = value & 0xFF
+        result = sequencer.run_job(SHORT_LINE)
+        assert result.error == 0
+        outputs = []
+        for layer in SHORT_LAYERS:
+            outputs += list(sequencer.bank_bytes(layer.dst, layer.dst_base, layer.steps * layer.cout))
+        expected.append(outputs)
+    assert expected[0] == expected[1]
+    assert [[gm.to_signed(value, 8) for value in expected[0][:16]]] == built[0][3][:1]
+    return memory, lines, inputs, expected[0]
+
+
+def extra_pools(memory, sequencer, voiceprint_line, count):
+    """POOL over LONG_POOL_STEPS, then over SHORT_POOL_STEPS, on the banks that the reference verifier leaves."""
+    long_descriptor = gm.Descriptor(op=gm.OP_POOL, src=A0, dst=A1, cin=gm.EMBEDDING_SIZE, steps=LONG_POOL_STEPS,
+                                    src_base=LONG_POOL_H_BASE, dst_base=LONG_POOL_SCORE_BASE,
+                                    weights=voiceprint_line, embedding=LONG_POOL_EMBEDDING, count=count)
+    short_descriptor = gm.Descriptor(op=gm.OP_POOL, src=A0, dst=A1, cin=gm.EMBEDDING_SIZE, steps=SHORT_POOL_STEPS,
+                                     src_base=SHORT_POOL_H_BASE, dst_base=SHORT_POOL_SCORE_BASE,
+                                     weights=voiceprint_line, embedding=SHORT_POOL_EMBEDDING, count=count)
+    assert gm.descriptor_error(long_descriptor) == 0 and gm.descriptor_error(short_descriptor) == 0
+    # Each embedding byte lands where no later channel of its own POOL reads:
+    # the long one in its channel's own column, the short one outside its rows.
+    assert (LONG_POOL_EMBEDDING - LONG_POOL_H_BASE) % gm.EMBEDDING_SIZE == 0
+    short_rows = range(SHORT_POOL_H_BASE, SHORT_POOL_H_BASE + SHORT_POOL_STEPS * gm.EMBEDDING_SIZE)
+    assert SHORT_POOL_EMBEDDING not in short_rows and SHORT_POOL_EMBEDDING + 63 not in short_rows
+    banks = {bank: bytearray(data) for bank, data in sequencer.banks.items()}
+    assert not any(banks[A1][A1_UNWRITTEN:])
+    pool_sequencer = gm.Sequencer(memory, sequencer.window)
+    pool_sequencer.banks = banks
+    return [pool_sequencer.run_pool(long_descriptor, THETA), pool_sequencer.run_pool(short_descriptor, THETA)]
+
+
 # Output files
 
 def write_hex(path, words, digits):
@@ -398,6 +513,19 @@ def generate(output):
     assert not gm.accept_rule(pool.dots[0], pool.ee, pool.vv[0], reject_theta)
     assert gm.accept_rule(pool.dots[0], pool.ee, pool.vv[0], reject_theta - 1)
 
+    # extra cases
+    quiet = quiet_audio()
+    loud = loud_audio()
+    stream_frames = gm.Filterbank(coefficients).frames(quiet + stream[:gm.FRAME_SAMPLES] * 2 + loud)
+    quiet_energies = gm.Filterbank(coefficients)
+    for sample in quiet:
+        energies = quiet_energies.push_sample(sample)
+    exponents = {energy.bit_length() - 1 for energy in energies}
+    assert set(range(-1, 13)) <= exponents, sorted(exponents)
+    voiceprint_line = memory.descriptor(VER_SCHEDULE + len(verifier)).weights
+    long_result, short_result = extra_pools(memory, sequencer, voiceprint_line, len(voiceprints))
+    short_memory, short_lines, short_inputs, short_expected = build_short_schedule(rng)
+
     workload = [0] * 64
     workload[0] = lines
     workload[1] = DET_SCHEDULE
@@ -420,6 +548,33 @@ def generate(output):
     workload[21] = ver.dense_cycles
     workload[22] = runs[8][2].dense_cycles
     workload[23] = reject_theta
+    workload[24] = LONG_POOL_LINE
+    workload[25] = LONG_POOL_STEPS
+    workload[26] = LONG_POOL_H_BASE
+    workload[27] = LONG_POOL_SCORE_BASE
+    workload[28] = LONG_POOL_EMBEDDING
+    workload[29] = voiceprint_line
+    workload[30] = len(voiceprints)
+    workload[31] = gm.result_register(long_result.accept, long_result.match_index, long_result.compared, 0, 0)
+    workload[32] = long_result.dots[0] & 0xFFFF_FFFF
+    workload[33] = long_result.dots[1] & 0xFFFF_FFFF
+    workload[34] = long_result.ee
+    workload[35] = SHORT_LINE
+    workload[36] = short_lines
+    workload[37] = SHORT_INPUT_BASE
+    workload[38] = len(short_inputs)
+    workload[39] = SHORT_LAYERS[0].dst_base
+    workload[40] = SHORT_LAYERS[0].steps * SHORT_LAYERS[0].cout
+    workload[41] = SHORT_LAYERS[1].dst_base
+    workload[42] = SHORT_LAYERS[1].steps * SHORT_LAYERS[1].cout
+    workload[43] = SHORT_POOL_STEPS
+    workload[44] = SHORT_POOL_H_BASE
+    workload[45] = SHORT_POOL_SCORE_BASE
+    workload[46] = SHORT_POOL_EMBEDDING
+    workload[47] = gm.result_register(short_result.accept, short_result.match_index, short_result.compared, 0, 0)
+    workload[48] = short_result.dots[0] & 0xFFFF_FFFF
+    workload[49] = short_result.dots[1] & 0xFFFF_FFFF
+    workload[50] = short_result.ee
 
     os.makedirs(output, exist_ok=True)
 
@@ -437,9 +592,15 @@ def generate(output):
     write_hex(path("frame_expected.hex"), new_frame, 2)
     write_hex(path("embedding_expected.hex"), embedding, 2)
     write_hex(path("descriptor_errors.hex"), [d.encode() for d in error_descriptors()], 32)
+    write_hex(path("stream_audio.hex"), quiet + loud, 4)
+    write_hex(path("stream_expected.hex"), [value for frame in stream_frames for value in frame], 2)
+    write_hex(path("pool_embedding_expected.hex"), long_result.embedding + short_result.embedding, 2)
+    write_hex(path("short_layers.hex"), [short_memory.line_value(SHORT_LINE + line) for line in range(short_lines)], 32)
+    write_hex(path("short_input.hex"), short_inputs, 2)
+    write_hex(path("short_expected.hex"), short_expected, 2)
 
     return dict(workload=workload, detector=detector, verifier=verifier, det=det, ver=ver,
-                lines=lines, coefficients=coefficients)
+                lines=lines, coefficients=coefficients, pools=(long_result, short_result), stream_frames=stream_frames)
 
 
 def main():

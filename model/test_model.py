@@ -423,6 +423,12 @@ def test_vectors_regenerate_exactly(tmp_path):
     ("frame_expected.hex", 32, 2),
     ("embedding_expected.hex", 64, 2),
     ("descriptor_errors.hex", 8, 32),
+    ("stream_audio.hex", 320, 4),
+    ("stream_expected.hex", 128, 2),
+    ("pool_embedding_expected.hex", 128, 2),
+    ("short_layers.hex", 22, 32),
+    ("short_input.hex", 58, 2),
+    ("short_expected.hex", 640, 2),
 ])
 def test_vector_shapes(name, lines, digits):
     with open(os.path.join(CASES, name)) as handle:
@@ -482,11 +488,110 @@ def test_vectors_replay_from_files():
     assert 0 <= address <= gm.BANK_BYTES - 64
     assert [gm.to_signed(value, 8) for value in sequencer.bank_bytes(gm.BANK_A0, address, 64)] == embedding
 
+    pool_replay(workload, sequencer)
+
     rejected = sequencer.run_verifier(workload[2], workload[23])
     assert not rejected.accept
     assert rejected.pool.match_index == gm.NO_MATCH
     assert sequencer.run_verifier(workload[2], workload[23] - 1).accept
-    assert not any(workload[24:])
+    assert not any(workload[51:])
+
+
+def pool_replay(workload, sequencer):
+    """The POOLs over 255 and over 2 steps, on the banks that the reference verifier left."""
+    assert workload[25] >= 130 and workload[43] == 2
+    assert workload[30] == sequencer.memory.descriptor(workload[2] + 6).count
+    saved = {bank: bytearray(data) for bank, data in sequencer.banks.items()}
+    # the bench clears the end of A1, which no reference layer writes
+    assert not any(sequencer.banks[gm.BANK_A1][3968:])
+    embeddings = read_hex("pool_embedding_expected.hex")
+    for index, first in enumerate((25, 43)):
+        pool = gm.Descriptor(op=gm.OP_POOL, src=gm.BANK_A0, dst=gm.BANK_A1, cin=64, steps=workload[first],
+                             src_base=workload[first + 1], dst_base=workload[first + 2], weights=workload[29],
+                             embedding=workload[first + 3], count=workload[30])
+        assert gm.descriptor_error(pool) == 0
+        results = workload[first + 6:first + 10] if index == 0 else workload[first + 4:first + 8]
+        result = sequencer.run_pool(pool, workload[5])
+        assert gm.result_register(result.accept, result.match_index, result.compared, 0, 0) == results[0]
+        assert [dot & 0xFFFF_FFFF for dot in result.dots] == results[1:3]
+        assert result.ee == results[3]
+        embedding = [gm.to_signed(value, 8) for value in embeddings[64 * index:64 * index + 64]]
+        assert result.embedding == embedding
+        stored = sequencer.bank_bytes(gm.BANK_A0, workload[first + 3], 64)
+        assert [gm.to_signed(value, 8) for value in stored] == embedding
+    # rows past the end of the bank are read again from its start
+    h = sequencer.read_steps(gm.BANK_A0, workload[26], workload[25], 64)
+    assert h[64] == h[0]
+    sequencer.banks = saved
+
+
+def test_quiet_frame_and_stream():
+    workload = read_hex("workload.hex")
+    coefficients = [gm.decode_coefficient_word(word) for word in read_hex("fb_coef.hex")]
+    audio = [gm.to_signed(value, 16) for value in read_hex("audio.hex")]
+    samples = [gm.to_signed(value, 16) for value in read_hex("stream_audio.hex")]
+    quiet = samples[:workload[18]]
+    loud = samples[workload[18]:]
+    assert max(abs(value) for value in quiet) <= 640
+    assert sorted(set(loud)) == [-32768, 32767]
+    frames = gm.Filterbank(coefficients).frames(quiet + audio[:160] * 2 + loud)
+    expected = [gm.to_signed(value, 8) for value in read_hex("stream_expected.hex")]
+    assert [value for frame in frames for value in frame] == expected
+
+    # the quiet frame reaches every exponent from 0 to 12, and zero energy
+    exponents = {(value + 128) // 8 for value in frames[0]}
+    assert set(range(13)) <= exponents
+    assert -128 in frames[0]
+    filterbank = gm.Filterbank(coefficients)
+    for sample in quiet:
+        energies = filterbank.push_sample(sample)
+    assert any(256 <= energy < 512 for energy in energies)
+    assert 0 in energies
+
+    # the frames after the quiet one start from its filter state
+    assert frames[1] != [gm.to_signed(value, 8) for value in read_hex("frame_expected.hex")]
+
+    # the loud frame saturates a band output at both ends
+    filterbank = gm.Filterbank(coefficients)
+    for sample in quiet + audio[:160] * 2:
+        filterbank.push_sample(sample)
+    outputs = set()
+    for sample in loud:
+        x2 = filterbank.x2
+        for band, (b0, a1, a2) in enumerate(filterbank.coefficients):
+            acc = b0 * (sample - x2) - a1 * filterbank.y1[band] - a2 * filterbank.y2[band]
+            outputs.add((acc + (1 << 13)) >> 14)
+        filterbank.push_sample(sample)
+    assert max(outputs) > 32767 and min(outputs) < -32768
+
+
+def test_short_schedule():
+    """One-input layers: the same W lines at 8 and 16 lanes, outputs from the files."""
+    workload = read_hex("workload.hex")
+    lines = read_hex("short_layers.hex")
+    assert len(lines) == workload[36]
+    assert workload[35] + workload[36] <= workload[24]
+    inputs = read_hex("short_input.hex")
+    expected = read_hex("short_expected.hex")
+    assert len(inputs) == workload[38]
+    assert len(expected) == workload[40] + workload[42]
+    image = gm.WeightMemory()
+    for offset, value in enumerate(lines):
+        image.set_line(workload[35] + offset, value.to_bytes(16, "little"))
+    first = image.descriptor(workload[35])
+    assert first.op == gm.OP_CONV and first.cout == 0
+    for lanes in (16, 8):
+        sequencer = gm.Sequencer(image, gm.FeatureWindow(), lanes)
+        for offset, value in enumerate(inputs):
+            sequencer.banks[gm.BANK_A0][workload[37] + offset] = value
+        result = sequencer.run_job(workload[35])
+        assert result.error == 0
+        assert len(result.layers) == 3
+        outputs = (sequencer.bank_bytes(gm.BANK_A1, workload[39], workload[40])
+                   + sequencer.bank_bytes(gm.BANK_A0, workload[41], workload[42]))
+        assert list(outputs) == expected
+        for _, descriptor in result.layers:
+            assert descriptor.taps * max(descriptor.cin if descriptor.op == gm.OP_CONV else 1, 1) == 1
 
 
 def test_lanes8_image_gives_the_same_results():

@@ -134,6 +134,12 @@ module gopak_tb;
   logic [7:0]   embedding_expected [0:63];
   logic [127:0] descriptor_errors [0:15];
   int           error_codes;
+  logic [15:0]  stream_audio [0:319];
+  logic [7:0]   stream_expected [0:127];
+  logic [7:0]   pool_embedding_expected [0:127];
+  logic [127:0] short_layers [0:63];
+  logic [7:0]   short_input [0:255];
+  logic [7:0]   short_expected [0:1023];
 
   // SPI host state
   logic [7:0] spi_tx [0:4095];
@@ -233,6 +239,37 @@ module gopak_tb;
   always @(posedge mbist_done) begin
     if (checks_armed && mbist_en !== 1'b1) begin
       fail("mbist_done rose while mbist_en is low");
+    end
+  end
+
+  // From the rise of mbist_done until mbist_en falls, mbist_done and
+  // mbist_fail hold their values, and both are low again four cycles after
+  // mbist_en falls. The constraints time both outputs as two-cycle paths,
+  // which is safe only while this check passes.
+  bit   self_test_held = 1'b0;
+  logic self_test_fail;
+
+  always @(posedge clk) begin
+    if (checks_armed && mbist_en === 1'b1 && mbist_done === 1'b1 && !self_test_held) begin
+      self_test_held = 1'b1;
+      self_test_fail = mbist_fail;
+    end else if (self_test_held && mbist_en === 1'b1) begin
+      if (mbist_done !== 1'b1 || mbist_fail !== self_test_fail) begin
+        fail($sformatf("mbist_done %b and mbist_fail %b changed before mbist_en fell (held %b)", mbist_done,
+                       mbist_fail, self_test_fail));
+        self_test_held = 1'b0;
+      end
+    end
+  end
+
+  always @(negedge mbist_en) begin
+    if (checks_armed) begin
+      self_test_held = 1'b0;
+      repeat (4) @(posedge clk);
+      #1;
+      if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) begin
+        fail($sformatf("mbist_done %b and mbist_fail %b four cycles after mbist_en fell", mbist_done, mbist_fail));
+      end
     end
   end
 
@@ -698,6 +735,17 @@ module gopak_tb;
     i2s_busy = 1'b0;
   endtask
 
+  logic [15:0] play_buffer [0:1023];
+
+  task automatic i2s_play_buffer(input int count);
+    i2s_busy = 1'b1;
+    i2s_lead_in();
+    for (int n = 0; n < count; n++) begin
+      i2s_sample(play_buffer[n]);
+    end
+    i2s_busy = 1'b0;
+  endtask
+
   // ---------------------------------------------------------------------------
   // Vectors and loading
 
@@ -725,6 +773,12 @@ module gopak_tb;
       error_codes++;
     end
     expect_true(error_codes >= 7, $sformatf("%0d descriptor error lines", error_codes));
+    $readmemh({CASES, "stream_audio.hex"}, stream_audio);
+    $readmemh({CASES, "stream_expected.hex"}, stream_expected);
+    $readmemh({CASES, "pool_embedding_expected.hex"}, pool_embedding_expected);
+    $readmemh({CASES, "short_layers.hex"}, short_layers, 0, int'(workload[36]) - 1);
+    $readmemh({CASES, "short_input.hex"}, short_input, 0, int'(workload[38]) - 1);
+    $readmemh({CASES, "short_expected.hex"}, short_expected, 0, int'(workload[40] + workload[42]) - 1);
     expect_true(workload[0] > 0 && workload[0] <= 2048, $sformatf("workload word 0 (W lines) is %0d", workload[0]));
     expect_equal("workload word 18 (samples in a frame)", workload[18], 32'd160);
   endtask
@@ -868,6 +922,7 @@ module gopak_tb;
     int          trigger_offset;
 
     load_vectors();
+    wait_init();
     program_workload();
     reg_read(REG_REWIND_PTR, start_pointer);
 
@@ -1339,7 +1394,90 @@ module gopak_tb;
     reg_write(REG_DET_FRAMES, 32'd32);
   endtask
 
+  // A0 and A1 take the first accesses after power-up, before anything else
+  // clocks the array branch, so that a pipeline flop which the reset missed
+  // shows as a write of its own
+  task automatic power_up_checks();
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int i = 0; i < 16; i++) begin
+        spi_tx[i] = 8'(8'hA1 + 8'(16 * bank + i));
+      end
+      spi_write((bank == 0) ? A0_BASE : A1_BASE, 16);
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      spi_read((bank == 0) ? A0_BASE : A1_BASE, 16);
+      for (int i = 0; i < 16; i++) begin
+        expect_equal($sformatf("A%0d byte %0d written first after power-up", bank, i), spi_rx[i],
+                     8'(8'hA1 + 8'(16 * bank + i)));
+      end
+    end
+  endtask
+
+  // In test_mode the SPI flops shift on clk and their frame runs from the
+  // release of rst_n to the next reset, whatever spi_cs_n does. Each MOSI bit
+  // is held only from 3 ns before to 2 ns after its rising edge, with its
+  // inverse in between, so flops that sampled on the falling edge would see
+  // another command and write nothing.
+  task automatic test_mode_write();
+    logic [127:0] line;
+    logic [127:0] expected;
+    logic [7:0]   frame_bytes [0:9];
+    logic [23:0]  address;
+    logic         mosi_bit;
+    int           line_index;
+
+    line_index = 1999;
+    line = 128'h0F1E_2D3C_4B5A_6978_8796_A5B4_C3D2_E1F0;
+    w_line_write(line_index, line);
+    address = W_BASE + 24'(16 * line_index);
+    frame_bytes[0] = SPI_WRITE;
+    frame_bytes[1] = address[23:16];
+    frame_bytes[2] = address[15:8];
+    frame_bytes[3] = address[7:0];
+    frame_bytes[4] = ~line[7:0];
+    // the bytes after the first carry the values already there, since a
+    // byte that comes before the core has finished the last one is dropped
+    for (int i = 1; i < 6; i++) begin
+      frame_bytes[4 + i] = line[8*i +: 8];
+    end
+
+    // the last byte of the frame above must be performed before the reset
+    #(2000.0);
+    @(posedge clk);
+    rst_n = 1'b0;
+    #(reset_min_ns());
+    test_mode = 1'b1;
+    @(posedge clk);
+    #(period_ns - 3.0);
+    spi_mosi = frame_bytes[0][7];
+    #(1.0);
+    rst_n = 1'b1;
+    for (int n = 0; n < 80; n++) begin
+      mosi_bit = frame_bytes[n / 8][7 - n % 8];
+      spi_mosi = mosi_bit;
+      @(posedge clk);
+      #(2.0);
+      spi_mosi = ~mosi_bit;
+      #(period_ns - 5.0);
+    end
+    spi_mosi = 1'b0;
+    rst_n = 1'b0;
+    #(reset_min_ns());
+    test_mode = 1'b0;
+    #(reset_min_ns());
+    rst_n = 1'b1;
+    wait_init();
+
+    expected = line;
+    expected[7:0] = ~line[7:0];
+    w_line_read(line_index, line);
+    expect_equal("W line written by a frame in test_mode, bytes 0 to 7", line[63:0], expected[63:0]);
+    expect_equal("W line written by a frame in test_mode, bytes 8 to 15", line[127:64], expected[127:64]);
+    check_reset_values("after the test_mode frame and a reset", 1'b1);
+  endtask
+
   task automatic test_spi();
+    power_up_checks();
     wait_init();
     check_reset_values("after reset", 1'b1);
     spi_register_checks();
@@ -1347,6 +1485,7 @@ module gopak_tb;
     spi_memory_checks();
     spi_refusal_checks();
     spi_cs_phase_sweep();
+    test_mode_write();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1811,6 +1950,20 @@ module gopak_tb;
 
   task automatic test_mbist();
     logic [127:0] line;
+    logic [31:0] value;
+    wait_init();
+
+    // self-test cut short
+    mbist_en = 1'b1;
+    wait_cycles(3000);
+    mbist_en = 1'b0;
+    for (int n = 0; n < 100 && mbist_done === 1'b0; n++) begin
+      @(posedge clk);
+    end
+    expect_equal("mbist_done after a self-test cut short", mbist_done, 1'b0);
+    reg_read(REG_MBIST, value);
+    expect_equal("MBIST done bit after a self-test cut short", value[16], 1'b0);
+    core_reset(reset_min_ns());
     wait_init();
 
     run_self_test("self-test from idle");
@@ -1897,6 +2050,112 @@ module gopak_tb;
     check_rewind_audio(pointer + 160, 160, 0, "rewind after privacy");
     status_read(status);
     expect_equal("frame_dropped after privacy", status & ST_FRAME_DROPPED, 32'h0);
+
+    quiet_and_dropped_frames();
+  endtask
+
+  // Frame slot against the model's stream
+  task automatic check_stream_slot(input int slot, input int frame, input string what);
+    spi_read(F_BASE + 24'(32 * slot), 32);
+    for (int c = 0; c < 32; c++) begin
+      if (spi_rx[c] !== stream_expected[32 * frame + c]) begin
+        fail($sformatf("%s: F slot %0d band %0d is 0x%02h, expected 0x%02h", what, slot, c, spi_rx[c],
+                       stream_expected[32 * frame + c]));
+        return;
+      end
+    end
+  endtask
+
+  // Quiet frame, then a held frame replaced by the next
+  task automatic quiet_and_dropped_frames();
+    logic [31:0] status;
+    logic [31:0] frames;
+    logic [31:0] lanes;
+    int          slot;
+    int          first;
+
+    // filter state cleared by privacy
+    gpio_in = 1'b1;
+    #(2000.0);
+    gpio_in = 1'b0;
+    #(2000.0);
+    reg_read(REG_FRAMES, frames);
+    expect_equal("FRAMES valid count after privacy", frames[7:0], 8'd0);
+    slot = frames[14:8];
+
+    // over 150,000 multiply cycles at either lane count
+    reg_read(REG_LANES, lanes);
+    w_line_write(1100, descriptor(1, 0, 1, 0, 0, 32, 2 * int'(lanes), 15, 1, 170, 0, 0, 0, 1008));
+    w_line_write(1101, 128'h0);
+    reg_write(REG_DET_SCHEDULE, 1100);
+
+    for (int n = 0; n < 160; n++) begin
+      play_buffer[n] = stream_audio[n];
+      play_buffer[160 + n] = audio[n];
+      play_buffer[320 + n] = audio[n];
+    end
+    first = i2s_sent;
+    fork
+      i2s_play_buffer(480);
+    join_none
+
+    // the quiet frame is written by now, and the next one ends 20 samples on
+    wait (i2s_sent >= first + 300);
+    command(CMD_RUN_DETECTOR);
+    status_read(status);
+    expect_equal("seq_busy across two frame ends", status & ST_SEQ_BUSY, ST_SEQ_BUSY);
+    fb_reads_while_listening();
+    wait (!i2s_busy);
+    status_read(status);
+    expect_equal("seq_busy after the second frame end", status & ST_SEQ_BUSY, ST_SEQ_BUSY);
+    wait_idle(4.0e6, "long job across two frame ends");
+    #(2000.0);
+
+    status_read(status);
+    expect_equal("STATUS.frame_dropped after a held frame was replaced", status & ST_FRAME_DROPPED, ST_FRAME_DROPPED);
+    reg_expect(REG_FRAMES, {17'd0, 7'(slot + 2), 8'd1}, "FRAMES after a held frame was replaced");
+    check_stream_slot((slot + 1) % 128, 0, "quiet frame");
+    check_stream_slot((slot + 2) % 128, 2, "frame that replaced a held frame");
+    clear_errors();
+    status_read(status);
+    expect_equal("STATUS.frame_dropped after clear_errors", status & ST_FRAME_DROPPED, 32'h0);
+
+    // loud frame
+    for (int n = 0; n < 160; n++) begin
+      play_buffer[n] = stream_audio[160 + n];
+    end
+    i2s_play_buffer(160);
+    wait_frames_valid(2, "loud frame");
+    check_stream_slot((slot + 3) % 128, 3, "loud frame");
+  endtask
+
+  // FB reads while samples are filtered. A read frame also asks for the
+  // byte after the one it reads, so a conflict may come with a good byte.
+  task automatic fb_reads_while_listening();
+    logic [31:0] status;
+    logic [7:0]  value;
+    int          refused;
+    int          performed;
+
+    refused = 0;
+    performed = 0;
+    clear_errors();
+    for (int n = 0; n < 24; n++) begin
+      #(real'(random_range(0, 200)) * period_ns);
+      spi_read_byte(FB_BASE, value);
+      status_read(status);
+      if (value === 8'h00) begin
+        expect_equal("STATUS.conflict after an FB read that returned zero", status & ST_CONFLICT, ST_CONFLICT);
+        refused++;
+      end else begin
+        expect_equal("FB byte 0 read while listening", value, fb_coef[0][7:0]);
+        performed++;
+      end
+      clear_errors();
+    end
+    $display("NOTE FB reads while listening: %0d refused, %0d performed", refused, performed);
+    expect_true(refused > 0 && performed > 0, $sformatf("FB reads while listening: %0d refused, %0d performed",
+                                                         refused, performed));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1934,6 +2193,168 @@ module gopak_tb;
     end
   endtask
 
+  // One-input schedule against the model
+  task automatic short_schedule_run(input string what);
+    int lines;
+    int first_bytes;
+    logic [31:0] status;
+
+    lines = workload[36];
+    for (int l = 0; l < lines; l++) begin
+      for (int i = 0; i < 16; i++) begin
+        spi_tx[16*l + i] = short_layers[l][8*i +: 8];
+      end
+    end
+    spi_write(W_BASE + 24'(16 * workload[35]), 16 * lines);
+    for (int i = 0; i < workload[38]; i++) begin
+      spi_tx[i] = short_input[i];
+    end
+    spi_write(A0_BASE + 24'(workload[37]), workload[38]);
+    clear_errors();
+    reg_write(REG_DET_SCHEDULE, workload[35]);
+    command(CMD_RUN_DETECTOR);
+    #(2000.0);
+    wait_idle(2.0e6, what);
+    status_read(status);
+    expect_equal({what, ": STATUS.error"}, status & ST_ERROR, 32'h0);
+
+    first_bytes = workload[40];
+    spi_read(A1_BASE + 24'(workload[39]), first_bytes);
+    for (int i = 0; i < first_bytes; i++) begin
+      if (spi_rx[i] !== short_expected[i]) begin
+        fail($sformatf("%s: one-input CONV output byte %0d is 0x%02h, expected 0x%02h", what, i, spi_rx[i],
+                       short_expected[i]));
+        break;
+      end
+    end
+    spi_read(A0_BASE + 24'(workload[41]), workload[42]);
+    for (int i = 0; i < workload[42]; i++) begin
+      if (spi_rx[i] !== short_expected[first_bytes + i]) begin
+        fail($sformatf("%s: one-tap DEPTHWISE output byte %0d is 0x%02h, expected 0x%02h", what, i, spi_rx[i],
+                       short_expected[first_bytes + i]));
+        break;
+      end
+    end
+  endtask
+
+  // Output channels off a multiple of LANES
+  task automatic output_channel_cases(input int line);
+    int counts [0:4];
+    int lanes;
+    logic [31:0] value;
+
+    reg_read(REG_LANES, value);
+    lanes = value;
+    counts = '{9, 10, 12, 17, 24};
+    for (int i = 0; i < 5; i++) begin
+      run_error_case(line, descriptor(1, 1, 2, 1, 0, 16, counts[i], 1, 1, 13, 0, 0, 0, 1008),
+                     (counts[i] % lanes == 0) ? 0 : 3, 1'b0, $sformatf("CONV with %0d output channels", counts[i]));
+    end
+  endtask
+
+  // POOL from the workload words against the model
+  task automatic pool_check(input int index);
+    logic [127:0] line;
+    logic [31:0]  status;
+    logic [31:0]  result;
+    logic [31:0]  expected [0:3];
+    int           first;
+    string        what;
+
+    first = (index == 0) ? 25 : 43;
+    for (int i = 0; i < 4; i++) begin
+      expected[i] = workload[((index == 0) ? 31 : 47) + i];
+    end
+    what = $sformatf("POOL over %0d steps", workload[first]);
+    line = descriptor(3, 1, 2, 0, 0, 64, 0, 0, 0, workload[first], workload[first + 1], workload[first + 2],
+                      workload[29], 0);
+    line[90:79] = workload[first + 3][11:0];
+    line[94:91] = workload[30][3:0];
+    w_line_write(workload[24], line);
+    w_line_write(workload[24] + 1, 128'h0);
+    reg_write(REG_VER_SCHEDULE, workload[24]);
+    reg_write(REG_THETA, workload[5]);
+    clear_errors();
+    command(CMD_RUN_VERIFIER);
+    #(2000.0);
+    wait_idle(4.0e6, what);
+
+    status_read(status);
+    expect_equal({what, ": STATUS.error"}, status & ST_ERROR, 32'h0);
+    expect_equal({what, ": STATUS.accept"}, (status & ST_ACCEPT) != 0, expected[0][0]);
+    reg_read(REG_RESULT, result);
+    expect_equal({what, ": RESULT bits 11:0"}, result[11:0], expected[0][11:0]);
+    reg_expect(REG_DOT0, expected[1], {what, ": DOT0"});
+    reg_expect(REG_DOT0 + 8'd4, expected[2], {what, ": DOT1"});
+    reg_expect(REG_DOT0 + 8'd8, 32'h0, {what, ": DOT2"});
+    reg_expect(REG_DOT0 + 8'd12, 32'h0, {what, ": DOT3"});
+    reg_expect(REG_EMB_NORM, expected[3], {what, ": EMB_NORM"});
+    spi_read(A0_BASE + 24'(workload[first + 3]), 64);
+    for (int c = 0; c < 64; c++) begin
+      if (spi_rx[c] !== pool_embedding_expected[64 * index + c]) begin
+        fail($sformatf("%s: embedding byte %0d is 0x%02h, expected 0x%02h", what, c, spi_rx[c],
+                       pool_embedding_expected[64 * index + c]));
+        break;
+      end
+    end
+    if (expected[0][0]) begin
+      command(CMD_RELEASE);
+    end
+  endtask
+
+  // SMOOTH windows over repeated detector runs. Each run on the same frames
+  // gives the same posterior, so the sum is the posterior times the entries.
+  task automatic smoother_windows();
+    logic [31:0] result;
+    logic [31:0] triggers;
+    logic [15:0] triggers_expected;
+    logic [15:0] triggers_start;
+    int          posterior;
+    int          entries;
+    int          sum;
+    int          windows [0:2];
+    int          thresholds [0:2];
+    int          runs [0:2];
+
+    posterior = int'($signed(workload[8]));
+    expect_true(posterior > 0 && 8 * posterior < 2048, $sformatf("posterior %0d for the smoother cases", posterior));
+    reg_write(REG_CTRL, CTRL_LISTEN | CTRL_RECORD);
+    reg_write(REG_DET_SCHEDULE, workload[1]);
+    reg_read(REG_TRIGGERS, triggers);
+    triggers_start = triggers[15:0];
+    triggers_expected = triggers_start;
+
+    // window 8 one above eight posteriors, then at eight, then window 6
+    windows = '{8, 8, 6};
+    thresholds = '{8 * posterior + 1, 8 * posterior, 6 * posterior};
+    runs = '{9, 1, 6};
+    entries = 0;
+    for (int phase = 0; phase < 3; phase++) begin
+      reg_write(REG_SMOOTH, 32'(windows[phase]) | (32'(thresholds[phase]) << 16));
+      for (int run = 1; run <= runs[phase]; run++) begin
+        command(CMD_RUN_DETECTOR);
+        #(2000.0);
+        wait_idle(1.0e6, "smoother detector run");
+        #(200.0);
+        entries = (entries < windows[phase]) ? entries + 1 : windows[phase];
+        sum = entries * posterior;
+        reg_read(REG_RESULT, result);
+        expect_equal($sformatf("RESULT smoothed sum bits 10:3, window %0d, run %0d", windows[phase], run),
+                     result[31:24], 8'(sum >> 3));
+        expect_equal("RESULT posterior", result[23:16], 8'(posterior));
+        if (entries == windows[phase] && sum >= thresholds[phase]) begin
+          triggers_expected++;
+          entries = 0;
+        end
+        reg_read(REG_TRIGGERS, triggers);
+        expect_equal($sformatf("TRIGGERS after window %0d run %0d", windows[phase], run), triggers[15:0],
+                     triggers_expected);
+      end
+    end
+    expect_equal("triggers over the smoother cases", triggers[15:0] - triggers_start, 16'd2);
+    reg_write(REG_SMOOTH, 32'h0040_0004);
+  endtask
+
   task automatic test_review();
     logic [31:0] status;
     logic [31:0] result;
@@ -1947,6 +2368,7 @@ module gopak_tb;
     int          free_line;
 
     load_vectors();
+    short_schedule_run("one-input layers as the first job after power-up");
     wait_init();
     program_workload();
     free_line = 2000;
@@ -1980,6 +2402,7 @@ module gopak_tb;
                      $sformatf("detector descriptor error %0d", code));
     end
     run_error_case(free_line + 20, descriptor_errors[1], 2, 1'b1, "verifier descriptor error 2");
+    output_channel_cases(free_line + 22);
     clear_errors();
 
     // a rejected verification leaves recording running
@@ -2037,6 +2460,20 @@ module gopak_tb;
     #(30.0 * period_ns);
     expect_equal("wake after release", wake, 1'b0);
     reg_expect(REG_REWIND_VALID, 32'd0, "REWIND_VALID after release");
+
+    // the end of A1, which no reference layer writes, holds zeros in the model
+    for (int i = 0; i < 128; i++) begin
+      spi_tx[i] = 8'h00;
+    end
+    spi_write(A1_BASE + 24'd3968, 128);
+    pool_check(0);
+    pool_check(1);
+    smoother_windows();
+
+    // same job after a core reset
+    core_reset(reset_min_ns());
+    wait_init();
+    short_schedule_run("one-input layers right after a core reset");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2812,13 +3249,13 @@ module gopak_tb;
       random_state = 32'h1;
     end
 
-    rst_n = 1'b0;
+    rst_n = 1'b1;
     i2s_sck = 1'b0;
     i2s_ws = 1'b1;
     i2s_sd = 1'b0;
     gpio_in = 1'b0;
     spi_sck = 1'b0;
-    spi_cs_n = 1'b1;
+    spi_cs_n = 1'b0;
     spi_mosi = 1'b0;
     scan_in = 8'h00;
     scan_en = 1'b0;
@@ -2835,6 +3272,12 @@ module gopak_tb;
       default: watchdog_ns = 10.0e6;
     endcase
 
+    // rst_n falls and spi_cs_n rises after time 0, so that the asynchronous
+    // resets and sets act from any start state, also in flops whose clock
+    // does not run during the reset
+    #(1.0);
+    rst_n = 1'b0;
+    spi_cs_n = 1'b1;
     #(10.0 * period_ns);
     rst_n = 1'b1;
     #(5.0 * period_ns);
