@@ -11,6 +11,9 @@ Metal2 to Metal5 from the pads to the partition's pins, with an antenna diode
 at each end that the partition's abstract hides. The seal ring and the fill
 are added to the GDS.
 
+.. image:: ../runs/gopak_chip_route.png
+   :width: 60%
+
 Die size
 --------
 
@@ -284,6 +287,9 @@ Running it
    * - ``chip_check_tm2``
      - TopMetal2 spacing of wide lines on ``final.gds``
      -
+   * - ``chip_image``
+     - picture of the routed chip
+     - ``runs/gopak_chip_route.png``
    * - ``chip``
      - all of the above in order
      -

@@ -24,7 +24,7 @@ CHIP_CORE_ODB     ?= $(CHIP_PROJECT)/build/gopak_core/floorplan.odb
 CHIP_CORE_ABSTRACT = $(CHIP_BUILD)/gopak_core_abstract.lef
 CHIP_CORE_LEF      = $(if $(wildcard $(CHIP_CORE_VIEW_LEF)),$(CHIP_CORE_VIEW_LEF),$(CHIP_CORE_ABSTRACT))
 
-.PHONY: chip chip_abstract chip_synth chip_floorplan chip_route chip_gds chip_check_tm2 chip_clean
+.PHONY: chip chip_abstract chip_synth chip_floorplan chip_route chip_gds chip_check_tm2 chip_image chip_clean
 
 # Stages run in order, each from the results of the one before.
 chip:
@@ -93,3 +93,10 @@ chip_gds: $(CHIP_CORE_GDS)
 # TopMetal2 spacing of wide lines (TM2.bR) on the tapeout GDS
 chip_check_tm2:
 	$(CHIP_PYTHON) $(CHIP_PROJECT)/scripts/check_tm2_spacing.py $(CHIP_BUILD)/final.gds --top gopak_chip
+
+# Picture of the routed chip for the documents
+chip_image:
+	CHIP_DB=$(CHIP_BUILD)/final.odb IMAGE_FILE=$(CHIP_BUILD)/chip_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit $(CHIP_FLOW)/chip_image.tcl
+	python3 $(CHIP_PROJECT)/flow/png_palette.py $(CHIP_BUILD)/chip_full.png $(CHIP_PROJECT)/runs/gopak_chip_route.png \
+	  "Routed gopak_chip, written by make chip_image"
