@@ -29,6 +29,7 @@ being brought up and have not given sign-off figures yet. Open items stand in
 | dense lane occupancy | at least 15/16 (93.75%) | 99.441% | `test=workload` |
 | utilization, square core | 52% | 51.96%, 2354.88 x 2354.94 um | `place_rtl9` |
 | scan | 8 chains at 25 MHz | 8 chains of 855 to 856 flops, shift simulation passes on the placed and clock-tree netlists | `runs/scan.rst` |
+| testbench | self-checking, every run passes | 9 runs pass on the RTL in 50 s; coverage 98.3% of lines and 97.4% of branches; mutants 26 of 30 and 17 of 20 caught | `me_mut2` (signoff `--only lock,design,bench,mutants,coverage`, commit 92708fc) |
 | MBIST | all ten SRAMs, fails on a faulted memory | passes on the RTL; fails as it should with a stuck bit in each macro type | `make check-mbist` |
 | no control output unknown after reset | four-state simulation | passes on the RTL | `make check-xprop` |
 | clock insertion, skew | 3.5 ns, 0.7 ns | 2.76 ns in the core and 0.52 ns skew at the slow corner on global-route estimates; routed figures not measured | `runs/clock_tree.rst` |
@@ -36,7 +37,7 @@ being brought up and have not given sign-off figures yet. Open items stand in
 | listening / verifying power | at most 15% | not measured | |
 | IR drop at 1.25x verification load | 2% per rail | not measured | |
 | spare cells, decap | 1% within 250 um; half the filler area | decap 55% of the filler area in a trial route; spares not measured | `runs/clock_tree.rst` |
-| DRC, LVS of the merged GDS | clean | not run on a routed core | |
+| DRC, LVS of the merged GDS | clean | not run on a routed core; the chip flow reaches a filled GDS on the core's floorplan abstract | `chip_abstract` |
 
 ## Layout of the repository
 
