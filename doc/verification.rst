@@ -67,11 +67,16 @@ Test plan
        64 embedding bytes in A0, ``DET_RUNS``, ``TRIGGERS``; ``DENSE_BUSY``
        against the model's dense multiply-accumulates; the rewind snapshot
        sample by sample against the audio sent, with ``TRIGGER_POS`` after the
-       160th sample; the snapshot held while audio goes on; release, the fall
-       of ``wake`` and recording resumed from zero
+       160th sample; the snapshot held while audio goes on; a trigger while
+       frozen, whose verification is accepted again with ``wake`` held and
+       ``TRIGGER_POS``, ``REWIND_PTR`` and ``REWIND_VALID`` unchanged
+       (``TRIGGER_POS`` differs from ``REWIND_PTR`` there, since samples
+       were recorded during the first verification); release, the fall of
+       ``wake`` and recording resumed from zero
      - Data flow, Frames and log energy, Layer semantics (bias, ReLU, 3-tap
-       depthwise), Pooling and scoring, Rewind buffer; DR-3, DR-4, DR-6,
-       DR-7
+       depthwise), Pooling and scoring, Rewind buffer, Where requests meet
+       (trigger while frozen, accepted verification while frozen); DR-3,
+       DR-4, DR-6, DR-7
    * - ``+test=spi``
      - A0 and A1 written and read back as the first accesses after
        power-up, before anything else runs the array branch; reset values
@@ -149,13 +154,17 @@ Test plan
        replacing frame; FB reads while samples are processed, each either
        the coefficient byte or zero with ``STATUS.conflict``, and both seen;
        a full-scale square wave at 1 kHz whose frame saturates the band
-       outputs at both ends, against the model
+       outputs at both ends, against the model; with ``CTRL.listen`` clear,
+       50 FB reads whose requests step by 10 ns across the arrival of a
+       sample, all performed
      - Resets and privacy, Frames and log energy, Biquads, Clearing,
        Address map (FB), Where requests meet (second frame end); DR-8
    * - ``+test=review``
      - the model's one-input schedule (a layer with no output channels, a
        ``CONV`` with one input per output and stride 3, a one-tap
-       ``DEPTHWISE``, so every step is shorter than a drain) as the first job
+       ``DEPTHWISE``, so every step is shorter than a drain, and a ``CONV``
+       with no input channels, whose outputs are its biases requantized with
+       shifts of 0 to 2) as the first job
        after power-up and again right after a core reset, both outputs
        against the model; a descriptor with 512 inputs per output (and with
        2 taps of 256 channels) refused with code 2 and no output written,
@@ -184,7 +193,7 @@ Vectors for the added cases
 ---------------------------
 
 Besides the reference vectors, the generator writes the files below, and
-workload words 24 to 50 give their addresses and the expected scalars.
+workload words 24 to 52 give their addresses and the expected scalars.
 
 .. list-table:: Added vector files in tests/cases
    :header-rows: 1
@@ -209,9 +218,9 @@ workload words 24 to 50 give their addresses and the expected scalars.
    * - ``short_input.hex``
      - the schedule's input bytes in A0
    * - ``short_expected.hex``
-     - the first layer's output in A1, then the second layer's in A0
+     - the outputs of the three layers that write, in schedule order
 
-.. list-table:: Workload words 24 to 50
+.. list-table:: Workload words 24 to 52
    :header-rows: 1
    :widths: 12 88
 
@@ -234,14 +243,16 @@ workload words 24 to 50 give their addresses and the expected scalars.
    * - 37, 38
      - A0 byte address and length of its input
    * - 39 to 42
-     - A1 address and length of the first layer's output, A0 address and
-       length of the second's
+     - A1 address and length of the output of the one-input ``CONV``, A0
+       address and length of that of the ``DEPTHWISE``
    * - 43 to 46
      - steps (2), h base, score base and embedding address of the short
        ``POOL``, which uses the same descriptor line and voiceprints
    * - 47 to 50
      - its expected ``RESULT`` bits 11:0, ``DOT0``, ``DOT1`` and
        ``EMB_NORM``
+   * - 51, 52
+     - A1 address and length of the output of the layer with no inputs
 
 The long ``POOL`` reads every byte of both banks. The model takes the banks as
 the reference detector and verifier leave them, and A1 bytes 3,968 to 4,095,

@@ -206,7 +206,12 @@ SHORT_INPUT_BASE = 0x100
 SHORT_LAYERS = (
     Layer("S1", CONV, 1, 3, 1, 16, 20, A0, A1, src_base=SHORT_INPUT_BASE, dst_base=0x200),
     Layer("S2", DEPTHWISE, 1, 1, 16, 16, 20, A1, A0, relu=0, src_base=0x200, dst_base=0x400),
+    Layer("S3", CONV, 1, 1, 0, 16, 3, A0, A1, relu=0, src_base=0x400, dst_base=0x600),
 )
+
+# S3 has no inputs, so its outputs are the requantized biases; scales of 1 to
+# 3 and shifts of 0 to 2 keep every bit of the product in the output
+NO_INPUT_PARAMETERS = [(((o * 37) % 61) - 30, 1 + o % 3, o % 3) for o in range(16)]
 
 # POOL over two steps, shorter than the divider of the previous channel
 SHORT_POOL_STEPS = 2
@@ -372,7 +377,10 @@ def build_short_schedule(rng):
             sums = gm.conv_sums(activations, weights, layer.taps, layer.stride, layer.steps)
         else:
             sums = gm.depthwise_sums(activations, weights, layer.taps, layer.steps)
-        parameters = calibrate(sums, layer, rng)
+        if layer.cin == 0:
+            parameters = NO_INPUT_PARAMETERS
+        else:
+            parameters = calibrate(sums, layer, rng)
         activations = gm.requantize_rows(sums, parameters, layer.relu)
         built.append((layer, weights, parameters, activations))
 
@@ -389,6 +397,9 @@ def build_short_schedule(rng):
     # one input per output puts every weight word in the same place at 8 and 16 lanes
     assert images[16][0].data == images[8][0].data
     memory, lines = images[16]
+    # the weight word of the layer with no inputs, its first parameter line, is not zero
+    no_input = memory.descriptor(SHORT_LINE + len(SHORT_LAYERS))
+    assert no_input.cin == 0 and any(memory.line(no_input.weights)[:8])
 
     expected = []
     for lanes in (16, 8):
@@ -575,6 +586,8 @@ def generate(output):
     workload[48] = short_result.dots[0] & 0xFFFF_FFFF
     workload[49] = short_result.dots[1] & 0xFFFF_FFFF
     workload[50] = short_result.ee
+    workload[51] = SHORT_LAYERS[2].dst_base
+    workload[52] = SHORT_LAYERS[2].steps * SHORT_LAYERS[2].cout
 
     os.makedirs(output, exist_ok=True)
 

@@ -426,9 +426,9 @@ def test_vectors_regenerate_exactly(tmp_path):
     ("stream_audio.hex", 320, 4),
     ("stream_expected.hex", 128, 2),
     ("pool_embedding_expected.hex", 128, 2),
-    ("short_layers.hex", 22, 32),
+    ("short_layers.hex", 31, 32),
     ("short_input.hex", 58, 2),
-    ("short_expected.hex", 640, 2),
+    ("short_expected.hex", 688, 2),
 ])
 def test_vector_shapes(name, lines, digits):
     with open(os.path.join(CASES, name)) as handle:
@@ -494,7 +494,7 @@ def test_vectors_replay_from_files():
     assert not rejected.accept
     assert rejected.pool.match_index == gm.NO_MATCH
     assert sequencer.run_verifier(workload[2], workload[23] - 1).accept
-    assert not any(workload[51:])
+    assert not any(workload[53:])
 
 
 def pool_replay(workload, sequencer):
@@ -574,7 +574,7 @@ def test_short_schedule():
     inputs = read_hex("short_input.hex")
     expected = read_hex("short_expected.hex")
     assert len(inputs) == workload[38]
-    assert len(expected) == workload[40] + workload[42]
+    assert len(expected) == workload[40] + workload[42] + workload[52]
     image = gm.WeightMemory()
     for offset, value in enumerate(lines):
         image.set_line(workload[35] + offset, value.to_bytes(16, "little"))
@@ -586,12 +586,22 @@ def test_short_schedule():
             sequencer.banks[gm.BANK_A0][workload[37] + offset] = value
         result = sequencer.run_job(workload[35])
         assert result.error == 0
-        assert len(result.layers) == 3
+        assert len(result.layers) == 4
         outputs = (sequencer.bank_bytes(gm.BANK_A1, workload[39], workload[40])
-                   + sequencer.bank_bytes(gm.BANK_A0, workload[41], workload[42]))
+                   + sequencer.bank_bytes(gm.BANK_A0, workload[41], workload[42])
+                   + sequencer.bank_bytes(gm.BANK_A1, workload[51], workload[52]))
         assert list(outputs) == expected
         for _, descriptor in result.layers:
-            assert descriptor.taps * max(descriptor.cin if descriptor.op == gm.OP_CONV else 1, 1) == 1
+            assert descriptor.inputs_per_output() <= 1
+
+    # the layer with no inputs gives its requantized biases, and some of them
+    # keep bit 2 of the product, which a larger shift would round away
+    no_input = image.descriptor(workload[35] + 3)
+    assert no_input.cin == 0
+    parameters = image.parameters(no_input.params, 16)
+    values = [gm.to_signed(value, 8) for value in expected[-16:]]
+    assert values == [gm.requantize(0, *channel, 0) for channel in parameters]
+    assert sum(1 for bias, scale, shift in parameters if shift == 0 and (bias * scale) & 4) >= 2
 
 
 def test_lanes8_image_gives_the_same_results():

@@ -778,7 +778,7 @@ module gopak_tb;
     $readmemh({CASES, "pool_embedding_expected.hex"}, pool_embedding_expected);
     $readmemh({CASES, "short_layers.hex"}, short_layers, 0, int'(workload[36]) - 1);
     $readmemh({CASES, "short_input.hex"}, short_input, 0, int'(workload[38]) - 1);
-    $readmemh({CASES, "short_expected.hex"}, short_expected, 0, int'(workload[40] + workload[42]) - 1);
+    $readmemh({CASES, "short_expected.hex"}, short_expected, 0, int'(workload[40] + workload[42] + workload[52]) - 1);
     expect_true(workload[0] > 0 && workload[0] <= 2048, $sformatf("workload word 0 (W lines) is %0d", workload[0]));
     expect_equal("workload word 18 (samples in a frame)", workload[18], 32'd160);
   endtask
@@ -1023,6 +1023,22 @@ module gopak_tb;
     reg_expect(REG_REWIND_PTR, pointer, "REWIND_PTR while frozen");
     reg_expect(REG_REWIND_VALID, valid, "REWIND_VALID while frozen");
     reg_expect(REG_TRIGGER_POS, trigger_pos, "TRIGGER_POS while frozen");
+
+    // A trigger while frozen starts a verification that is accepted again;
+    // wake stays high and the snapshot and TRIGGER_POS stay as they were.
+    // Samples were recorded during the first verification, so TRIGGER_POS
+    // differs from REWIND_PTR here.
+    expect_true(trigger_pos != pointer, "no sample recorded between the trigger and the freeze");
+    command(CMD_RUN_DETECTOR);
+    #(2000.0);
+    wait_idle(4.0e6, "verification while frozen");
+    status_read(status);
+    expect_equal("STATUS after a verification while frozen", status & 32'hFFF, ST_WAKE | ST_FROZEN | ST_ACCEPT);
+    expect_equal("wake after a verification while frozen", wake, 1'b1);
+    reg_expect(REG_TRIGGERS, 32'd2, "TRIGGERS after a trigger while frozen");
+    reg_expect(REG_REWIND_PTR, pointer, "REWIND_PTR after a trigger while frozen");
+    reg_expect(REG_REWIND_VALID, valid, "REWIND_VALID after a trigger while frozen");
+    reg_expect(REG_TRIGGER_POS, trigger_pos, "TRIGGER_POS after a trigger while frozen");
 
     // release
     command(CMD_RELEASE);
@@ -2127,6 +2143,50 @@ module gopak_tb;
     i2s_play_buffer(160);
     wait_frames_valid(2, "loud frame");
     check_stream_slot((slot + 3) % 128, 3, "loud frame");
+
+    fb_reads_not_listening();
+  endtask
+
+  // With CTRL.listen clear the filterbank takes no sample, so FB is never
+  // refused. The reads are placed so that their requests sweep in 10 ns steps
+  // across the arrival of a sample.
+  task automatic fb_reads_not_listening();
+    logic [31:0] status;
+    logic [7:0]  value;
+    realtime     arrival;
+    realtime     start;
+    int          performed;
+
+    reg_write(REG_CTRL, CTRL_RECORD);
+    clear_errors();
+    for (int n = 0; n < 104; n++) begin
+      play_buffer[n] = 16'(16'h1357 * n);
+    end
+    fork
+      i2s_play_buffer(104);
+    join_none
+    performed = 0;
+    for (int step = 0; step < 50; step++) begin
+      // a read and a STATUS read take about one sample period, so each step
+      // waits for a sample and aims at the next; the read request leaves at
+      // the 32nd rising edge of SCK, 1,260 ns after spi_cs_n falls
+      wait (i2s_sent % 2 == 0);
+      @(i2s_sent);
+      arrival = $realtime + 32.0 * i2s_bit_ns;
+      start = arrival - 1260.0 + 10.0 * real'(step - 20);
+      #(start - $realtime);
+      spi_read_byte(FB_BASE, value);
+      status_read(status);
+      if (value === fb_coef[0][7:0] && (status & ST_CONFLICT) == 0) begin
+        performed++;
+      end else begin
+        fail($sformatf("FB read %0d ns from a sample arrival with listen clear: 0x%02h, STATUS 0x%08h",
+                       10 * (step - 20), value, status));
+        clear_errors();
+      end
+    end
+    wait (!i2s_busy);
+    expect_equal("FB reads performed with listen clear", performed, 50);
   endtask
 
   // FB reads while samples are filtered. A read frame also asks for the
@@ -2232,6 +2292,15 @@ module gopak_tb;
       if (spi_rx[i] !== short_expected[first_bytes + i]) begin
         fail($sformatf("%s: one-tap DEPTHWISE output byte %0d is 0x%02h, expected 0x%02h", what, i, spi_rx[i],
                        short_expected[first_bytes + i]));
+        break;
+      end
+    end
+    first_bytes += workload[42];
+    spi_read(A1_BASE + 24'(workload[51]), workload[52]);
+    for (int i = 0; i < workload[52]; i++) begin
+      if (spi_rx[i] !== short_expected[first_bytes + i]) begin
+        fail($sformatf("%s: output byte %0d of the CONV with no inputs is 0x%02h, expected 0x%02h", what, i,
+                       spi_rx[i], short_expected[first_bytes + i]));
         break;
       end
     end
