@@ -262,9 +262,11 @@ short ``POOL`` runs next, on the banks as the long one leaves them.
 Mutants
 -------
 
-The mutant runs of sign-off start every run from all ones where it passes
-from there, which is every run of this bench. The survivors of the last run
-are listed here with the reason that no port-level test reaches them.
+The chip and the core partition draw their own mutants from the same RTL and
+judge them with this bench. The mutant runs of sign-off start every run from
+all ones where it passes from there, which is every run of this bench. The
+survivors of the last runs are listed here with the reason that no port-level
+test reaches them.
 
 .. list-table:: Survivors
    :header-rows: 1
@@ -275,19 +277,31 @@ are listed here with the reason that no port-level test reaches them.
    * - ``mbist_fail`` cleared while ``mbist_en`` is still high
      - shows only after a failing memory; the kit's models never fail, and
        no access from the ports can disturb the march
-   * - BIST write enable of FB stuck at 1, BIST read of A0 stuck at 0
+   * - BIST write enable stuck at 1 (FB, A1), BIST read of A0 stuck at 0
      - a read of the march writes the value that it expects, and the model
-       writes through, so both change only what a faulty macro would report
+       writes through, so these change only what a faulty macro would report
    * - test enable of the array clock gate stuck at 1
      - keeps the array branch clocked; every flop there is idle or reloaded
        on each edge, so only the power changes
-   * - broadcast byte of the lanes not reset
-     - reloaded on every array edge and used only through registers whose
-       valid flags are reset
+   * - lost reset of the broadcast byte, the smoother's half sums or a read
+       register's load flag
+     - each is loaded before its value is used, and the use is qualified by
+       a flag that is reset
+   * - lost reset of a BIST compare flop in RB1
+     - RB runs on the free clock, so the flop is reloaded while ``rst_n`` is
+       still low
+   * - saturation of ``REWIND_VALID`` at 8,192 removed
+     - needs 8,193 samples, 65 ms at the fastest I2S timing, beyond the time
+       of a run
+   * - bit 2 of the SPI bit counter inverted
+     - the counter then steps by 5 modulo 8 and still ends each byte at its
+       eighth edge, so nothing changes
+   * - bit 0 of the step of the requantizer's quad address inverted
+     - the write uses the word address and bit 2 only
    * - ``copy_wait`` of the feature window held at 0
-     - needs a frame end within the four cycles of the previous frame's
-       write after a job, which the ports cannot place to the cycle
+     - needs a frame end within the four cycles of the previous frame's write
+       after a job, which a port-level test cannot place without the job's
+       length and the filterbank's latency to the cycle
    * - ``host_issue`` inverted for the F operation address
      - the address register already holds the host address from the cycle
        before, since every case that loads another address refuses the host
-
