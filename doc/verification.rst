@@ -36,8 +36,10 @@ entry of the bench's plusargs in ``designs/gopak_chip.json``:
 
    signoff run signoff/gopak_chip.toml --only design,bench
 
-All runs together take about 25 s in Verilator. The workload streams audio at 16 kHz with
-32-bit slots, so a sample takes 6,250 cycles as in use. The other runs that
+The core partition's sign-off (``signoff/gopak_core.toml``) runs the same
+bench, with the core inside the pad ring. All runs together take about 25 s
+in Verilator. The workload streams audio at 16 kHz with 32-bit slots, so a
+sample takes 6,250 cycles as in use. The other runs that
 need frames use the fastest I2S timing the interface allows, a 4 MHz bit clock
 with 16-bit slots (800 core cycles a sample), so that a frame takes 1.28 ms.
 
