@@ -279,14 +279,19 @@ module gopak_tb;
     end
   end
 
+  // wake is counted once the reset has acted, since a random start may set it
   always @(posedge wake) begin
-    wake_rise_time = $realtime;
-    wake_rises++;
+    if (checks_armed) begin
+      wake_rise_time = $realtime;
+      wake_rises++;
+    end
   end
 
   always @(negedge wake) begin
-    wake_fall_time = $realtime;
-    wake_falls++;
+    if (checks_armed) begin
+      wake_fall_time = $realtime;
+      wake_falls++;
+    end
   end
 
   // ---------------------------------------------------------------------------
