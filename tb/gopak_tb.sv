@@ -3343,6 +3343,7 @@ module gopak_tb;
       "workload": watchdog_ns = 40.0e6;
       "rarity": watchdog_ns = 60.0e6;
       "review": watchdog_ns = 30.0e6;
+      "privacy": watchdog_ns = 20.0e6;
       default: watchdog_ns = 10.0e6;
     endcase
 
