@@ -190,7 +190,9 @@ handed over at the rising edge that samples its last bit. For a read, the
 first request leaves at the edge that completes the address, and each further
 request leaves when the previous byte is loaded into the shift register, so
 the core has about eight SCK cycles (320 ns at 25 MHz) for each byte. The core
-answers a byte within 16 core cycles.
+answers a byte within 16 core cycles. A read frame therefore also asks for
+the byte after the last one the host takes, and if that byte is refused,
+``STATUS.conflict`` is set although the host never receives it.
 
 ``spi_cs_n`` may rise one SCK cycle after the last rising edge of a frame.
 Between frames it must stay high for at least one SCK cycle (40 ns). The
