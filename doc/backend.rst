@@ -1,0 +1,197 @@
+Clock tree, routing and views
+-----------------------------
+
+The core is taken from its placed database through the clock tree, global
+and detailed routing, fill and the GDS, and its timing and abstract views are
+written for the chip. The ORFS settings of these stages are in
+``flow/backend.mk``, and each stage has its own hook script in ``flow/``.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the west pin and reaches four branches: the always-on
+branch and the three branches behind the root gates
+``u_clock_ctrl.u_gate_*.u_cell``, which the floorplan fixes where the column
+channel meets the activation spine. The SPI flops hang on the always-on
+branch behind the clock mux ``u_clock_ctrl.u_spi_mux.u_cell``, which passes
+``spi_sck`` in the functional modes and ``clk`` in test mode.
+
+Ahead of the tree builder, ``flow/cts.tcl`` places a ``sg13g2_buf_16`` at the
+pin, one above each root gate and one beside the gates for the always-on
+branch. ``sg13g2_slgcp_1`` is the kit's only clock gate, and it took 0.8 ns
+at the slow corner to drive the wire to the centre of its branch, so the
+buffer above it takes that wire. Each branch then gets a further buffer in
+every region that it reaches, where a region is a spine (a run of rows from
+the core's west edge) or the east column. Over a macro only Metal5 is free,
+and it runs east-west, so a tree that spanned a band of macros detoured
+through the column channel. The buffer of the root's own region sits amid its
+sinks, and the buffer of any other region on its row nearest the root gates,
+straight up or down the channel. The window branch lies in the front-end
+spine alone, so its tree starts at the buffer above its gate.
+
+.. list-table:: Clock regions at ``place_rtl9``
+   :header-rows: 1
+
+   * - branch
+     - array spine
+     - activation spine
+     - front-end spine
+     - east column
+   * - always-on
+     -
+     - 15
+     - 286
+     - 422
+   * - array
+     - 737
+     - 1,623
+     -
+     - 535
+   * - verifier
+     -
+     - 500
+     -
+     - 333
+   * - window
+     -
+     -
+     - 1,269
+     -
+
+The root and region buffers are fixed and marked as netlist cells, because
+the tree builder moves a root driver to the centre of its sinks and skips a
+net whose driver the resizer made. It then builds a tree below every region
+buffer and balances all branches against each other, the gated ones against
+the always-on one, with delay buffers (42 at ``place_rtl9``). Liberty's
+fanout limit of 8 binds the tree too, so clusters hold 8 sinks at most within
+60 um, and trunks get a buffer every 250 um. Clock nets route on Metal4 and
+Metal5, whose resistance is a quarter of Metal2's, and the tree is built with
+their wire model so that it stays balanced once routed.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+The requirement counts insertion delay from the ``clk`` pad. The chip adds
+the input pad and the wire from the pad to the partition pin ahead of the
+core's own tree:
+
+.. list-table:: Insertion budget of the core (ns)
+   :header-rows: 1
+
+   * - corner
+     - limit at the pad
+     - pad, rising edge
+     - ring wire
+     - left for the core
+   * - slow
+     - 3.5
+     - 0.23
+     - 0.10
+     - 3.17
+   * - fast
+     - 3.5
+     - 0.09
+     - 0.10
+     - 3.31
+
+The pad figures are those of "Constraints and budgets" (``IOPadIn`` with a
+1 ns board edge and 0.1 pF, 5% derate). Every flop and SRAM samples on the
+rising edge, so the pad's rising delay counts. Its falling delay is 1.25 ns
+at the slow corner, which would leave 2.15 ns, but a falling edge only
+shortens the high phase of the clock at the partition pin, which the
+pulse-width check covers. Skew is the spread of the rising arrivals over
+all sinks, SRAM clock pins included, and must stay within 0.7 ns.
+
+``scripts/check_clock_tree.py`` measures both on the routed database. It
+reads each corner and mode in an OpenROAD session of its own, with the
+sign-off SDC of the mode and parasitics extracted from the database (or the
+SPEF given with ``--spef``), walks the clock network from each clock port,
+and reports the latest rising arrival, the insertion from the pad and the
+skew, overall and per branch. The pad delay comes from the pad's Liberty at
+each corner unless ``--pad-delay-ns`` is given. If the SDC limits clock-path
+slew (``set_max_transition -clock_path``), the slew at every pin of the tree
+is held to it. It exits non-zero on any miss::
+
+   python3 scripts/check_clock_tree.py --odb build/gopak_core/final.odb
+
+Timing repair after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stock repair after the tree is skipped. ``flow/post_cts.tcl`` sets
+``::clock_tree_built``, reads the SDC again (its path is in ``GOPAK_SDC``,
+since the flow has dropped ``SDC_FILE`` by then) with propagated clocks,
+repairs setup at the slow corner with 0.05 ns of margin and hold at both
+corners with 0.1 ns, and legalizes. Global routing repairs again with the
+same margins on its own parasitics. A hold margin of 0.03 ns left nothing at
+sign-off on this kit.
+
+Spare cells
+~~~~~~~~~~~
+
+``flow/spares.tcl`` creates the spare cells ahead of the tree, in clusters
+whose centres are chosen to cover every row. The rows are sampled every
+30 um, along every fourth row and the outer rows of each run of equal rows,
+and a greedy cover picks centres until every sample lies within 225 um of
+one. The 25 um kept back covers the sampling and the spread of a cluster's
+cells, so that every point of every row lies within 250 um of a spare cell.
+Each cluster holds the same share of NAND, NOR, AND, OR, XOR, AOI, OAI, mux,
+inverter and buffer cells and one ``sg13g2_dfrbp_1`` in every twelve cells,
+so many that the spares come to 1.2% of the instances. Their inputs are tied
+low by ``sg13g2_tielo`` cells that drive 8 inputs each, the fanout limit.
+Gates and ties are ``dont_touch``, flops are not, because a ``dont_touch``
+flop stops the tree builder.
+
+Decap and fill
+~~~~~~~~~~~~~~
+
+Decap goes in before detailed routing (``flow/decap.tcl``), because IHP's
+decap cells placed after routing can break M1.b. ``analyze_power_grid`` maps
+the drop at the placed stage, and ``insert_decap`` fills the places of
+highest drop first with ``sg13g2_decap_8`` and ``sg13g2_decap_4`` until they
+take 55% of the filler area, which is the row area that the cells leave. The
+requirement is half, and the rest stays free because each decap cell leaks
+about 0.8 nW. Plain fill cells (``sg13g2_fill_*``) take the gaps after
+routing.
+
+``scripts/check_cells.py`` holds the final database to both targets: the
+spares' share of the instances (fill, decap and diodes aside), the largest
+distance from any row point, sampled every 5 um, to a spare cell, and the
+decap share of the filler area::
+
+   python3 scripts/check_cells.py --odb build/gopak_core/final.odb
+
+Routing
+~~~~~~~
+
+Global routing uses the layer adjustments of the floorplan (0.65 on Metal2,
+0.5 on Metal3, 0.15 above), and repairs antennas in its own hook
+(``flow/global_route.tcl``) with a ratio margin of 30%, so that the repair
+after detailed routing finds little to do. Detailed routing uses Metal1 to
+Metal5, with Metal1 for pin access only. The metal fill of the platform
+follows, and the GDS is merged with the kit's cells and SRAMs.
+
+Views
+~~~~~
+
+The chip times the core through a Liberty view at each corner, each written
+by ``flow/views.tcl`` in an OpenROAD session with that corner alone, because
+with several corners loaded the fast view took the slow corner's
+clock-to-output, which would hide hold misses at the chip. The views are
+written from the ``func`` constraints with ``set_driving_cell`` ignored,
+because ``write_timing_model`` counts an input's driving cell into every arc,
+which the chip's pad then counts again. The model includes the core's clock
+latency. The ``shift`` constraints give a second set of views, which the
+chip's ``shift`` mode needs (see "Partition views at the chip"). The LEF
+abstract comes from the same session as the slow view.
+
+.. list-table:: Views in ``build/gopak_core/views``
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``gopak_core.lef``
+     - abstract, pins and obstructions
+   * - ``gopak_core_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - ``func`` timing at each corner
+   * - ``gopak_core_shift_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - ``shift`` timing at each corner
