@@ -16,14 +16,15 @@ ring of 52 pads.
 
 Not signed off. The RTL, the reference model, the testbench, the constraints
 by mode and the core flow through detailed placement are in place, and the
-placed core meets the 10 ns clock at the slow corner. The clock tree, routing,
-the views of the partition, the chip's GDS and the full sign-off runs are
-being brought up and have not given sign-off figures yet. Open items stand in
+placed core meets the 10 ns clock at the slow corner. A first routed core exists (detailed
+routing clean, reset recovery 0.61 ns short), and the chip flow reaches a
+filled GDS on the core's floorplan abstract; no full sign-off run has been
+made at either level yet. Open items stand in
 `signoff/pending`.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.3 ns uncertainty | 10 ns, slack >= 0 | +0.863 ns setup after placement (estimated parasitics); routed timing not measured | `place_rtl9` |
+| core clock, slow corner, 5% OCV, 0.3 ns uncertainty | 10 ns, slack >= 0 | +0.863 ns setup after placement (estimated parasitics); first routed core -0.607 ns setup (3 endpoints, reset recovery) and +0.001 ns hold in the flow's own report, not sign-off | `place_rtl9`, `route1` |
 | size at first synthesis | about 31,000 cells, LANES 8 or 16 nearest | 47,535 logic cells at 8 lanes, 54,332 at 16, so LANES = 8 | `first_synthesis` |
 | verification time | at most 1.6 M cycles at 16 lanes | 141,826 cycles at 8 lanes (70,913 scaled to 16) | `test=workload` |
 | dense lane occupancy | at least 15/16 (93.75%) | 99.441% | `test=workload` |
