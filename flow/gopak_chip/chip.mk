@@ -68,9 +68,14 @@ chip_route:
 CHIP_LYT      = $(CHIP_BUILD)/objects/ihp-sg13g2/gopak_chip/base/klayout.lyt
 CHIP_CORE_GDS = $(if $(wildcard $(CHIP_CORE_GDS_FILE)),$(CHIP_CORE_GDS_FILE),$(CHIP_BUILD)/gopak_core_abstract.gds)
 CHIP_ABSTRACT_ARGS = $(if $(wildcard $(CHIP_CORE_GDS_FILE)),,--abstract gopak_core)
+# The SRAMs' layouts are read here too, since the partition's GDS may leave
+# them as empty cells.
+CHIP_SRAM_GDS = $(foreach m,1024x64 512x64 64x64,$(CHIP_KIT)/gds/RM_IHPSG13_1P_$(m)_c2_bm_bist.gds)
 CHIP_CELL_GDS = $(CHIP_KIT)/gds/sg13g2_stdcell.gds $(CHIP_KIT)/gds/sg13g2_io.gds \
-                $(CHIP_KIT)/gds/bondpad_70x70.gds $(CHIP_CORE_GDS)
+                $(CHIP_KIT)/gds/bondpad_70x70.gds $(CHIP_SRAM_GDS) $(CHIP_CORE_GDS)
 CHIP_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+# SRAM cells that the kit draws empty, as the platform lists them
+CHIP_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 $(CHIP_BUILD)/gopak_core_abstract.gds: $(CHIP_FLOW)/abstract_gds.py chip_abstract
 	$(CHIP_PYTHON) $(CHIP_FLOW)/abstract_gds.py $(CHIP_CORE_LEF) $@ --map $(CHIP_KIT)/sg13g2.map
@@ -78,7 +83,7 @@ $(CHIP_BUILD)/gopak_core_abstract.gds: $(CHIP_FLOW)/abstract_gds.py chip_abstrac
 chip_gds: $(CHIP_CORE_GDS)
 	test -f $(CHIP_RESULTS)/6_final.def || { echo "run make chip_route first"; exit 1; }
 	$(CHIP_ORFS) CORE_LEF=$(CHIP_CORE_LEF) $(CHIP_LYT)
-	klayout -zz -rd design_name=gopak_chip -rd in_def=$(CHIP_RESULTS)/6_final.def \
+	GDS_ALLOW_EMPTY='$(CHIP_ALLOW_EMPTY)' klayout -zz -rd design_name=gopak_chip -rd in_def=$(CHIP_RESULTS)/6_final.def \
 	  -rd in_files="$(CHIP_CELL_GDS)" -rd seal_file="" -rd out_file=$(CHIP_BUILD)/merged.gds \
 	  -rd tech_file=$(CHIP_LYT) -rd layer_map="" \
 	  -r $(CHIP_FLOW_HOME)/util/def2stream.py > $(CHIP_BUILD)/gds_merge.log 2>&1 \

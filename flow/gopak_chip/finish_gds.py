@@ -20,12 +20,19 @@ TOPMETAL1 = 126
 TOPMETAL2 = 134
 
 # Fill patterns in um after the kit's own fill scripts. A metal square is
-# 3.5 um at a 5 um pitch (49%). TopMetal tiles are 5 x 10 um, 3.05 um apart.
+# 3.5 um at a 5 um pitch (49%), and 1 um squares at a 1.5 um pitch take what
+# is left between them and the wiring. TopMetal tiles are 5 x 10 um, 3.05 um
+# apart.
 # Activ and GatPoly share one 5 x 7 um tile: a 3.4 um Activ square and a
 # 3.4 x 1.4 um GatPoly bar 1.1 um above it.
 METAL_SQUARE = 3.5
+# Metal2 carries little of the partition's wiring, and its global density
+# stays under the kit's 35% with the common square, so its squares are larger.
+METAL_SQUARE_BY_LAYER = {10: 4.5}
 METAL_PITCH = 5.0
-METAL_CLEARANCE = 1.0
+METAL_CLEARANCE = 0.5
+SMALL_SQUARE = 1.0
+SMALL_PITCH = 1.5
 TOP_TILE = (5.0, 10.0)
 TOP_SPACE = 3.05
 TOP_CLEARANCE = 3.0
@@ -92,18 +99,32 @@ def shapes_near(layout, cell, box, layer, datatype=0):
     return kdb.Region(shapes)
 
 
-def fill_layers(layout, top, name, pattern, pitch, keep_out, area):
+def fill_layers(layout, top, name, pattern, pitch, keep_out, area, small=None):
     """Fills area less keep_out tile by tile; keep_out(box) gives the
-    keep-out region near one tile."""
+    keep-out region near one tile. A small pattern (name, pattern, pitch,
+    space) then fills what the first one left, its space away from it."""
     cell = fill_cell(layout, name, pattern)
     own_fill_cells.append(cell.cell_index())
+    cells = [cell]
+    if small:
+        small_name, small_pattern, small_pitch, small_space = small
+        small_cell = fill_cell(layout, small_name, small_pattern)
+        own_fill_cells.append(small_cell.cell_index())
+        cells.append(small_cell)
     pitch_x, pitch_y = pitch
     for box in tiles(top.bbox(), pitch_x, pitch_y):
         region = (area & kdb.Region(box)) - keep_out(box)
-        if not region.is_empty():
-            top.fill_region(region, cell.cell_index(), kdb.Box(0, 0, um(pitch_x), um(pitch_y)),
+        if region.is_empty():
+            continue
+        remaining = kdb.Region() if small else None
+        margin = kdb.Vector(um(small_space), um(small_space)) if small else kdb.Vector()
+        top.fill_region(region, cell.cell_index(), kdb.Box(0, 0, um(pitch_x), um(pitch_y)),
+                        kdb.Point(0, 0), remaining, margin, None, kdb.Box())
+        if small and not remaining.is_empty():
+            top.fill_region(remaining, small_cell.cell_index(),
+                            kdb.Box(0, 0, um(small_pitch), um(small_pitch)),
                             kdb.Point(0, 0), None, kdb.Vector(), None, kdb.Box())
-    return cell
+    return cells
 
 
 def main():
@@ -147,29 +168,35 @@ def main():
             + shapes_near(layout, top, near, *TRANS).sized(um(DEVICE_CLEARANCE)) \
             + shapes_near(layout, top, near, ACTIV, 23) + shapes_near(layout, top, near, GATPOLY, 23)
 
-    fills.append(fill_layers(layout, top, "FILL_ACTIV_GATPOLY", [
+    fills.extend(fill_layers(layout, top, "FILL_ACTIV_GATPOLY", [
         ((ACTIV, 22), kdb.Box(um(0.8), um(0.55), um(4.2), um(3.95))),
         ((GATPOLY, 22), kdb.Box(um(0.8), um(5.05), um(4.2), um(6.45))),
     ], DEVICE_TILE, device_keep_out, inside))
 
     # Metal1 to Metal5
-    margin = (METAL_PITCH - METAL_SQUARE) / 2.0
     for layer in METALS:
+        square = METAL_SQUARE_BY_LAYER.get(layer, METAL_SQUARE)
+        margin = (METAL_PITCH - square) / 2.0
         def metal_keep_out(box, layer=layer):
             near = box.enlarged(um(5.0), um(5.0))
             region = shapes_near(layout, top, near, layer).sized(um(METAL_CLEARANCE)) \
                 + shapes_near(layout, top, near, layer, 22).sized(um(METAL_CLEARANCE)) \
                 + shapes_near(layout, top, near, layer, 23) + io_outlines + abstract_outlines \
-                + shapes_near(layout, top, near, *TRANS).sized(um(METAL_CLEARANCE)) \
+                + shapes_near(layout, top, near, *TRANS).sized(um(1.0)) \
                 + shapes_near(layout, top, near, *NO_METAL_FILL)
             # The SRAMs' own metal stops at Metal4; no fill goes among it.
             if layer != METALS[-1]:
                 region += shapes_near(layout, top, near, *SRAM).sized(um(METAL_CLEARANCE))
             return region
 
-        fills.append(fill_layers(layout, top, "FILL_METAL_%d" % layer, [
-            ((layer, 22), kdb.Box(um(margin), um(margin), um(margin + METAL_SQUARE), um(margin + METAL_SQUARE))),
-        ], (METAL_PITCH, METAL_PITCH), metal_keep_out, inside))
+        small_margin = (SMALL_PITCH - SMALL_SQUARE) / 2.0
+        fills.extend(fill_layers(layout, top, "FILL_METAL_%d" % layer, [
+            ((layer, 22), kdb.Box(um(margin), um(margin), um(margin + square), um(margin + square))),
+        ], (METAL_PITCH, METAL_PITCH), metal_keep_out, inside, small=(
+            "FILL_METAL_%d_SMALL" % layer,
+            [((layer, 22), kdb.Box(um(small_margin), um(small_margin),
+                                   um(small_margin + SMALL_SQUARE), um(small_margin + SMALL_SQUARE)))],
+            SMALL_PITCH, METAL_CLEARANCE)))
 
     # TopMetal1 and TopMetal2
     width, height = TOP_TILE
@@ -185,7 +212,7 @@ def main():
                 region += abstract_outlines
             return region
 
-        fills.append(fill_layers(layout, top, "FILL_TOPMETAL_%d" % layer, [
+        fills.extend(fill_layers(layout, top, "FILL_TOPMETAL_%d" % layer, [
             ((layer, 22), kdb.Box(um(TOP_SPACE / 2), um(TOP_SPACE / 2),
                                   um(TOP_SPACE / 2 + width), um(TOP_SPACE / 2 + height))),
         ], (width + TOP_SPACE, height + TOP_SPACE), top_keep_out, inside))
