@@ -199,13 +199,27 @@ Supply drop
 ~~~~~~~~~~~
 
 The requirement leaves 0.6% of the supply to the chip at the verification load
-(1.0% to the partition). OpenROAD's ``analyze_power_grid`` on the floorplan,
-with 100 mW drawn by the partition and its pins on the abstract, gave 0.34% on
-VDD and 0.59% on VSS. These are estimates: the tool draws the partition's
-current at the pin nearest its centre, so the figure is mostly the spread
-along one TopMetal1 pin. VSS is worse because its pads sit near the ends of
-the east and west sides, where the straps draw least. The placed partition's
-vectorless estimate is 66 mW at the slow corner, which would give about 0.4%.
+(1.0% to the partition). OpenROAD's ``analyze_power_grid`` on the routed chip,
+with the pads as sources and the partition's power drawn at its pins, gives:
+
+.. list-table:: Drop from the pads to the partition's pins (estimates)
+   :header-rows: 1
+
+   * - partition power
+     - VDD
+     - VSS
+   * - 66 mW
+     - 0.23%
+     - 0.39%
+   * - 100 mW
+     - 0.34%
+     - 0.60%
+
+These are estimates: the tool draws the partition's current at the pin
+nearest its centre, so the figure is mostly the spread along one TopMetal1
+pin. VSS is worse because its pads sit near the ends of the east and west
+sides. 66 mW is the placed partition's vectorless estimate at the slow corner;
+sign-off's figure, from the workload, needs the partition's own sign-off run.
 
 Antenna protection
 ------------------
@@ -247,8 +261,9 @@ ring and off every I/O cell and bond pad:
        above it
      - every cell outline by 1.1 um
    * - Metal1 to Metal5
-     - 3.5 um squares at a 5 um pitch
-     - drawn metal and fill by 1 um, the SRAMs below Metal5, and the
+     - 3.5 um squares at a 5 um pitch (4.5 um on Metal2), then 1 um squares
+       at a 1.5 um pitch in what is left
+     - drawn metal and fill by 0.5 um, the SRAMs below Metal5, and the
        partition while it is an abstract
    * - TopMetal1, TopMetal2
      - 5 x 10 um tiles 3.05 um apart
@@ -301,26 +316,34 @@ are taken as soon as they exist; the die then follows the routed outline.
 Results
 -------
 
-The figures below come from the partition's floorplan abstract, so
-everything about the partition's contents is still open. See the run record
-of the first chip build for the runs behind them.
+The chip was built on the routed partition (``build/gopak_core/views`` and
+``final.gds``). The run records of the chip builds give the runs behind these
+figures.
 
-.. list-table:: Chip on the partition's floorplan abstract
+.. list-table:: Chip on the routed partition
    :header-rows: 1
 
    * - item
      - result
    * - die
-     - 3,220 x 3,220 um
+     - 3,220 x 3,220 um, partition 2,377.62 um square
    * - pads, corners, bond pads, I/O fillers
      - 52, 4, 52, 200
    * - antenna cells
      - 33
    * - signal wire
      - 12.0 mm, 124 vias, no router violation
-   * - sign-off placement, grid, routing
+   * - sign-off placement, macros, grid, routing
      - pass
+   * - sign-off antenna
+     - cannot run: no cell of the chip's LEFs states a gate area
    * - TopMetal2 spacing check
      - pass, closest 5.0 um
-   * - supply drop at 100 mW (estimate)
-     - VDD 0.34%, VSS 0.59%
+   * - kit DRC, main deck
+     - 672 Pad.fR (kit bond pad), 10,240 metal1_pin_Offgrid (kit SRAM leaf
+       cells), nothing else
+   * - global density
+     - Activ 36.0%, GatPoly 15.7%, Metal1 to Metal5 39.7 to 50.3%,
+       TopMetal1 45.0%, TopMetal2 51.1%
+   * - supply drop at 66 mW (estimate)
+     - VDD 0.23%, VSS 0.39%

@@ -20,17 +20,19 @@ TOPMETAL1 = 126
 TOPMETAL2 = 134
 
 # Fill patterns in um after the kit's own fill scripts. A metal square is
-# 3.5 um at a 5 um pitch (49%), and 1 um squares at a 1.5 um pitch take what
-# is left between them and the wiring. TopMetal tiles are 5 x 10 um, 3.05 um
-# apart.
+# 3.5 um at a 5 um pitch (49%); 2 um squares at 2.5 um, then 1 um squares at
+# 1.5 um, take what is left between them and the wiring. TopMetal tiles are
+# 5 x 10 um, 3.05 um apart.
 # Activ and GatPoly share one 5 x 7 um tile: a 3.4 um Activ square and a
 # 3.4 x 1.4 um GatPoly bar 1.1 um above it.
 METAL_SQUARE = 3.5
-# Metal2 carries little of the partition's wiring, and its global density
-# stays under the kit's 35% with the common square, so its squares are larger.
-METAL_SQUARE_BY_LAYER = {10: 4.5}
+# Metal2, Metal3 and Metal5 stay near the kit's 25% in some 800 um windows
+# over the SRAM columns with the common square, so theirs are larger.
+METAL_SQUARE_BY_LAYER = {10: 4.5, 30: 4.0, 67: 4.0}
 METAL_PITCH = 5.0
 METAL_CLEARANCE = 0.5
+MEDIUM_SQUARE = 2.0
+MEDIUM_PITCH = 2.5
 SMALL_SQUARE = 1.0
 SMALL_PITCH = 1.5
 TOP_TILE = (5.0, 10.0)
@@ -99,32 +101,33 @@ def shapes_near(layout, cell, box, layer, datatype=0):
     return kdb.Region(shapes)
 
 
-def fill_layers(layout, top, name, pattern, pitch, keep_out, area, small=None):
+def fill_layers(layout, top, name, patterns, keep_out, area, space=0.0):
     """Fills area less keep_out tile by tile; keep_out(box) gives the
-    keep-out region near one tile. A small pattern (name, pattern, pitch,
-    space) then fills what the first one left, its space away from it."""
-    cell = fill_cell(layout, name, pattern)
-    own_fill_cells.append(cell.cell_index())
-    cells = [cell]
-    if small:
-        small_name, small_pattern, small_pitch, small_space = small
-        small_cell = fill_cell(layout, small_name, small_pattern)
-        own_fill_cells.append(small_cell.cell_index())
-        cells.append(small_cell)
-    pitch_x, pitch_y = pitch
+    keep-out region near one tile. patterns is a list of (shapes, pitch); each
+    one after the first fills what the ones before left, space away from them."""
+    cells = []
+    for number, (shapes, pitch) in enumerate(patterns):
+        cell = fill_cell(layout, "%s_%d" % (name, number), shapes)
+        own_fill_cells.append(cell.cell_index())
+        cells.append((cell, pitch))
+    pitch_x, pitch_y = patterns[0][1]
+    margin = kdb.Vector(um(space), um(space))
     for box in tiles(top.bbox(), pitch_x, pitch_y):
         region = (area & kdb.Region(box)) - keep_out(box)
-        if region.is_empty():
-            continue
-        remaining = kdb.Region() if small else None
-        margin = kdb.Vector(um(small_space), um(small_space)) if small else kdb.Vector()
-        top.fill_region(region, cell.cell_index(), kdb.Box(0, 0, um(pitch_x), um(pitch_y)),
-                        kdb.Point(0, 0), remaining, margin, None, kdb.Box())
-        if small and not remaining.is_empty():
-            top.fill_region(remaining, small_cell.cell_index(),
-                            kdb.Box(0, 0, um(small_pitch), um(small_pitch)),
-                            kdb.Point(0, 0), None, kdb.Vector(), None, kdb.Box())
-    return cells
+        for number, (cell, (cell_pitch_x, cell_pitch_y)) in enumerate(cells):
+            if region.is_empty():
+                break
+            remaining = kdb.Region() if number + 1 < len(cells) else None
+            top.fill_region(region, cell.cell_index(), kdb.Box(0, 0, um(cell_pitch_x), um(cell_pitch_y)),
+                            kdb.Point(0, 0), remaining, margin, None, kdb.Box())
+            region = remaining
+    return [cell for cell, pitch in cells]
+
+
+def square_pattern(layer, square, pitch):
+    margin = (pitch - square) / 2.0
+    return ([((layer, 22), kdb.Box(um(margin), um(margin), um(margin + square), um(margin + square)))],
+            (pitch, pitch))
 
 
 def main():
@@ -168,15 +171,14 @@ def main():
             + shapes_near(layout, top, near, *TRANS).sized(um(DEVICE_CLEARANCE)) \
             + shapes_near(layout, top, near, ACTIV, 23) + shapes_near(layout, top, near, GATPOLY, 23)
 
-    fills.extend(fill_layers(layout, top, "FILL_ACTIV_GATPOLY", [
+    fills.extend(fill_layers(layout, top, "FILL_ACTIV_GATPOLY", [([
         ((ACTIV, 22), kdb.Box(um(0.8), um(0.55), um(4.2), um(3.95))),
         ((GATPOLY, 22), kdb.Box(um(0.8), um(5.05), um(4.2), um(6.45))),
-    ], DEVICE_TILE, device_keep_out, inside))
+    ], DEVICE_TILE)], device_keep_out, inside))
 
     # Metal1 to Metal5
     for layer in METALS:
         square = METAL_SQUARE_BY_LAYER.get(layer, METAL_SQUARE)
-        margin = (METAL_PITCH - square) / 2.0
         def metal_keep_out(box, layer=layer):
             near = box.enlarged(um(5.0), um(5.0))
             region = shapes_near(layout, top, near, layer).sized(um(METAL_CLEARANCE)) \
@@ -189,14 +191,11 @@ def main():
                 region += shapes_near(layout, top, near, *SRAM).sized(um(METAL_CLEARANCE))
             return region
 
-        small_margin = (SMALL_PITCH - SMALL_SQUARE) / 2.0
         fills.extend(fill_layers(layout, top, "FILL_METAL_%d" % layer, [
-            ((layer, 22), kdb.Box(um(margin), um(margin), um(margin + square), um(margin + square))),
-        ], (METAL_PITCH, METAL_PITCH), metal_keep_out, inside, small=(
-            "FILL_METAL_%d_SMALL" % layer,
-            [((layer, 22), kdb.Box(um(small_margin), um(small_margin),
-                                   um(small_margin + SMALL_SQUARE), um(small_margin + SMALL_SQUARE)))],
-            SMALL_PITCH, METAL_CLEARANCE)))
+            square_pattern(layer, square, METAL_PITCH),
+            square_pattern(layer, MEDIUM_SQUARE, MEDIUM_PITCH),
+            square_pattern(layer, SMALL_SQUARE, SMALL_PITCH),
+        ], metal_keep_out, inside, METAL_CLEARANCE))
 
     # TopMetal1 and TopMetal2
     width, height = TOP_TILE
@@ -212,10 +211,10 @@ def main():
                 region += abstract_outlines
             return region
 
-        fills.extend(fill_layers(layout, top, "FILL_TOPMETAL_%d" % layer, [
+        fills.extend(fill_layers(layout, top, "FILL_TOPMETAL_%d" % layer, [([
             ((layer, 22), kdb.Box(um(TOP_SPACE / 2), um(TOP_SPACE / 2),
                                   um(TOP_SPACE / 2 + width), um(TOP_SPACE / 2 + height))),
-        ], (width + TOP_SPACE, height + TOP_SPACE), top_keep_out, inside))
+        ], (width + TOP_SPACE, height + TOP_SPACE))], top_keep_out, inside))
 
     # Fill area by layer, as a share of the die
     die_area = top.bbox().area()
