@@ -11,3 +11,4 @@ place_rtl8,2026-12-25,73b4451,place,0.489,0.000,-0.62,0,,799470,52.00,"all 640 r
 place_rtl9,2026-12-25,2c8fc6d,place,0.863,0.000,-0.62,,,797197,51.96,"pads left out of the core's sources; same outline and bands as place_rtl8; worst requant quad to s1_value, SRAM read +1.411"
 chip_abstract,2026-12-25,7fd2ae8,gds,,,,0,922,179.63,,"chip to filled GDS on the partition floorplan abstract (2377.62 um, die 3220 um); main deck markers are density over the empty partition and the kit bond pad Pad.fR; TopMetal2 check pass; PSM drop at 100 mW VDD 0.34% VSS 0.59% (estimate)"
 route1,2026-12-25,7b42781,route,-0.607,-0.968,0.001,0,0,870380,53.28,"first routed core from place_rtl9 with the back-end scripts of the working tree (flow report 6_report); worst setup is the core reset synchronizer to asynchronous reset pins (recovery), 3 endpoints; detailed routing 0 violations; not a sign-off figure"
+chip_route,2026-12-25,0b4215c,gds,,,,0,10912,179.63,,"chip on the routed partition (views and final.gds), die 3220 um; main deck 75.5 min at --mp=2: 672 Pad.fR (kit bond pad) and 10240 metal1_pin_Offgrid (kit SRAM leaf cells), no density marker; sign-off placement, macros, grid, routing pass; TopMetal2 check pass"
