@@ -133,8 +133,8 @@ TopMetal2 straps, 20 um wide, run east to west over the partition at a pitch of
 75.6 um for each net, VDD and VSS in turn, and reach the ring's TopMetal1 sides,
 where TopVia2 arrays join each strap to its own line. The straps cross the
 partition's TopMetal1 pins, 2.2 um wide every 75.6 um for each net, and a macro
-grid with nothing but ``add_pdn_connect`` puts five TopVia2 cuts at every
-crossing of a net with itself, 961 crossings a net on the current floorplan.
+grid with nothing but ``add_pdn_connect`` puts a column of up to ten TopVia2
+cuts at every crossing of a net with itself, 961 crossings a net.
 
 The pads' own supply rails lie inside the cells: VDD on TopMetal1 at 140 to
 158 um from the bond pad edge, VSS at 160 to 178 um, and ``sg13g2_IOPadVdd``
