@@ -170,6 +170,22 @@ after detailed routing finds little to do. Detailed routing uses Metal1 to
 Metal5, with Metal1 for pin access only. The metal fill of the platform
 follows, and the GDS is merged with the kit's cells and SRAMs.
 
+Repair after detailed routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nets that cross a band of macros came out of detailed routing longer than
+global routing had estimated, because they detour through the column channel
+or the east column. On the first routed core a NAND2 drove 0.40 pF with a
+3.7 ns edge, setup missed by 0.78 ns at the slow corner, and 99 pins broke
+Liberty's slew, capacitance or fanout limits. ``flow/detail_route.tcl``
+therefore extracts the routed core in a session of its own (extraction drops
+the router's patches, after which the router stops on non-orthogonal wires),
+reads the parasitics back, and repairs once more: slew and capacitance with
+20% margin, fanout above 8 by splitting the loads among copies of the
+driver, then setup and hold with the margins above. The nets whose pins
+changed or moved lose their wires, and the router connects them again, with
+antenna repair after it.
+
 Views
 ~~~~~
 

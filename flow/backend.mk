@@ -32,12 +32,20 @@ export SKIP_ANTENNA_REPAIR    = 1
 export ANTENNA_RATIO_MARGIN   = 30
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
 
+# Detailed route
+# Setup, slew and capacitance are repaired once more on extracted parasitics,
+# and the changed nets are routed again.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
+
 # Decap and fill
 # Decap goes in before detailed routing, where IHP's decap cells stay clean
 # of M1.b. Plain fill cells take the gaps after routing.
 export DECAP_SHARE_PCT      = 55
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
 export FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# GDS
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(KIT_DIR)/gds/$(m).gds)
 
 # Metrics
 # report_metrics reads the clock skew across every path, which our own
