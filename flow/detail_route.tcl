@@ -113,6 +113,10 @@ set ::env(CAP_MARGIN) 20
 repair_design_helper
 split_fanout 8
 repair_timing_helper
+
+# Timing repair removes buffers, which merges loads again (a driver of 12 at
+# the third round), so the fanout is split once more.
+split_fanout 8
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

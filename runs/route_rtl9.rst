@@ -72,6 +72,15 @@ routes the changed nets again. It was applied twice to this database, by
   21 resized cells, the SPI clock buffer split in two, 10 hold buffers and
   789 nets routed again.
 
+- Round three, with the changed nets estimated from their placement: the
+  second round had run the resizer on wire-load models for every net that it
+  changed (``EST-0027 no estimated parasitics``), so the new buffers' nets
+  came out of routing as long as before. Global-route estimates stopped on a
+  net of the second round (``RSZ-0074 ... found route to 7 pins, expected
+  8``), so placement estimates stand in. 38 slew, 3 fanout and 70
+  capacitance misses within the margin, 25 buffers, 2 hold buffers, 152 nets
+  routed again, 7 antenna violations cleared in one more round.
+
 The first try at round one stopped in the router after extraction in the
 same session::
 
@@ -80,3 +89,70 @@ same session::
 so the hook now extracts a copy of the database in a session of its own.
 The single antenna round that the hook ran at first left 3 violations,
 so it repeats the repair as the stock flow does.
+
+Result
+------
+
+.. list-table:: Routed core by round (slow corner, ``func`` constraints)
+   :header-rows: 1
+
+   * - figure
+     - routed
+     - round one
+     - round two
+     - round three
+   * - setup WNS (ns)
+     - -0.785
+     - +0.44
+     - +0.45
+     - +0.51
+   * - setup TNS (ns)
+     - -1.48
+     - 0
+     - 0
+     - 0
+   * - hold WNS, flow report (ns)
+     - +0.001
+     - +0.083
+     - +0.057
+     - +0.105
+   * - slew / fanout / capacitance misses
+     - 99 pins
+     - 13 / 3 / 9
+     - 30 / 3 / 12
+     - 5 / 4 / 9
+   * - router violations
+     - 0
+     - 0
+     - 0
+     - 0
+   * - clock insertion in the core (ns)
+     - 2.79
+     - 2.79
+     - 2.79
+     - 2.79
+   * - clock skew (ns)
+     - 0.66
+     - 0.66
+     - 0.66
+     - 0.66
+
+The clock figures barely move, since no round changed a clock net but the
+split of the SPI branch's first buffer. At the fast corner the insertion in
+the core is 1.46 ns and the skew 0.47 ns. ``signoff run ... --only
+placement,antenna,routing,grid`` passed on the database of round two.
+
+The second round made slew worse on the inputs of W1 (``A_ADDR[6]`` at
+2.51 ns against 0.6 ns), and it left three fanout misses that timing repair
+had merged again after the split; the hook now splits once more after timing
+repair, which no run has exercised yet. The three rounds were run by hand on
+the routed database; a run of the flow from placement applies the hook once,
+in its final form.
+
+Open after round three: 5 slew misses (the NOR3 ``_149602_`` in the front-end
+spine drives three buffers in the activation spine through 0.31 pF, and
+``A_BIST_MEN`` of A1 reaches 1.03 ns), 4 fanout misses of 10 to 12, and 9
+capacitance misses of at most 0.32 pF against 0.3 pF. The flow's own drop
+analysis, fed over every TopMetal1 strap, gave 1.52% on VDD, above the
+partition's share of 1.0%. Sign-off timing, electrical, DRC and LVS were not
+run on this database.

@@ -12,3 +12,9 @@ place_rtl9,2026-12-25,2c8fc6d,place,0.863,0.000,-0.62,,,797197,51.96,"pads left 
 chip_abstract,2026-12-25,7fd2ae8,gds,,,,0,922,179.63,,"chip to filled GDS on the partition floorplan abstract (2377.62 um, die 3220 um); main deck markers are density over the empty partition and the kit bond pad Pad.fR; TopMetal2 check pass; PSM drop at 100 mW VDD 0.34% VSS 0.59% (estimate)"
 route1,2026-12-25,7b42781,route,-0.607,-0.968,0.001,0,0,870380,53.28,"first routed core from place_rtl9 with the back-end scripts of the working tree (flow report 6_report); worst setup is the core reset synchronizer to asynchronous reset pins (recovery), 3 endpoints; detailed routing 0 violations; not a sign-off figure"
 chip_route,2026-12-25,0b4215c,gds,,,,0,10912,179.63,,"chip on the routed partition (views and final.gds), die 3220 um; main deck 75.5 min at --mp=2: 672 Pad.fR (kit bond pad) and 10240 metal1_pin_Offgrid (kit SRAM leaf cells), no density marker; sign-off placement, macros, grid, routing pass; TopMetal2 check pass"
+cts_rtl9,2026-12-25,fc8d828,cts,0.740,0.000,0.10,,,859236,53.08,"place_rtl9; root, gate and region buffers, 42 delay buffers, 496 hold buffers; placement estimate"
+grt_rtl9,2026-12-25,0a2ce23,grt,0.030,0.000,0.10,0,,869521,53.27,"166 antenna violations repaired; clock 2.82 ns in the core and 0.68 ns skew at the slow corner"
+route_rtl9,2026-12-25,0a2ce23,route,-0.785,-1.48,0.001,,0,870380,53.28,"extracted, func; 99 slew, capacitance and fanout misses; four router passes for antennas"
+route_rtl9_r1,2026-12-25,464c106,route,0.440,0.000,0.083,,0,871435,53.30,"repair on extraction without margins; 13 slew, 3 fanout, 9 capacitance misses left"
+route_rtl9_r2,2026-12-25,464c106,route,0.450,0.000,0.057,,0,872316,53.31,"20% slew and capacitance margin, fanout split; changed nets on wire-load models; 30 slew misses"
+route_rtl9_r3,2026-12-25,464c106,final,0.510,0.000,0.105,,0,872868,53.33,"changed nets estimated from placement; 5 slew, 4 fanout, 9 capacitance misses; clock 3.12 ns from the pad, skew 0.66 ns"
