@@ -362,6 +362,67 @@ the proof or the test that covers it.
 Until the scan chains are stitched, ``scan_out`` is tied low and the false
 path to it matches no path.
 
+Clock-domain crossings
+----------------------
+
+``clk`` and ``spi_sck`` are unrelated, and ``rst_n``, the I2S pins and
+``gpio_in`` are asynchronous to both. Every crossing passes a two-flop
+``synchronizer``, either as the signal itself or as the qualifier of a held
+word. The core's sign-off configuration has one ``[[crossing]]`` entry for each
+scheme below, and sign-off checks the structure of each in the modes it
+names.
+
+.. list-table:: Crossings in the core
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - from
+     - scheme
+     - into
+   * - ``i2s_sck``, ``i2s_ws``, ``i2s_sd``, ``gpio_in``
+     - synchronizer
+     - ``u_i2s_rx`` and ``u_csr.u_privacy_sync`` on ``clk``
+   * - ``u_spi_target.request_toggle`` on SCK
+     - synchronizer
+     - ``u_request_sync`` on ``clk``
+   * - ``u_spi_target.ack_toggle``, ``core_ready`` on ``clk``
+     - synchronizer
+     - ``u_ack_sync``, ``u_ready_sync`` on SCK
+   * - ``handoff_we``, ``handoff_addr``, ``handoff_wdata`` on SCK
+     - qualified by ``u_request_sync``
+     - ``hb_we``, ``hb_addr``, ``hb_wdata`` on ``clk``
+   * - ``read_data`` on ``clk``
+     - qualified by ``u_ack_sync``
+     - MISO shift register on SCK
+   * - ``rst_n``
+     - reset
+     - ``u_clock_ctrl.u_reset_sync`` on ``clk``, ``u_ack_sync`` and
+       ``u_ready_sync`` on SCK
+   * - ``rst_n``
+     - other
+     - SPI frame, hand-off and status flops on SCK
+
+The last row is the only crossing that sign-off takes on its written reason
+alone. The SPI flops have no reset synchronizer, because SCK runs only inside
+frames. Between frames SCK is idle and ``spi_cs_n`` holds the frame reset.
+Inside a frame the ``blocked`` flop keeps every SPI enable low until the next
+frame, so the input of each flop already equals its reset value when ``rst_n``
+rises. Only a release at the first rising edge of a frame can leave
+``blocked``, ``bit_count[0]`` and ``shift_in[0]`` apart. Both commands begin
+with a zero, which is the reset value of ``shift_in[0]``, and a count that
+slips by one bit reads neither command, so that frame is ignored to its end.
+
+The reset entries apply to ``func`` and ``mbist`` only. In ``shift`` the
+tester holds ``rst_n`` high and ``spi_sck`` low, so only the four asynchronous
+pins cross there. No scan chain may end on a synchronizer's first stage,
+which would then drive ``scan_out`` as well as its second stage.
+
+At the chip the core is a hardened block whose synchronizers sign-off does not
+see, so the entries for the asynchronous pins and ``rst_n`` name the core's
+pins and rest on the core's entries. ``scan_out`` is listed as static while
+the core ties it low, because the core's view then gives it no clock. That
+entry goes once the chains are stitched.
+
 Partition views at the chip
 ---------------------------
 

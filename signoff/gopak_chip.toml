@@ -101,3 +101,22 @@ output_ns = [0.0, 0.0]
 [[timing.port]]
 name = ["*"]
 load_ff = 10000
+
+[[crossing]]
+scheme = "other"
+from = ["i2s_sck", "i2s_ws", "i2s_sd", "gpio_in"]
+to = ["u_core.i2s_sck", "u_core.i2s_ws", "u_core.i2s_sd", "u_core.gpio_in"]
+reason = "asynchronous pins, each through its input pad into its own two-flop synchronizer on clk inside the hardened core partition, where the core's sign-off checks the synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.rst_n"]
+modes = ["func", "mbist"]
+reason = "pad reset through its input pad into the hardened core partition, whose crossing entries cover its release on clk and on SCK"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.scan_out"]
+to = ["scan_out"]
+reason = "the core partition ties scan_out low until its scan chains are stitched, so its view gives these pins no clock"
