@@ -5,12 +5,19 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD    := $(PROJECT)/build/gopak_core
 RESULTS  := $(BUILD)/results/ihp-sg13g2/gopak_core/base
 THREADS  ?= 8
+# The back end's results repeat exactly only at a fixed thread count
+ROUTE_THREADS ?= 6
 
 ORFS = nice -n 10 $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(BUILD) \
          NUM_CORES=$(THREADS) FLOW_VARIANT=base
 
-.PHONY: synth floorplan place check_floorplan place_image clean_flow sram_views
+.PHONY: synth floorplan place check_floorplan place_image clean_flow sram_views cts route final views core
+
+# Back-end stages read the front end's settings and then the back end's
+ROUTE_ORFS = nice -n 10 $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+               DESIGN_CONFIG=$(PROJECT)/flow/route_config.mk WORK_HOME=$(BUILD) \
+               NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=base
 
 KIT_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIBS := $(foreach m,1024x64 512x64 64x64,$(foreach c,slow_1p08V_125C fast_1p32V_m55C, \
@@ -43,6 +50,54 @@ place: sram_views
 	cp $(RESULTS)/3_place.odb $(BUILD)/placed.odb
 	cp $(RESULTS)/3_place.sdc $(BUILD)/placed.sdc
 
+# Clock tree, with timing repair on the tree (flow/post_cts.tcl)
+cts: sram_views
+	test -f $(RESULTS)/3_place.odb || { echo "run make place first"; exit 1; }
+	$(ROUTE_ORFS) clean_cts
+	$(ROUTE_ORFS) do-cts
+
+# Global route with antenna repair, decap, detailed route, and the repair on
+# extracted parasitics with the changed nets routed again (flow/detail_route.tcl)
+route: sram_views
+	test -f $(RESULTS)/4_cts.odb || { echo "run make cts first"; exit 1; }
+	$(ROUTE_ORFS) clean_route
+	$(ROUTE_ORFS) do-route
+
+# Fill, final report and GDS with the SRAM layouts; copies for sign-off and the chip
+final: sram_views
+	test -f $(RESULTS)/5_route.odb || { echo "run make route first"; exit 1; }
+	$(ROUTE_ORFS) clean_finish
+	$(ROUTE_ORFS) do-finish
+	$(ROUTE_ORFS) do-gds
+	for f in odb gds sdc spef v; do cp $(RESULTS)/6_final.$$f $(BUILD)/final.$$f; done
+
+# The partition's views: Liberty at each corner and mode in a session of its
+# own (with several corners loaded, the fast view took the slow corner's
+# clock-to-output), and the LEF abstract
+VIEW_CORNERS = slow typ fast
+VIEW_MODES   = func shift
+views:
+	test -f $(BUILD)/final.odb || { echo "run make final first"; exit 1; }
+	mkdir -p $(BUILD)/views $(BUILD)/logs
+	set -e; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  lef=0; if [ $$corner = slow ] && [ $$mode = func ]; then lef=1; fi; \
+	  VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_DB=$(BUILD)/final.odb VIEW_SPEF=$(BUILD)/final.spef \
+	  VIEW_DIR=$(BUILD)/views VIEW_LEF=$$lef FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -no_splash -threads 1 -exit $(PROJECT)/flow/views.tcl > $(BUILD)/logs/views_$${mode}_$$corner.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/views_$${mode}_$$corner.log; exit 1; }; \
+	  done; done
+
+# Every stage of the core, in order
+core:
+	$(MAKE) synth
+	$(MAKE) floorplan
+	$(MAKE) place
+	$(MAKE) check_floorplan
+	$(MAKE) cts
+	$(MAKE) route
+	$(MAKE) final
+	$(MAKE) views
+
 check_floorplan:
 	python3 $(PROJECT)/scripts/check_floorplan.py --odb $(BUILD)/placed.odb --config $(PROJECT)/flow/config.mk
 
@@ -63,7 +118,21 @@ include $(PROJECT)/scripts/own_checks.mk
 
 SIGNOFF_THREADS ?= 8
 
-.PHONY: ci model_test vectors function early
+.PHONY: ci model_test vectors function early signoff signoff-runs
+
+# Release: every level from the committed files to GDS, sign-off at both
+# levels, then the own checks. Every step runs; the target fails if any did.
+signoff:
+	$(MAKE) core
+	$(MAKE) chip
+	$(MAKE) signoff-runs
+
+signoff-runs:
+	status=0; \
+	signoff run $(PROJECT)/signoff/gopak_core.toml -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run $(PROJECT)/signoff/gopak_chip.toml -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 ci: model_test function synth floorplan place check_floorplan chip_synth early
 
@@ -74,7 +143,7 @@ vectors:
 	python3 $(PROJECT)/model/gen_vectors.py
 
 function:
-	signoff run $(PROJECT)/signoff/gopak_chip.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(PROJECT)/build/signoff/function_chip
+	signoff run $(PROJECT)/signoff/gopak_chip.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage --out $(PROJECT)/build/signoff/function_chip
 	signoff run $(PROJECT)/signoff/gopak_core.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(PROJECT)/build/signoff/function_core
 
 early:

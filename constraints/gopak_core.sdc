@@ -53,8 +53,16 @@ if {$sdc_mode ne "shift"} {
   # released. We give its paths to MISO (the pad enable, and the clear of the
   # MISO register) a second SCK cycle: the chip pins then bound the enable and
   # the release at 44 ns, which leaves no check on the first bit.
-  set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -to [get_ports {spi_miso spi_miso_oe}]
-  set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -to [get_ports {spi_miso spi_miso_oe}]
+  # The flow's file also times these pins against clk for the tester, so
+  # there the exception names the SPI host's clock.
+  set cs_launch [get_ports spi_cs_n]
+  if {$sdc_mode eq "flow"} {
+    set cs_launch [list -from [get_clocks spi_sck] -through [get_ports spi_cs_n]]
+  } else {
+    set cs_launch [list -from $cs_launch]
+  }
+  set_multicycle_path -setup 2 {*}$cs_launch -to [get_ports {spi_miso spi_miso_oe}]
+  set_multicycle_path -hold 1 {*}$cs_launch -to [get_ports {spi_miso spi_miso_oe}]
 }
 
 # Test interface
@@ -140,10 +148,25 @@ if {$sdc_mode ne "shift"} {
 }
 
 if {$sdc_mode eq "flow"} {
-  # In this file the SPI flops also see clk through the test leg of the mux,
-  # where the tester, not the SPI host, drives these pins.
-  set_false_path -from [get_ports {spi_mosi spi_cs_n}] -to [get_clocks clk]
-  set_false_path -from [get_clocks clk] -to [get_ports {spi_miso spi_miso_oe}]
+  # In this file the SPI flops also see clk through the test leg of the mux.
+  # There the tester drives the SPI pins on clk, as in shift mode, and the
+  # SPI host never does, so each pin is timed against both clocks and only
+  # the pairs that occur are kept: the host's on spi_sck, the tester's on clk
+  # at the shift period of four flow cycles. Without the tester's timing the
+  # flow left spi_cs_n to spi_miso_oe at 2.8 ns against the 1.3 ns that the
+  # shift budgets leave, and spi_mosi short of hold in shift mode.
+  set_input_delay -add_delay -max 17.2 -clock clk [get_ports {spi_mosi spi_cs_n}]
+  set_input_delay -add_delay -min -0.2 -clock clk [get_ports {spi_mosi spi_cs_n}]
+  set_output_delay -add_delay -max 21.2 -clock clk [get_ports {spi_miso spi_miso_oe}]
+  set_output_delay -add_delay -min 0.0 -clock clk [get_ports {spi_miso spi_miso_oe}]
+  set_false_path -from [get_clocks spi_sck] -through [get_ports {spi_mosi spi_cs_n}] -to [get_clocks clk]
+  set_false_path -from [get_clocks clk] -through [get_ports {spi_mosi spi_cs_n}] -to [get_clocks spi_sck]
+  set_false_path -from [get_clocks clk] -through [get_ports {spi_miso spi_miso_oe}] -to [get_clocks spi_sck]
+  set_false_path -from [get_clocks spi_sck] -through [get_ports {spi_miso spi_miso_oe}] -to [get_clocks clk]
+  set_multicycle_path -setup 4 -from [get_clocks clk] -through [get_ports {spi_mosi spi_cs_n}]
+  set_multicycle_path -hold 3 -from [get_clocks clk] -through [get_ports {spi_mosi spi_cs_n}]
+  set_multicycle_path -setup 4 -through [get_ports {spi_miso spi_miso_oe}] -to [get_clocks clk]
+  set_multicycle_path -hold 3 -through [get_ports {spi_miso spi_miso_oe}] -to [get_clocks clk]
   # The tester pins reach the SPI flops only in shift mode, where those flops
   # run on clk; the functional spi_sck never launches or captures them.
   set_false_path -from [get_ports {scan_in* scan_en}] -to [get_clocks spi_sck]

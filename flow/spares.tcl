@@ -174,7 +174,9 @@ foreach centre $centres {
         set tie [odb::dbInst_create $block $tie_master spare_${cluster}_tie$ties]
         $tie setLocation $x $y
         $tie setPlacementStatus PLACED
-        set tie_net [odb::dbNet_create $block spare_${cluster}_tie$ties]
+        # The net is named apart from the cell, since a Verilog reader
+        # refuses a cell and a wire of one name.
+        set tie_net [odb::dbNet_create $block spare_${cluster}_tie${ties}_lo]
         [$tie findITerm L_LO] connect $tie_net
         lappend untouched $tie $tie_net
         incr ties

@@ -4,9 +4,15 @@ OWN_CHECKS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 OWN_CHECKS_ROOT := $(abspath $(OWN_CHECKS_DIR)/..)
 OWN_SIGNOFF := $(OWN_CHECKS_ROOT)/build/signoff
 
-.PHONY: own-checks check-flat-timing check-power-ratio check-power-ratio-synth check-ir-sum check-floorplan-final
+.PHONY: own-checks check-flat-timing check-power-ratio check-power-ratio-synth check-ir-sum check-floorplan-final \
+        check-scan-final check-clock-tree check-cells check-xprop-final check-mbist-final
 
-own-checks: check-flat-timing check-power-ratio check-ir-sum check-floorplan-final
+OWN_FINAL_CORE := $(OWN_CHECKS_ROOT)/build/gopak_core
+OWN_FINAL_CHIP := $(OWN_CHECKS_ROOT)/build/gopak_chip
+
+# Every own check on the final databases and the sign-off runs' reports
+own-checks: check-flat-timing check-power-ratio check-ir-sum check-floorplan-final check-scan-final \
+            check-clock-tree check-cells check-xprop-final check-mbist-final chip_check_tm2
 
 check-flat-timing:
 	python3 $(OWN_CHECKS_DIR)/check_flat_timing.py
@@ -26,3 +32,28 @@ check-ir-sum:
 check-floorplan-final:
 	python3 $(OWN_CHECKS_DIR)/check_floorplan.py --odb $(OWN_CHECKS_ROOT)/build/gopak_core/final.odb \
 	  --config $(OWN_CHECKS_ROOT)/flow/config.mk
+
+# Scan shift through every chain of the routed core's netlist
+check-scan-final:
+	python3 $(OWN_CHECKS_DIR)/check_scan.py --netlist $(OWN_FINAL_CORE)/final.v --work $(OWN_CHECKS_ROOT)/build/checks/scan_final
+
+# Insertion delay, skew and clock-path slew, flat from the clk pad, on the
+# routed core with sign-off's extraction at each corner
+check-clock-tree:
+	python3 $(OWN_CHECKS_DIR)/check_clock_tree.py --odb $(OWN_FINAL_CORE)/final.odb \
+	  --spef slow=$(OWN_SIGNOFF)/gopak_core/parasitics/slow_1p08V_125C.spef \
+	  --spef fast=$(OWN_SIGNOFF)/gopak_core/parasitics/fast_1p32V_m40C.spef \
+	  --log-dir $(OWN_CHECKS_ROOT)/build/checks/clock_tree
+
+# Spare-cell share and reach, decap share of the filler area
+check-cells:
+	python3 $(OWN_CHECKS_DIR)/check_cells.py --odb $(OWN_FINAL_CORE)/final.odb
+
+# Reset X-propagation and self-test on both levels' final netlists
+check-xprop-final:
+	python3 $(OWN_CHECKS_DIR)/check_reset_xprop.py --netlist $(OWN_FINAL_CHIP)/final.v --netlist $(OWN_FINAL_CORE)/final.v \
+	  --work $(OWN_CHECKS_ROOT)/build/checks/reset_xprop_final
+
+check-mbist-final:
+	python3 $(OWN_CHECKS_DIR)/check_mbist.py --netlist $(OWN_FINAL_CHIP)/final.v --netlist $(OWN_FINAL_CORE)/final.v \
+	  --work $(OWN_CHECKS_ROOT)/build/checks/mbist_final

@@ -1,5 +1,6 @@
 # Gopak-KWS core partition
 include = "signoff/gopak_core.limits.toml"
+patience = 3
 design = "designs/gopak_core.json"
 
 [files]
