@@ -129,8 +129,8 @@ signoff:
 
 signoff-runs:
 	status=0; \
-	signoff run $(PROJECT)/signoff/gopak_core.toml -j $(SIGNOFF_THREADS) || status=1; \
-	signoff run $(PROJECT)/signoff/gopak_chip.toml -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run $(PROJECT)/signoff/gopak_core.toml -j $(SIGNOFF_THREADS) --record || status=1; \
+	signoff run $(PROJECT)/signoff/gopak_chip.toml -j $(SIGNOFF_THREADS) --record || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

@@ -36,10 +36,10 @@ name = "mbist"
 sdc = ["constraints/gopak_chip.mbist.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0, "sg13g2_slgcp_1/SCE" = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, their chains and lockup latches are added after synthesis, and the root clock gates take scan_en as test enable of the core; functional mode holds scan_en and test_mode low"
+reason = "scan flops, their chains and lockup latches are added to the core after synthesis; functional mode holds scan_en and test_mode low at the pins"
 
 [power]
 mode = "func"
@@ -101,6 +101,14 @@ output_ns = [0.0, 0.0]
 [[timing.port]]
 name = ["*"]
 load_ff = 10000
+
+# Output pads
+# The pads' own Liberty limits (0.7 to 2.6 pF and 1.2 ns at the pad pin) lie
+# below the 10 pF board load, although their delay tables reach 10 to 30 pF.
+# The pins are held to the tables' range and to the port budgets instead.
+[[timing.macro_pin]]
+name = ["u_pad_*.u_cell/pad"]
+reason = "a bond pad drives the board's 10 pF, which is over the pad cell's own capacitance and slew limits but inside its delay tables"
 
 [[crossing]]
 scheme = "other"
