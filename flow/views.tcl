@@ -49,5 +49,87 @@ if { $mode ne "func" } {
 write_timing_model -library_name gopak_core_$suffix -cell_name gopak_core $::env(VIEW_DIR)/gopak_core_$suffix.lib
 
 if { [info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) } {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/gopak_core.lef
+  set lef_path $::env(VIEW_DIR)/gopak_core.lef
+  write_abstract_lef -bloat_occupied_layers $lef_path
+
+  # Antenna areas of the masters
+  # The chip's antenna check sees the core only through this LEF, and the
+  # abstract carries no antenna areas. The Tcl binding does not return a
+  # pin's antenna model, so each library is written back out of the
+  # database and its areas read from that text. A pin repeats its gate area
+  # for every layer, so the largest entry counts.
+  set gate_area [dict create]
+  set diff_area [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    close [file tempfile lib_path .lef]
+    odb::write_lef $lib $lib_path
+    set channel [open $lib_path]
+    set text [read $channel]
+    close $channel
+    file delete $lib_path
+    foreach line [split $text \n] {
+      regexp {^\s*MACRO\s+(\S+)} $line -> master
+      regexp {^\s*PIN\s+(\S+)} $line -> pin
+      foreach {keyword areas} {ANTENNAGATEAREA gate_area ANTENNADIFFAREA diff_area} {
+        if { [regexp "^\\s*$keyword\\s+(\\S+)" $line -> area] } {
+          if { ![dict exists [set $areas] $master/$pin] || [dict get [set $areas] $master/$pin] < $area } {
+            dict set $areas $master/$pin $area
+          }
+        }
+      }
+    }
+  }
+
+  # Areas behind each signal pin
+  # Gate area sums the inputs on the pin's net, diffusion area its drivers
+  # and antenna diodes.
+  set pin_areas [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { [$bterm getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set gate 0.0
+    set diff 0.0
+    foreach iterm [[$bterm getNet] getITerms] {
+      set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+      if { [dict exists $gate_area $key] } {
+        set gate [expr { $gate + [dict get $gate_area $key] }]
+      }
+      if { [dict exists $diff_area $key] } {
+        set diff [expr { $diff + [dict get $diff_area $key] }]
+      }
+    }
+    set layer ""
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer " LAYER [[$box getTechLayer] getName]"
+      }
+    }
+    dict set pin_areas [$bterm getName] [list [expr { round($gate * 1e5) / 1e5 }] [expr { round($diff * 1e5) / 1e5 }] $layer]
+  }
+
+  # Areas into the abstract
+  set channel [open $lef_path]
+  set lines [split [read $channel] \n]
+  close $channel
+  set output {}
+  set pin ""
+  foreach line $lines {
+    regexp {^  PIN (\S+)$} $line -> pin
+    lappend output $line
+    if { $line ne "    USE SIGNAL ;" || ![dict exists $pin_areas $pin] } {
+      continue
+    }
+    lassign [dict get $pin_areas $pin] gate diff layer
+    if { $diff > 0 } {
+      lappend output "    ANTENNADIFFAREA $diff$layer ;"
+    }
+    if { $gate > 0 } {
+      lappend output "    ANTENNAMODEL OXIDE1 ;"
+      lappend output "      ANTENNAGATEAREA $gate$layer ;"
+    }
+  }
+  set channel [open $lef_path w]
+  puts -nonewline $channel [join $output \n]
+  close $channel
 }

@@ -2,6 +2,9 @@
 include = "signoff/gopak_chip.limits.toml"
 design = "designs/gopak_chip.json"
 
+[vars]
+core_views = "build/gopak_core/views"
+
 [files]
 synth = "build/gopak_chip/synth.v"
 odb = "build/gopak_chip/final.odb"
@@ -18,9 +21,9 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[macro]]
 name = "gopak_core"
-lef = "build/gopak_core/views/gopak_core.lef"
+lef = "$core_views/gopak_core.lef"
 gds = "build/gopak_core/final.gds"
-lib = { slow = "build/gopak_core/views/gopak_core_slow.lib", typical = "build/gopak_core/views/gopak_core_typ.lib", fast = "build/gopak_core/views/gopak_core_fast.lib" }
+lib = { slow = "$core_views/gopak_core_slow.lib", typical = "$core_views/gopak_core_typ.lib", fast = "$core_views/gopak_core_fast.lib" }
 report = "build/signoff/gopak_core/report.json"
 
 [[mode]]
