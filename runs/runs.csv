@@ -18,3 +18,6 @@ route_rtl9,2026-12-25,0a2ce23,route,-0.785,-1.48,0.001,,0,870380,53.28,"extracte
 route_rtl9_r1,2026-12-25,464c106,route,0.440,0.000,0.083,,0,871435,53.30,"repair on extraction without margins; 13 slew, 3 fanout, 9 capacitance misses left"
 route_rtl9_r2,2026-12-25,464c106,route,0.450,0.000,0.057,,0,872316,53.31,"20% slew and capacitance margin, fanout split; changed nets on wire-load models; 30 slew misses"
 route_rtl9_r3,2026-12-25,464c106,final,0.510,0.000,0.105,,0,872868,53.33,"changed nets estimated from placement; 5 slew, 4 fanout, 9 capacitance misses; clock 3.12 ns from the pad, skew 0.66 ns"
+place_rtl10,2026-12-25,5b1bb61,place,0.42,0.000,-0.58,,,805771,52.12,"make synth floorplan place from the committed files; 8 scan chains stitched after global placement (5792 flops, 4 lockup latches), missing from the placement of route_rtl9; flow constraints time the SPI pins for the tester too"
+cts_rtl10,2026-12-25,5b1bb61,cts,0.25,0.000,0.10,,,,,"make cts on place_rtl10; 948 hold endpoints repaired with 489 buffers; spares 52 clusters of 13 cells (1.2%)"
+grt_rtl10,2026-12-25,5b1bb61,grt,0.00,0.000,0.10,0,,,,"make route, global route of cts_rtl10: no overflow (17.48% usage), setup repaired from -0.247 to within the 0.05 ns margin with 64 buffers, 68 hold buffers; 182 antenna violations to 0 with jumpers and 94 diodes"
