@@ -106,52 +106,155 @@ core's ``func`` constraints, the SPEF when given and the SAIF, and reports
 power at the typical corner. Standard-cell power is sequential plus
 combinational plus clock, without macros. The runs must match RTL (128
 samples sent at the end of the listening window, ``wake`` rising at the end
-of the verifying window) and annotate at least 95% of the pins.
+of the verifying window) and annotate at least 95% of the pins. Every run,
+on RTL and on the netlist, starts with all variables at one
+(``+verilator+rand+reset+1``).
 
 We checked first on a small netlist that OpenSTA gives the pins behind a root
 clock gate the simulated activity, and the ungated clock its 100 MHz, so the
 gated branches count only while they run.
 
-No figure could be taken yet. On the netlist of ``make synth`` (current RTL)
-the workload fails before either window::
+Start state
+~~~~~~~~~~~
 
-   $ python3 scripts/check_power_ratio.py \
-       --netlist build/own_checks/synth/results/ihp-sg13g2/gopak_core/base/1_2_yosys.v
-     listening window 17168553 to 19168552 ns
-     verifying window 21229815 to 22648075 ns
-   FAIL  the listening run on the netlist did not reach the end of its window
-         (BENCH FAIL workload at 11177010.0 ns: FB word 0 byte 0: expected 0xc1,
-         seen 0x0)
+The first runs started from Verilator's default, every variable at zero. On
+the synthesized netlist the listening run then ended one sample short::
 
-The netlist is not at fault. The bench drives ``rst_n`` low at time zero, and
-Verilator starts every variable at zero, so ``rst_n`` never falls in the RTL
-run and the flops whose reset value is one (``init_busy`` in the filterbank
-and the feature window, among others) start at zero. The power-up clear is then skipped. In the
-netlist these flops are stored inverted behind a reset-to-zero cell, so the
-same start resets them. The RTL bench fails at the same place once ``rst_n``
-really falls (``+verilator+rand+reset+1``, every variable starting at one)::
+   $ python3 scripts/check_power_ratio.py --netlist build/gopak_core/synth.v \
+       --work build/own_checks/power_synth
+     listening window 17171494 to 19171493 ns
+     verifying window 21232755 to 22651015 ns
+     listening: 127 samples sent, wake rose at -1 ns
+   FAIL  the netlist run had sent 127 samples at the end of the listening window, the RTL run 128
 
-   BENCH FAIL workload at 11177010.0 ns: FB word 0 byte 0: expected 0xc1, seen 0xff
+The verifying run had not seen ``wake`` either. The netlist was not at fault.
+From a zero start the output of the reset synchronizer is low from time zero
+and never falls, so in RTL the asynchronous resets of the filterbank and the
+feature window, whose gated clock does not run during the reset, never act.
+``init_busy`` stays low, the power-up clear is skipped and the first STATUS
+poll of ``wait_init`` finds the chip ready. The netlist stores these set flops
+inverted behind reset-to-zero cells, so the same start clears them, the clear
+runs and the bench polls once more. Every later event of the workload moves by
+that one poll, 4,900 ns. We found this by running the full workload with each
+start:
 
-From that start, a SAIF of the RTL and one of the netlist give the same
-figures for ``init_busy`` and the FB and F enables up to the failure. FB
-reads never reach the macro (``A_REN`` does not toggle), so the workload must
-be fixed in the bench or the RTL before this check can give a figure.
-Gate-level sign-off, which starts from all ones and from random values, will
-meet the same failure.
+.. list-table:: Workload windows by start state (ns)
+   :header-rows: 1
 
-Two netlists of older RTL (an earlier synthesis and the placed database)
-passed the FB readback but never triggered after the detector run
-(``TRIGGERS`` 0). They predate several RTL changes, and we did not pursue the
-cause.
+   * - run
+     - listening
+     - verifying
+   * - RTL, all zero
+     - 17,171,494 to 19,171,493
+     - 21,232,755 to 22,651,015
+   * - RTL, all one
+     - 17,176,394 to 19,176,393
+     - 21,237,655 to 22,655,915
+   * - RTL, random
+     - 17,176,394 to 19,176,393
+     - 21,237,655 to 22,655,915
+   * - netlist, all zero
+     - 17,176,394 to 19,176,393
+     - 21,237,655 to 22,655,915
 
-To check the rest of the chain we dumped a window of the same netlist during
-host programming, from 10 to 11 ms. OpenSTA annotated all 267,349 pins and
-gave 13.6 mW of standard-cell power (sequential 13.42 mW, combinational
-0.06 mW, clock 0.12 mW, without wires). Almost all of it comes from about
-1,100 flops on the ungated clock, each about 12 uW at 100 MHz at the typical
-corner. This part stays on while listening, so it bounds the listening power
-from below.
+The script now starts both runs with all variables at one, so the reset
+synchronizer's output falls with ``rst_n`` and every reset acts. The sample
+count and ``wake`` tests are unchanged. To show that they still catch a
+netlist run that diverges from RTL, we gave the script the RTL figures with
+one window end moved 10 us early (``--figures``), once for each window:
+
+.. list-table:: Consistency tests on a moved window end
+   :header-rows: 1
+
+   * - window end moved
+     - result
+   * - listening, to 19,166,393 ns
+     - ``FAIL  the netlist run had sent 127 samples at the end of the listening window, the RTL run 128``
+   * - verifying, to 22,645,915 ns
+     - ``FAIL  wake rose at -1.0 ns on the netlist, at 22645915.0 ns on RTL``
+
+Synthesized netlist
+~~~~~~~~~~~~~~~~~~~
+
+On a copy of ``build/gopak_core/synth.v``, without parasitics, both runs match
+RTL and the ratio misses the target::
+
+   $ python3 scripts/check_power_ratio.py --netlist build/own_checks/power_ratio_synth/synth_copy.v \
+       --work build/own_checks/power_ratio_synth
+     listening window 17176394 to 19176393 ns
+     verifying window 21237655 to 22655915 ns
+     listening: 128 samples sent, wake rose at -1 ns
+     verifying: 183 samples sent, wake rose at 22655915 ns
+   FAIL  listening / verifying standard-cell power: 15.82% (at most 15%), 9.5491 mW / 60.3631 mW
+
+.. list-table:: Standard-cell power on the synthesized netlist, typical corner, no wires (mW)
+   :header-rows: 1
+
+   * - group
+     - listening
+     - verifying
+   * - sequential
+     - 9.4247
+     - 55.4671
+   * - combinational
+     - 0.0873
+     - 4.3515
+   * - clock
+     - 0.0371
+     - 0.5445
+   * - standard cells
+     - 9.5491
+     - 60.3631
+   * - macros, left out
+     - 0.0084
+     - 1.5716
+
+OpenSTA annotated all 267,349 pins in both windows. Per instance
+(``report_power -instances``), sorted by the clock at each flop's ``CLK``
+pin, the listening power is almost all clock pin power of flops:
+
+.. list-table:: Power by clock domain on the synthesized netlist (mW)
+   :header-rows: 1
+
+   * - cells
+     - count
+     - listening
+     - verifying
+   * - flops on ``clk`` (ungated)
+     - 718
+     - 7.9656
+     - 7.9866
+   * - flops on ``clk_window`` (filterbank, feature window, log energy)
+     - 1,267
+     - 1.4572
+     - 14.5239
+   * - flops on ``clk_array`` and ``clk_verifier``
+     - 3,716
+     - 0.0022
+     - 32.9575
+   * - flops on ``clk_spi``
+     - 91
+     - 0.0000
+     - 0.0000
+   * - three clock gates
+     - 3
+     - 0.0371
+     - 0.5445
+   * - combinational cells and buffers
+     - 94,356
+     - 0.0873
+     - 4.3518
+
+The ungated flops give 83% of the listening power at about 12 uW each:
+``u_csr`` 346 flops (3.86 mW), ``u_rewind_buf`` 224 (2.47 mW), ``u_mbist``
+52 (0.57 mW), ``u_spi_target`` 47 (0.53 mW), ``u_i2s_rx`` 47 (0.51 mW) and
+``u_clock_ctrl`` 2. The window clock runs about a tenth of the listening
+window. A flop taken off the ungated clock saves its 12 uW in both windows,
+so about 48 of them (0.58 mW) would bring this netlist to 15%. There is no
+clock tree and no wire yet. Power added alike to both windows raises the
+ratio, so the always-on part of the tree will work against the target.
+
+The final netlist with its SPEF (``make check-power-ratio``) has not been run.
 
 IR drop sum
 -----------

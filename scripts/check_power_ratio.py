@@ -70,6 +70,13 @@ module power_window;
 endmodule
 """
 
+# Every run starts with all variables at one. From Verilator's zero start the
+# reset synchronizer's output is low from time zero and never falls, so in RTL
+# the asynchronous resets behind gated clocks never act and the power-up clear
+# is skipped. The workload then polls STATUS once less than on a netlist, whose
+# set flops are stored inverted, and its windows come one poll early.
+START_STATE = "+verilator+rand+reset+1"
+
 WINDOWS = {
     "listening": ("listen_start_ns", "listen_end_ns"),
     "verifying": ("verify_start_ns", "verify_end_ns"),
@@ -139,7 +146,7 @@ def workload_figures(work, models):
            if line.strip() and not line.startswith(("#", "//"))]
     binary = verilate("gopak_tb", [models, *sram_models(), *rtl, BENCH], work / "rtl", trace=False)
     log = work / "rtl_workload.log"
-    run([binary, "+test=workload"], log)
+    run([binary, "+test=workload", START_STATE], log)
     output = log.read_text()
     if "BENCH FAIL" in output or not re.search(r"^BENCH PASS$", output, re.MULTILINE):
         fail(f"the workload does not pass on RTL, see {log}")
@@ -257,8 +264,8 @@ def main():
     for window, (start, end) in WINDOWS.items():
         raw = work / f"{window}_run.saif"
         raw.unlink(missing_ok=True)
-        command = [binary, "+test=workload", f"+window_start_ns={figures[start]}", f"+window_end_ns={figures[end]}",
-                   f"+saif={raw}"]
+        command = [binary, "+test=workload", START_STATE, f"+window_start_ns={figures[start]}",
+                   f"+window_end_ns={figures[end]}", f"+saif={raw}"]
         print("  " + " ".join(icarus.shown(part) for part in command), flush=True)
         log = open(work / f"{window}_run.log", "w")
         runs[window] = (subprocess.Popen([str(part) for part in command], cwd=PROJECT, stdout=log,
