@@ -12,7 +12,7 @@ ORFS = nice -n 10 $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(BUILD) \
          NUM_CORES=$(THREADS) FLOW_VARIANT=base
 
-.PHONY: synth floorplan place check_floorplan place_image clean_flow sram_views cts route final views core
+.PHONY: synth floorplan place check_floorplan place_image clean_flow sram_views cts route final eco views core
 
 # Back-end stages read the front end's settings and then the back end's
 ROUTE_ORFS = nice -n 10 $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -71,6 +71,21 @@ final: sram_views
 	$(ROUTE_ORFS) do-gds
 	for f in odb gds sdc spef v; do cp $(RESULTS)/6_final.$$f $(BUILD)/final.$$f; done
 
+# ECO on the routed core at sign-off's corners (flow/eco.tcl), then the final
+# report and GDS of that database
+ECO_ORFS = nice -n 10 $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+             DESIGN_CONFIG=$(PROJECT)/flow/route_config.mk WORK_HOME=$(BUILD) \
+             NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=eco
+ECO_RESULTS = $(BUILD)/results/ihp-sg13g2/gopak_core/eco
+eco: sram_views
+	test -f $(RESULTS)/6_final.odb || { echo "run make final first"; exit 1; }
+	rm -rf $(ECO_RESULTS) $(BUILD)/logs/ihp-sg13g2/gopak_core/eco $(BUILD)/reports/ihp-sg13g2/gopak_core/eco
+	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	test -f $(ECO_RESULTS)/6_1_fill.odb || { echo "the ECO wrote no database"; exit 1; }
+	$(ECO_ORFS) do-6_report
+	$(ECO_ORFS) do-gds
+	for f in odb gds sdc spef v; do cp $(ECO_RESULTS)/6_final.$$f $(BUILD)/final.$$f; done
+
 # The partition's views: Liberty at each corner and mode in a session of its
 # own (with several corners loaded, the fast view took the slow corner's
 # clock-to-output), and the LEF abstract
@@ -96,6 +111,7 @@ core:
 	$(MAKE) cts
 	$(MAKE) route
 	$(MAKE) final
+	$(MAKE) eco
 	$(MAKE) views
 
 check_floorplan:

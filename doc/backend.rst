@@ -180,11 +180,28 @@ or the east column. On the first routed core a NAND2 drove 0.40 pF with a
 Liberty's slew, capacitance or fanout limits. ``flow/detail_route.tcl``
 therefore extracts the routed core in a session of its own (extraction drops
 the router's patches, after which the router stops on non-orthogonal wires),
-reads the parasitics back, and repairs once more: slew and capacitance with
-20% margin, fanout above 8 by splitting the loads among copies of the
-driver, then setup and hold with the margins above. The nets whose pins
-changed or moved lose their wires, and the router connects them again, with
-antenna repair after it.
+reads the parasitics back, and repairs: slew and capacitance with 30%
+margin, fanout above 8 by splitting the loads among copies of the driver,
+then setup with 0.2 ns margin. The nets whose pins changed or moved lose
+their wires, and the router connects them again, with antenna repair after
+it. Two such rounds always run, and a third where a Liberty limit is still
+broken on the fresh extraction. The margins are wide because sign-off times
+the slow corner with 1.12 times the extracted capacitance and the fast one
+with 0.88 times it, which the flow's nominal extraction does not see. The
+stage erases the hold margin of the earlier stages, so these rounds repair
+hold only to zero.
+
+ECO at sign-off's corners
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco`` runs ``flow/eco.tcl`` on the final database as a flow variant of
+its own. It removes the plain fill cells (not the decap, which the kit's LEF
+also makes a spacer), extracts the core once and writes the extraction at
+1.12 and 0.88 times its capacitance, reads them as the slow and fast
+corners, and repairs slew and capacitance with 10% margin, setup and hold
+with 0.05 ns. The changed nets are routed again, fill goes back in, and the
+stock final report and GDS follow. The procedures that the detailed-route
+hook and the ECO share are in ``flow/repair_procs.tcl``.
 
 Views
 ~~~~~

@@ -22,7 +22,7 @@ with 1 on a miss.
      - runs on the placed core and the early chip netlist; no clock tree yet
    * - power ratio
      - ``check-power-ratio``, ``check-power-ratio-synth``
-     - no figure: the workload fails on the netlist at the FB readback
+     - 15.82% on the synthesized netlist without wires (9.55 of 60.36 mW), over the 15% target
    * - IR drop sum
      - ``check-ir-sum``
      - waits for the sign-off reports; passes and fails as expected on test reports
@@ -314,5 +314,5 @@ Not run
 -------
 
 Nothing here has seen a clock tree, routed parasitics or a sign-off report.
-The flat timing figures rest on placement estimates, and the power chain has
-not given a listening or verifying figure.
+The flat timing figures rest on placement estimates, and the power ratio has
+a figure only on the synthesized netlist, without wires or a clock tree.

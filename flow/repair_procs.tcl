@@ -1,0 +1,134 @@
+# Procedures of the repair on extracted parasitics, for the detailed-route hook and the ECO
+
+# Extraction
+# extract_parasitics drops the router's patches, and the router then stops
+# on non-orthogonal wires, so a session of its own extracts a copy.
+# Each scale in SCALES also writes the extraction with its capacitance at
+# that scale (NAME.SCALE.spef), as sign-off times its corners. adjust_rc
+# scales the extracted values, not the last adjusted ones.
+proc extract_copy { name { scales {} } } {
+  set copy $::env(RESULTS_DIR)/$name.odb
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_db $copy
+  set script [open $::env(RESULTS_DIR)/$name.extract.tcl w]
+  puts $script "read_db $copy"
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $script "write_spef $spef"
+  foreach scale $scales {
+    puts $script "adjust_rc -cc_factor $scale -gndc_factor $scale"
+    puts $script "write_spef $::env(RESULTS_DIR)/$name.$scale.spef"
+  }
+  close $script
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::env(RESULTS_DIR)/$name.extract.tcl >@ stdout 2>@ stderr
+  return $spef
+}
+
+# The resizer estimates the nets that it changes from their placement, and
+# reads every other net from the extraction. Without an estimate it took
+# changed nets as wire-load models, and their wires came out as long as
+# before. Global-route estimates failed on nets that an earlier repair had
+# routed (RSZ-0074).
+proc read_extraction { spef } {
+  estimate_parasitics -placement
+  read_spef $spef
+  set_propagated_clock [all_clocks]
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -max_fanout
+}
+
+proc electrical_misses { } {
+  return [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                   + [sta::max_fanout_violation_count] }]
+}
+
+# Nets by their pins
+# A net whose pins change or move loses its wires, so that the router
+# connects it afresh.
+proc net_pins { } {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set members {}
+    foreach iterm [$net getITerms] {
+      lappend members [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]
+    }
+    dict set pins [$net getName] $members
+  }
+  return $pins
+}
+
+# Fanout
+# Liberty's fanout limit of 8 also binds the nets that repair left above it
+# (a clock buffer of the SPI branch drove 16). Their loads are split by
+# position among copies of the driver, one level down.
+proc split_fanout { limit } {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net isDoNotTouch] } {
+      continue
+    }
+    set loads {}
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    if { [llength $loads] <= $limit || $driver eq {} } {
+      continue
+    }
+    set buffer sg13g2_buf_4
+    set lib_cell [lindex [get_lib_cells -quiet */[[[$driver getInst] getMaster] getName]] 0]
+    if { $lib_cell ne {} && [get_property $lib_cell is_buffer] } {
+      set buffer [get_name $lib_cell]
+    }
+    set sorted {}
+    foreach iterm $loads {
+      set box [$iterm getBBox]
+      lappend sorted [list [$box xMin] [$box yMin] $iterm]
+    }
+    set sorted [lsort -integer -index 0 $sorted]
+    set groups [expr { int(ceil([llength $sorted] / double($limit))) }]
+    set size [expr { int(ceil([llength $sorted] / double($groups))) }]
+    for { set first 0 } { $first < [llength $sorted] } { incr first $size } {
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach item [lrange $sorted $first [expr { $first + $size - 1 }]] {
+        lassign $item x y iterm
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [ord::dbu_to_microns [expr { $sum_x / [llength $pins] }]]
+      set y [ord::dbu_to_microns [expr { $sum_y / [llength $pins] }]]
+      # Buffers and nets take distinct names: insert_buffer numbers both from
+      # one count, which gave a buffer and a net the same name
+      # (fanout_split17003), and a Verilog reader refuses that.
+      insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $buffer -location [list $x $y] \
+        -buffer_name fanout_split_buf -net_name fanout_split_net
+    }
+    utl::info FLW 951 "Split [llength $loads] loads of [$net getName] into $groups groups."
+  }
+}
+
+# Nets whose pins changed or moved since BEFORE lose their wires
+proc unroute_changed { before } {
+  set changed 0
+  dict for { name members } [net_pins] {
+    if { ![dict exists $before $name] || [dict get $before $name] ne $members } {
+      set net [[ord::get_db_block] findNet $name]
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr changed
+    }
+  }
+  return $changed
+}
