@@ -111,7 +111,6 @@ core:
 	$(MAKE) cts
 	$(MAKE) route
 	$(MAKE) final
-	$(MAKE) eco
 	$(MAKE) views
 
 check_floorplan:

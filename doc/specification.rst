@@ -664,6 +664,40 @@ memories are idle for one cycle before ``A_BIST_EN`` rises and one cycle after
 it falls, because ``mbist`` holds every functional memory enable low from one
 cycle before the switch until one cycle after.
 
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit c3efd76, the source of the core that
+was taken through the first full pass to GDS and sign-off (placement
+``place_rtl10``). From here an RTL change needs a reason from a report, a
+review or a failing test, and its commit names that reason. At the freeze the
+testbench covered 98.26% of the RTL's lines and 97.44% of its branches
+(sign-off run ``core_full1``), and CI checks coverage on every landing.
+
+The outline joins the locked limits at the freeze:
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - level
+     - outline
+     - rows or core area
+   * - ``gopak_core``
+     - 2377.62 x 2377.62 um
+     - rows 2354.88 x 2354.94 um
+   * - ``gopak_chip``
+     - die 3220 x 3220 um
+     - core partition at the centre, pad ring and seal ring around it
+
+Two weaknesses were known at the freeze. The listening power is 15.82% of
+the verifying power on the synthesized netlist (run record "Own checks"),
+over the 15% target, and most
+of it is the clock of about 700 enable flops on the ungated branch; the fix
+we plan is clock gates inferred in synthesis, which leaves the RTL as it is.
+``rst_n`` reaches the SPI frame registers without a synchronizer, so a frame
+whose first SCK edge meets the release of the reset could take an unknown
+command whose first bit is 1 as a write; no test covers that race.
+
 .. include:: units.rst
 
 .. include:: physical.rst

@@ -21,3 +21,5 @@ route_rtl9_r3,2026-12-25,464c106,final,0.510,0.000,0.105,,0,872868,53.33,"change
 place_rtl10,2026-12-25,5b1bb61,place,0.42,0.000,-0.58,,,805771,52.12,"make synth floorplan place from the committed files; 8 scan chains stitched after global placement (5792 flops, 4 lockup latches), missing from the placement of route_rtl9; flow constraints time the SPI pins for the tester too"
 cts_rtl10,2026-12-25,5b1bb61,cts,0.25,0.000,0.10,,,,,"make cts on place_rtl10; 948 hold endpoints repaired with 489 buffers; spares 52 clusters of 13 cells (1.2%)"
 grt_rtl10,2026-12-25,5b1bb61,grt,0.00,0.000,0.10,0,,,,"make route, global route of cts_rtl10: no overflow (17.48% usage), setup repaired from -0.247 to within the 0.05 ns margin with 64 buffers, 68 hold buffers; 182 antenna violations to 0 with jumpers and 94 diodes"
+route_rtl10,2026-12-25,34887de,final,0.064,0.000,-0.015,0,0,884946,53.55,"make route final views on grt_rtl10; three repair rounds after detailed routing (124, 27, 4 electrical misses); sign-off run gopak_core: 27 checks pass, DRC and LVS clean, fails hold by 0.015 ns on one scan input at the fast corner and 10 electrical pins"
+eco_rtl10,2026-12-25,34887de,eco,0.064,0.000,0.022,,0,,,"flow/eco.tcl on route_rtl10 (variant eco, not promoted): sign-off slack passes in every mode and corner, electrical misses unchanged"

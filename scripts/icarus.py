@@ -24,6 +24,9 @@ def kit_models(sram_core=SRAM_CORE):
     ]
     models += [SRAM_DIR / f"{macro}.v" for macro in SRAM_MACROS]
     models.append(sram_core)
+
+    # The chip's layout netlist names the bond pads, which the kit gives no model
+    models.append(PROJECT / "scripts" / "bondpad_70x70.v")
     return models
 
 

@@ -126,8 +126,3 @@ to = ["u_core.rst_n"]
 modes = ["func", "mbist"]
 reason = "pad reset through its input pad into the hardened core partition, whose crossing entries cover its release on clk and on SCK"
 
-[[crossing]]
-scheme = "static"
-from = ["u_core.scan_out"]
-to = ["scan_out"]
-reason = "the core partition ties scan_out low until its scan chains are stitched, so its view gives these pins no clock"

@@ -3,10 +3,14 @@ include = "signoff/gopak_core.limits.toml"
 patience = 3
 design = "designs/gopak_core.json"
 
+# The folder of the final database; an ECO variant can be judged in place
+[vars]
+core_final = "build/gopak_core"
+
 [files]
 synth = "build/gopak_core/synth.v"
-odb = "build/gopak_core/final.odb"
-gds = "build/gopak_core/final.gds"
+odb = "$core_final/final.odb"
+gds = "$core_final/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"

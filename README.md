@@ -14,31 +14,32 @@ ring of 52 pads.
 
 ## Status
 
-Not signed off. The RTL, the reference model, the testbench, the constraints
-by mode and the core flow through detailed placement are in place, and the
-placed core meets the 10 ns clock at the slow corner. A first routed core exists (detailed
-routing clean, reset recovery 0.61 ns short), and the chip flow reaches a
-filled GDS on the core's floorplan abstract; no full sign-off run has been
-made at either level yet. Open items stand in
-`signoff/pending`.
+Not signed off. The RTL is frozen (see the specification, section "RTL
+freeze"). Both levels have been taken to GDS from the committed files: the
+core `gopak_core` through `make core`, the chip `gopak_chip` through `make
+chip` on the core's views and GDS. The core's sign-off run passes 27 checks,
+DRC and LVS among them, and misses hold by 0.015 ns on one scan input and
+Liberty's slew or capacitance limit on 10 pins; the chip's sign-off run was
+started on the same core. Every miss stands in `signoff/pending` with its
+figure, and the own checks that miss are listed below.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.3 ns uncertainty | 10 ns, slack >= 0 | +0.863 ns setup after placement (estimated parasitics); first routed core -0.607 ns setup (3 endpoints, reset recovery) and +0.001 ns hold in the flow's own report, not sign-off | `place_rtl9`, `route1` |
+| core clock, slow corner, 5% OCV, 0.3 ns uncertainty | 10 ns, slack >= 0 | setup +0.064 ns, hold -0.015 ns at the fast corner on 1 endpoint (sign-off, extracted); the ECO variant meets hold with +0.022 ns | `gopak_core` in `runs/signoff.csv`, `route_rtl10`, `eco_rtl10` |
+| Liberty slew, capacitance, fanout | within limits | 4 slew and 3 capacitance misses at the slow corner (worst 3.20 ns against 2.51, 307 fF against 300), 2 SRAM inputs over their slew limit at typical and fast | `gopak_core` |
 | size at first synthesis | about 31,000 cells, LANES 8 or 16 nearest | 47,535 logic cells at 8 lanes, 54,332 at 16, so LANES = 8 | `first_synthesis` |
-| verification time | at most 1.6 M cycles at 16 lanes | 141,826 cycles at 8 lanes (70,913 scaled to 16) | `test=workload` |
-| dense lane occupancy | at least 15/16 (93.75%) | 99.441% | `test=workload` |
-| utilization, square core | 52% | 51.96%, 2354.88 x 2354.94 um | `place_rtl9` |
-| scan | 8 chains at 25 MHz | 8 chains of 855 to 856 flops, shift simulation passes on the placed and clock-tree netlists | `runs/scan.rst` |
-| testbench | self-checking, every run passes | 9 runs pass on the RTL in 50 s; coverage 98.3% of lines and 97.4% of branches; mutants 26 of 30 and 17 of 20 caught | `me_mut2` (signoff `--only lock,design,bench,mutants,coverage`, commit 92708fc) |
-| MBIST | all ten SRAMs, fails on a faulted memory | passes on the RTL; fails as it should with a stuck bit in each macro type | `make check-mbist` |
-| no control output unknown after reset | four-state simulation | passes on the RTL | `make check-xprop` |
-| clock insertion, skew | 3.5 ns, 0.7 ns | 2.76 ns in the core and 0.52 ns skew at the slow corner on global-route estimates; routed figures not measured | `runs/clock_tree.rst` |
-| SPI budgets, port timing | MOSI/CS 16 ns in, MISO 20 ns out | constraints pass the early sign-off; not timed on a layout | early sign-off |
-| listening / verifying power | at most 15% | not measured | |
-| IR drop at 1.25x verification load | 2% per rail | not measured | |
-| spare cells, decap | 1% within 250 um; half the filler area | decap 55% of the filler area in a trial route; spares not measured | `runs/clock_tree.rst` |
-| DRC, LVS of the merged GDS | clean | not run on a routed core; the chip flow reaches a filled GDS on the core's floorplan abstract | `chip_abstract` |
+| verification time | at most 1.6 M cycles at 16 lanes | 141,826 cycles at 8 lanes (70,913 scaled to 16) | `gopak_core` (`test=workload`) |
+| dense lane occupancy | at least 15/16 (93.75%) | 99.441% | `gopak_core` (`test=workload`) |
+| utilization, square core | 52% | 52.12% placed, 53.5% routed; rows 2354.88 x 2354.94 um in a 2377.62 um square | `place_rtl10`, `gopak_core` |
+| scan | 8 chains at 25 MHz, shift through every chain of the final netlist | 8 chains of 724 flops, 4 lockup latches; shift simulation passes on the routed netlist | `make check-scan-final` on `route_rtl10` |
+| testbench, coverage, mutants | self-checking; 90% of lines and branches | 9 runs pass on RTL and on the synthesized and routed netlists from four starts; 98.26% of lines, 97.44% of branches; mutants 26 of 30 and 18 of 20 caught | `gopak_core` |
+| clock insertion, skew | 3.5 ns, 0.7 ns, flat from the `clk` pad | 3.20 ns from the pad and 0.740 ns skew at the slow corner (miss), 1.61 ns and 0.442 ns at the fast corner | `make check-clock-tree` on `route_rtl10` |
+| SPI budgets, port timing | MOSI/CS 16 ns in, MISO 20 ns out | met at the chip in every mode and corner (sign-off slack) | `gopak_chip` |
+| listening / verifying power | at most 15% | 15.82% on the synthesized netlist without wires (miss); clock gates inferred in synthesis gave 4.49% in a probe | `runs/own_checks.rst`, `runs/clock_gating_probe.rst` |
+| IR drop at 1.25x verification load | 2% per rail, both levels summed | core 0.113% on VDD and 0.077% on VSS at 57.14 mW (1x) | `gopak_core` |
+| spare cells, decap | 1% within 250 um; half the filler area | 1.19% in 52 clusters, farthest row point 227 um; decap 55.1% of the filler area | `make check-cells` on `route_rtl10` |
+| DRC, LVS | clean, no waiver | core: 0 DRC markers (862 rules), LVS 12 of 12 | `gopak_core` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide for 50 um | passes on the chip GDS | `make chip_check_tm2` |
 
 ## Layout of the repository
 
@@ -70,11 +71,23 @@ Test (CI runs exactly this on a clean clone; about 20 minutes):
 
     make ci
 
-It runs the model's tests, the testbench at both levels and the mutants at
-the chip level (`signoff --only lock,design,bench,mutants`), the core flow through detailed
-placement with its floorplan check, the chip's synthesis, and the early
-sign-off of both levels.
+It runs the model's tests, the testbench at both levels with the mutants and
+coverage at the chip level (`signoff --only lock,design,bench,mutants,coverage`),
+the core flow through detailed placement with its floorplan check, the chip's
+synthesis, and the early sign-off of both levels.
 
-Other targets: `make synth`, `make floorplan`, `make place` (core flow,
-outputs in `build/gopak_core/`), `make chip` (chip flow), `make vectors`,
-`make check-xprop`, `make check-mbist`, `make own-checks`.
+Release (every level from the committed files to GDS, both sign-off runs
+recorded in `runs/signoff.csv`, then the project's own checks; several hours):
+
+    make signoff
+
+Stages: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco`
+and `views` build the core in `build/gopak_core/` (`make core` runs them in
+order, each from the database of the one before); `make chip` builds the chip
+in `build/gopak_chip/` on the core's views and GDS. The hand-off views are
+`build/gopak_core/final.{odb,gds,v,spef,sdc}`, the Liberty and LEF views in
+`build/gopak_core/views/`, and `build/gopak_chip/final.gds`. The own checks
+run one by one as `make check-scan-final`, `check-clock-tree`, `check-cells`,
+`check-flat-timing`, `check-power-ratio`, `check-ir-sum`,
+`check-floorplan-final`, `check-xprop-final`, `check-mbist-final` and
+`chip_check_tm2`, or all with `make own-checks`.
