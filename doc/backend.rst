@@ -232,10 +232,10 @@ abstract comes from the same session as the slow view.
 Results
 ~~~~~~~
 
-The figures are those of the routed core from ``place_rtl9`` after three
-rounds of repair on extracted parasitics (run record "Clock tree to GDS from
-placement place_rtl9"). Timing is read with the ``func`` constraints and the
-flow's extraction, clock figures with ``scripts/check_clock_tree.py``.
+The figures are those of the core rebuilt by ``make core`` from placement
+``place_rtl10`` (run record "Core rebuilt from the committed files"), timed by
+sign-off (run ``gopak_core``) and measured by the own scripts on the same
+database.
 
 .. list-table:: Routed core
    :header-rows: 1
@@ -243,26 +243,23 @@ flow's extraction, clock figures with ``scripts/check_clock_tree.py``.
    * - figure
      - value
      - target
-   * - setup WNS, slow corner
-     - +0.51 ns
-     - met with margin
-   * - hold WNS, fast corner (flow report)
-     - +0.105 ns
+   * - setup slack, slow corner (sign-off)
+     - +0.064 ns
+     - at least 0
+   * - hold slack, fast corner (sign-off)
+     - -0.015 ns on one scan input; +0.022 ns after the ECO
      - at least 0
    * - clock insertion from the pad, slow / fast
-     - 3.12 / 1.65 ns
+     - 3.20 / 1.61 ns
      - 3.5 ns
-   * - clock insertion in the core, slow / fast
-     - 2.79 / 1.46 ns
-     - 3.17 / 3.31 ns
    * - clock skew, slow / fast
-     - 0.66 / 0.47 ns
+     - 0.740 / 0.442 ns
      - 0.7 ns
    * - router violations, antenna violations
      - 0, 0
      - 0
    * - spare cells
-     - 676 in 52 clusters, 1.22% of 55,580 instances
+     - 676 in 52 clusters, 1.19% of 56,780 instances
      - 1%
    * - farthest row point from a spare cell
      - 227 um
@@ -271,18 +268,19 @@ flow's extraction, clock figures with ``scripts/check_clock_tree.py``.
      - 55.1%
      - 50%
    * - standard-cell area, utilization
-     - 872,868 um2, 53.3%
+     - 884,946 um2, 53.5%
      -
 
-The skew has 0.04 ns to spare at the slow corner, where the always-on
-flops of ``mbist`` and ``rewind_buf`` are the latest sinks (2.79 ns) and the
-array branch the earliest (2.13 ns). Liberty's limits are still broken on
-18 pins: 5 slew (a NOR3 in the front-end spine driving three buffers in the
-activation spine through 0.31 pF, and ``A_BIST_MEN`` of A1 at 1.03 ns against
-the SRAM's 0.6 ns), 4 fanout (10 to 12, merged again by timing repair after
-the split) and 9 capacitance (up to 0.32 pF against 0.3 pF).
+The skew misses by 0.04 ns at the slow corner, inside the always-on branch,
+whose sinks spread from 2.229 ns to 2.873 ns (the latest are the flops of
+``mbist``). Liberty's limits are still broken on 10 pins, which are listed
+with their figures in ``signoff/pending``: the resizer judges each net that
+it repairs on a placement estimate, so routed nets that detour around the
+macros keep their misses through every round and through the ECO.
 
-The closest setup paths need pipelining in the RTL rather than more repair:
+The closest setup paths meet timing, and more margin on them would take
+pipelining in the RTL rather than more repair, which the freeze admits only
+with a report's reason:
 
 .. list-table:: Paths to pipeline
    :header-rows: 1
@@ -293,13 +291,13 @@ The closest setup paths need pipelining in the RTL rather than more repair:
      - cause
    * - ``u_array.u_requant.quad``
      - ``u_array.u_requant.s1_value[*]``
-     - +0.51 (-0.13 at global route)
+     - +0.28 at sign-off
      - the quad select of the bias spans the requantizer's parameter bank
    * - ``u_array.u_weight_mem.loaded_macro[0]``
      - ``u_verifier_post.operand[*]``, ``u_array.u_weight_mem.host_rdata[*]``
-     - +0.54 (-0.78 before repair)
+     - +0.064 at sign-off
      - one flop selects the word for the verifier and the host across the core
    * - ``u_mbist.bist_data``
      - ``A_BIST_DIN[*]`` of every SRAM
-     - -0.04 at global route
+     - met at sign-off (-0.04 at global route of ``place_rtl9``)
      - one flop drives 640 SRAM pins across the core

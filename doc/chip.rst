@@ -336,7 +336,10 @@ figures.
    * - sign-off placement, macros, grid, routing
      - pass
    * - sign-off antenna
-     - cannot run: no cell of the chip's LEFs states a gate area
+     - could not run on this build, since no cell of the chip's LEFs stated a
+       gate area; the partition's LEF now carries the gate and diffusion
+       areas behind each pin, and the chip's sign-off run ``gopak_chip``
+       passes it
    * - TopMetal2 spacing check
      - pass, closest 5.0 um
    * - kit DRC, main deck

@@ -315,9 +315,9 @@ Global placement is timing-driven and routability-driven at a target density
 of 0.60, followed by ``repair_design`` and detailed placement. The placed
 timing is read at the slow corner with 5% derates and 0.3 ns of setup
 uncertainty, from parasitics estimated on the placement, and the worst path
-of each class is written to ``3_place_timing_classes.rpt``. The clock tree,
-routing and the corners after them are not run yet. The figures for each run
-are in the run table (``runs/runs.csv``).
+of each class is written to ``3_place_timing_classes.rpt``. The clock tree
+and routing follow in the back-end section. The figures for each run are in
+the run table (``runs/runs.csv``).
 
 ``scripts/check_floorplan.py`` holds a placed database and the flow settings
 to this plan: utilization within 52 +- 2%, a square core, every macro in its

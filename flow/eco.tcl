@@ -38,6 +38,8 @@ split_fanout 8
 set ::env(SETUP_SLACK_MARGIN) 0.05
 set ::env(HOLD_SLACK_MARGIN) 0.05
 repair_timing_helper
+size_up_violators
+repair_timing_helper
 split_fanout 8
 detailed_placement
 check_placement -verbose

@@ -132,3 +132,68 @@ proc unroute_changed { before } {
   }
   return $changed
 }
+
+# Drivers that repair left over a limit
+# repair_design judges each net that it repairs on a placement estimate, so
+# a routed net that detours around the macros keeps its slew or capacitance
+# miss through every round. Its driver goes up one drive strength, or, where
+# the kit has no larger one, a buffer beside it takes the loads.
+proc size_up_violators { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set done [dict create]
+  foreach line [split $report "\n"] {
+    if { ![string match "*(VIOLATED)*" $line] } {
+      continue
+    }
+    set pin [sta::find_pin [lindex [split [string trim $line]] 0]]
+    if { $pin eq "NULL" || [$pin net] eq "NULL" } {
+      continue
+    }
+    set net [$pin net]
+    set net_name [get_full_name $net]
+    if { [dict exists $done $net_name] } {
+      continue
+    }
+    dict set done $net_name 1
+
+    set driver {}
+    set loads {}
+    set pins [$net pin_iterator]
+    while { [$pins has_next] } {
+      set member [$pins next]
+      if { [$member is_driver] } {
+        set driver $member
+      } elseif { [$member is_load] } {
+        lappend loads $member
+      }
+    }
+    $pins finish
+    if { $driver eq {} || [$driver is_top_level_port] } {
+      continue
+    }
+
+    set cell [get_full_name [$driver instance]]
+    set master [get_property [$driver instance] ref_name]
+    set larger {}
+    if { [regexp {^(.*)_([0-9]+)$} $master -> family size] } {
+      foreach candidate {2 4 8 16} {
+        if { $candidate > $size && [[ord::get_db] findMaster ${family}_$candidate] ne "NULL" } {
+          set larger ${family}_$candidate
+          break
+        }
+      }
+    }
+    if { $larger ne {} } {
+      replace_cell $cell $larger
+      utl::info FLW 961 "Sized $cell up from $master to $larger."
+    } else {
+      lassign [[[ord::get_db_block] findInst $cell] getLocation] x y
+      insert_buffer -net $net_name -load_pins $loads -buffer_cell sg13g2_buf_4 \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name violator_buf -net_name violator_net
+      utl::info FLW 962 "Buffered the loads of $cell ($master) beside it."
+    }
+  }
+}

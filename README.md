@@ -39,6 +39,9 @@ figure, and the own checks that miss are listed below.
 | IR drop at 1.25x verification load | 2% per rail, both levels summed | core 0.113% on VDD and 0.077% on VSS at 57.14 mW (1x) | `gopak_core` |
 | spare cells, decap | 1% within 250 um; half the filler area | 1.19% in 52 clusters, farthest row point 227 um; decap 55.1% of the filler area | `make check-cells` on `route_rtl10` |
 | DRC, LVS | clean, no waiver | core: 0 DRC markers (862 rules), LVS 12 of 12 | `gopak_core` |
+| MBIST | all ten SRAMs, fails on a faulted memory | passes on the final netlists; reports exactly the faulted macros with a stuck bit in each macro type | `make check-mbist-final` (`runs/own_checks_final.rst`) |
+| no control output unknown after reset | four-state simulation | passes on the final netlists of both levels | `make check-xprop-final` |
+| flat timing across the hierarchy | every mode, slow and fast | hold met; setup -0.117 ns at the slow corner with 900 core drivers unannotated in the flat session (miss, figure not trusted) | `make check-flat-timing` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for 50 um | passes on the chip GDS | `make chip_check_tm2` |
 
 ## Layout of the repository
