@@ -42,6 +42,11 @@ of ``scripts/own_checks.mk`` was run on its own.
    * - TopMetal2 spacing
      - ``chip_check_tm2``
      - pass on the chip GDS
+   * - listening against verifying standard-cell power
+     - ``check-power-ratio``
+     - fail: 16.82% (7.94 of 47.22 mW) on the routed netlist with sign-off's
+       typical extraction; both windows match RTL (128 samples, ``wake`` at
+       the end of the verifying window), all 192,553 pins annotated
 
 Clock skew
 ----------
@@ -67,3 +72,18 @@ the core's SPEF, read with ``-path u_core``, does not annotate, so its nets
 there carry no wire, and the script fails on that before it judges slack. The
 names that miss have not been traced yet, so the flat figure is not trusted
 in either direction. Hold is met (+0.087 ns slow, +0.004 ns fast).
+
+Power ratio
+-----------
+
+Clock pins take 4.62 of the 7.94 mW while listening, and sequential power
+3.28 mW, nearly all of it the 718 flops on the ungated branch and the
+always-on part of the tree::
+
+   listening: standard cells 7.9437 mW (sequential 3.2821, combinational 0.0448, clock 4.6167)
+   verifying: standard cells 47.2175 mW (sequential 21.0965, combinational 3.5517, clock 22.5692)
+
+The figure on the synthesized netlist was 15.82%, without wires or a tree.
+Clock gates inferred in synthesis on the always-on branch gave 4.49% on a
+synthesized netlist in a probe (run record "Clock gating probe: inferred
+gates on the always-on clock"), which is the fix we plan.

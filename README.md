@@ -19,9 +19,11 @@ freeze"). Both levels have been taken to GDS from the committed files: the
 core `gopak_core` through `make core`, the chip `gopak_chip` through `make
 chip` on the core's views and GDS. The core's sign-off run passes 27 checks,
 DRC and LVS among them, and misses hold by 0.015 ns on one scan input and
-Liberty's slew or capacitance limit on 10 pins; the chip's sign-off run was
-started on the same core. Every miss stands in `signoff/pending` with its
-figure, and the own checks that miss are listed below.
+Liberty's slew or capacitance limit on 10 pins. The chip's run on the same
+core passes timing in every mode, LVS, IR, gate-level simulation and the
+bench, and misses one Metal2 density window and the capacitance of the
+`spi_miso` pad. Every miss stands in `signoff/pending` with its figure, and
+the own checks that miss are listed below.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -34,11 +36,11 @@ figure, and the own checks that miss are listed below.
 | scan | 8 chains at 25 MHz, shift through every chain of the final netlist | 8 chains of 724 flops, 4 lockup latches; shift simulation passes on the routed netlist | `make check-scan-final` on `route_rtl10` |
 | testbench, coverage, mutants | self-checking; 90% of lines and branches | 9 runs pass on RTL and on the synthesized and routed netlists from four starts; 98.26% of lines, 97.44% of branches; mutants 26 of 30 and 18 of 20 caught | `gopak_core` |
 | clock insertion, skew | 3.5 ns, 0.7 ns, flat from the `clk` pad | 3.20 ns from the pad and 0.740 ns skew at the slow corner (miss), 1.61 ns and 0.442 ns at the fast corner | `make check-clock-tree` on `route_rtl10` |
-| SPI budgets, port timing | MOSI/CS 16 ns in, MISO 20 ns out | met at the chip in every mode and corner (sign-off slack) | `gopak_chip` |
-| listening / verifying power | at most 15% | 15.82% on the synthesized netlist without wires (miss); clock gates inferred in synthesis gave 4.49% in a probe | `runs/own_checks.rst`, `runs/clock_gating_probe.rst` |
-| IR drop at 1.25x verification load | 2% per rail, both levels summed | core 0.113% on VDD and 0.077% on VSS at 57.14 mW (1x) | `gopak_core` |
+| SPI budgets, port timing | MOSI/CS 16 ns in, MISO 20 ns out | met at the chip in every mode and corner (sign-off slack); the `spi_miso` pad sees 10.25 pF against its tables' 10 pF | `gopak_chip` |
+| listening / verifying power | at most 15% | 16.82% on the routed netlist, 7.94 of 47.22 mW (miss); clock gates inferred in synthesis gave 4.49% on a synthesized netlist in a probe | `make check-power-ratio` (`runs/own_checks_final.rst`), `runs/clock_gating_probe.rst` |
+| IR drop at 1.25x verification load | 2% per rail, both levels summed | core 0.113% on VDD and 0.077% on VSS at 57.14 mW, chip 0.23% and 0.40% (1x) | `gopak_core`, `gopak_chip` |
 | spare cells, decap | 1% within 250 um; half the filler area | 1.19% in 52 clusters, farthest row point 227 um; decap 55.1% of the filler area | `make check-cells` on `route_rtl10` |
-| DRC, LVS | clean, no waiver | core: 0 DRC markers (862 rules), LVS 12 of 12 | `gopak_core` |
+| DRC, LVS | clean, no waiver | core: 0 DRC markers (862 rules), LVS 12 of 12; chip: LVS 26 of 26, DRC one Metal2 density window (M2Fil.h) under 25% | `gopak_core`, `gopak_chip` |
 | MBIST | all ten SRAMs, fails on a faulted memory | passes on the final netlists; reports exactly the faulted macros with a stuck bit in each macro type | `make check-mbist-final` (`runs/own_checks_final.rst`) |
 | no control output unknown after reset | four-state simulation | passes on the final netlists of both levels | `make check-xprop-final` |
 | flat timing across the hierarchy | every mode, slow and fast | hold met; setup -0.117 ns at the slow corner with 900 core drivers unannotated in the flat session (miss, figure not trusted) | `make check-flat-timing` |
