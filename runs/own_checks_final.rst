@@ -42,6 +42,11 @@ of ``scripts/own_checks.mk`` was run on its own.
    * - TopMetal2 spacing
      - ``chip_check_tm2``
      - pass on the chip GDS
+   * - IR drop of both levels at 1.25 times the verification load
+     - ``check-ir-sum``
+     - pass: 1.25 x (0.113 + 0.231) = 0.430% on VDD and 1.25 x (0.077 +
+       0.402) = 0.599% on VSS (at most 2%), from the reports of the runs
+       ``gopak_core`` and ``gopak_chip``
    * - listening against verifying standard-cell power
      - ``check-power-ratio``
      - fail: 16.82% (7.94 of 47.22 mW) on the routed netlist with sign-off's

@@ -17,9 +17,9 @@ ring of 52 pads.
 Not signed off. The RTL is frozen (see the specification, section "RTL
 freeze"). Both levels have been taken to GDS from the committed files: the
 core `gopak_core` through `make core`, the chip `gopak_chip` through `make
-chip` on the core's views and GDS. The core's sign-off run passes 27 checks,
-DRC and LVS among them, and misses hold by 0.015 ns on one scan input and
-Liberty's slew or capacitance limit on 10 pins. The chip's run on the same
+chip` on the core's views and GDS. The core's sign-off run ends OPEN: 27
+checks pass, DRC and LVS among them, and the open items are hold, 0.015 ns
+short on one scan input, and Liberty's slew or capacitance limit on 10 pins. The chip's run on the same
 core passes timing in every mode, LVS, IR, gate-level simulation and the
 bench, and misses one Metal2 density window and the capacitance of the
 `spi_miso` pad. Every miss stands in `signoff/pending` with its figure, and
@@ -38,7 +38,7 @@ the own checks that miss are listed below.
 | clock insertion, skew | 3.5 ns, 0.7 ns, flat from the `clk` pad | 3.20 ns from the pad and 0.740 ns skew at the slow corner (miss), 1.61 ns and 0.442 ns at the fast corner | `make check-clock-tree` on `route_rtl10` |
 | SPI budgets, port timing | MOSI/CS 16 ns in, MISO 20 ns out | met at the chip in every mode and corner (sign-off slack); the `spi_miso` pad sees 10.25 pF against its tables' 10 pF | `gopak_chip` |
 | listening / verifying power | at most 15% | 16.82% on the routed netlist, 7.94 of 47.22 mW (miss); clock gates inferred in synthesis gave 4.49% on a synthesized netlist in a probe | `make check-power-ratio` (`runs/own_checks_final.rst`), `runs/clock_gating_probe.rst` |
-| IR drop at 1.25x verification load | 2% per rail, both levels summed | core 0.113% on VDD and 0.077% on VSS at 57.14 mW, chip 0.23% and 0.40% (1x) | `gopak_core`, `gopak_chip` |
+| IR drop at 1.25x verification load | 2% per rail, both levels summed | 1.25 x (0.113 + 0.231) = 0.430% on VDD, 1.25 x (0.077 + 0.402) = 0.599% on VSS, at 57.14 mW | `make check-ir-sum` on `gopak_core`, `gopak_chip` |
 | spare cells, decap | 1% within 250 um; half the filler area | 1.19% in 52 clusters, farthest row point 227 um; decap 55.1% of the filler area | `make check-cells` on `route_rtl10` |
 | DRC, LVS | clean, no waiver | core: 0 DRC markers (862 rules), LVS 12 of 12; chip: LVS 26 of 26, DRC one Metal2 density window (M2Fil.h) under 25% | `gopak_core`, `gopak_chip` |
 | MBIST | all ten SRAMs, fails on a faulted memory | passes on the final netlists; reports exactly the faulted macros with a stuck bit in each macro type | `make check-mbist-final` (`runs/own_checks_final.rst`) |
