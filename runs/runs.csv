@@ -23,4 +23,4 @@ cts_rtl10,2026-12-25,5b1bb61,cts,0.25,0.000,0.10,,,,,"make cts on place_rtl10; 9
 grt_rtl10,2026-12-25,5b1bb61,grt,0.00,0.000,0.10,0,,,,"make route, global route of cts_rtl10: no overflow (17.48% usage), setup repaired from -0.247 to within the 0.05 ns margin with 64 buffers, 68 hold buffers; 182 antenna violations to 0 with jumpers and 94 diodes"
 route_rtl10,2026-12-25,34887de,final,0.064,0.000,-0.015,0,0,884946,53.55,"make route final views on grt_rtl10; three repair rounds after detailed routing (124, 27, 4 electrical misses); sign-off run gopak_core: 27 checks pass, DRC and LVS clean, fails hold by 0.015 ns on one scan input at the fast corner and 10 electrical pins"
 eco_rtl10,2026-12-25,34887de,eco,0.064,0.000,0.022,,0,,,"flow/eco.tcl on route_rtl10 (variant eco, not promoted): sign-off slack passes in every mode and corner, electrical misses unchanged"
-chip_rtl10,2026-12-25,608a6fc,gds,,,,0,1,179.63,,"make chip on the views and GDS of route_rtl10; sign-off run gopak_chip: slack passes in every mode and corner, LVS 26 of 26, IR 0.23% VDD 0.40% VSS, gatesim and bench pass; DRC one M2Fil.h window at (2000, 1600); spi_miso pad 10.25 pF against its tables' 10 pF"
+chip_rtl10,2026-12-25,608a6fc,gds,,,,0,1,179.63,,"make chip on the views and GDS of route_rtl10; sign-off run gopak_chip (again at 92bd8a0 with the pending list complete: SIGNOFF OPEN, 27 pass; drc, electrical and levels open): slack passes in every mode and corner, LVS 26 of 26, IR 0.23% VDD 0.40% VSS, gatesim and bench pass; DRC one M2Fil.h window at (2000, 1600); spi_miso pad 10.25 pF against its tables' 10 pF"

@@ -20,9 +20,9 @@ core `gopak_core` through `make core`, the chip `gopak_chip` through `make
 chip` on the core's views and GDS. The core's sign-off run ends OPEN: 27
 checks pass, DRC and LVS among them, and the open items are hold, 0.015 ns
 short on one scan input, and Liberty's slew or capacitance limit on 10 pins. The chip's run on the same
-core passes timing in every mode, LVS, IR, gate-level simulation and the
-bench, and misses one Metal2 density window and the capacitance of the
-`spi_miso` pad. Every miss stands in `signoff/pending` with its figure, and
+core ends OPEN as well: timing in every mode, LVS, IR, gate-level simulation
+and the bench pass, and one Metal2 density window, the capacitance of the
+`spi_miso` pad and the core's open verdict stay open. Every miss stands in `signoff/pending` with its figure, and
 the own checks that miss are listed below.
 
 | target | requirement | measured | run |
