@@ -81,3 +81,8 @@ min = 93.75
 figure = "verify_cycles_per_16_lanes"
 value = "bench_verify_cycles * bench_lanes / 16"
 max = 1600000
+
+# Die frozen with the RTL: 3,220 um square around the core partition
+[[goal]]
+figure = "die_area_um2"
+max = 10369000

@@ -51,3 +51,8 @@ min = 93.75
 figure = "verify_cycles_per_16_lanes"
 value = "bench_verify_cycles * bench_lanes / 16"
 max = 1600000
+
+# Outline frozen with the RTL: a 2,377.62 um square at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5654000
