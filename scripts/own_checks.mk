@@ -15,6 +15,7 @@ own-checks: check-flat-timing check-power-ratio check-ir-sum check-floorplan-fin
             check-clock-tree check-cells check-xprop-final check-mbist-final chip_check_tm2
 
 check-flat-timing:
+	python3 -m pytest -q -p no:cacheprovider $(OWN_CHECKS_ROOT)/tests/test_flat_timing.py
 	python3 $(OWN_CHECKS_DIR)/check_flat_timing.py
 
 check-power-ratio:
