@@ -42,6 +42,9 @@ export LIB_FILES      = $(SLOW_LIB_FILES)
 export DONT_USE_CELLS = sg13g2_IOPad*
 
 # Synthesis
+# Flops on the always-on clk that share an enable go behind a clock gate of
+# their own, which the listening power needs (flow/synth_clockgate.tcl).
+export SYNTH_SCRIPT        = $(FLOW_DIR)/synth_clockgate.tcl
 export SYNTH_HIERARCHICAL  = 0
 export ABC_AREA            = 1
 export REMOVE_ABC_BUFFERS  = 1

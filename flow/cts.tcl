@@ -7,6 +7,8 @@
 set_routing_layers -clock Metal4-Metal5
 set_wire_rc -clock -layers {Metal4 Metal5}
 
+source [file join [file dirname [info script]] clock_gate_split.tcl]
+
 set block [ord::get_db_block]
 set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getBBox] dy]]
 
@@ -60,14 +62,26 @@ insert_buffer -net [$root_net getName] -load_pins $always_on -buffer_cell sg13g2
 # column. A branch built as one tree across the bands took such detours that
 # global routing put 0.46 pF on single tree nets. Each branch therefore gets
 # a buffer amid its sinks in every region that it reaches, a spine (rows from
-# the west edge of the core) or the east column, and the tree builder grows a
-# tree inside each region.
+# the west edge of the core), the east column east of the macros, or the
+# column channel between them, and the tree builder grows a tree inside each
+# region. The channel's rows once counted with the east column, whose buffer
+# then went to the channel beside the root gates, 400 um north of them, and
+# its tree ran from there across the spine to sinks 1,000 um east and back
+# south (0.6 ns of skew in the array branch).
 set core_x [[$block getCoreArea] xMin]
+set east_x $core_x
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set east_x [expr { max($east_x, [[$inst getBBox] xMax]) }]
+  }
+}
 set runs {}
 foreach row [lsort -command { apply { { a b } { expr { [[$a getBBox] yMin] - [[$b getBBox] yMin] } } } } [$block getRows]] {
   set box [$row getBBox]
-  if { [$box xMin] != $core_x } {
+  if { [$box xMin] >= $east_x } {
     set region east
+  } elseif { [$box xMin] != $core_x } {
+    set region channel
   } elseif { [llength $runs] > 0 && [$box yMin] <= [lindex $runs end 2] } {
     lset runs end 2 [$box yMax]
     set region [lindex $runs end 0]

@@ -23,6 +23,24 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 901 "Scan replacement: $scan_flops scan flops of $flops_before sequential cells."
 
+# Test enable of the inferred clock gates
+# Synthesis ties their SCE low through the shared tie cell, whose net also
+# holds other pins, so each SCE moves to scan_en on its own. In shift mode
+# every gated flop then clocks, as the root gates' flops do.
+set block [ord::get_db_block]
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set inferred_gates 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match u_clock_ctrl.* [$inst getName]] } {
+    continue
+  }
+  set sce [$inst findITerm SCE]
+  $sce disconnect
+  $sce connect $scan_en_net
+  incr inferred_gates
+}
+utl::info FLW 903 "Clock gates from synthesis: $inferred_gates, test enable on scan_en."
+
 # Core outline
 # The core is square and sized so that standard cells (no fill or decap) and
 # macros take CORE_UTILIZATION_TARGET percent of it. PLACEMENT_GROWTH_PCT

@@ -42,14 +42,27 @@ proc place_beside { new_inst inst } {
 }
 
 # Scan flops by clock branch
-# Before the tree is built, the net on a flop's clock pin names its branch:
-# clk itself, the gated clk_array, clk_window and clk_verifier, or clk_spi
-# behind the SPI clock mux.
+# Before the tree is built, the clock net names a flop's branch: clk itself,
+# the gated clk_array, clk_window and clk_verifier, or clk_spi behind the SPI
+# clock mux.
+# A clock gate from synthesis sits inside the always-on branch, so a flop
+# behind one takes the branch of the gate's own clock.
+proc clock_branch { net } {
+  set driver [$net getFirstOutput]
+  if { $driver != "NULL" } {
+    set inst [$driver getInst]
+    if { [[$inst getMaster] getName] eq "sg13g2_slgcp_1" && ![string match u_clock_ctrl.* [$inst getName]] } {
+      return [clock_branch [[$inst findITerm CLK] getNet]]
+    }
+  }
+  return [$net getName]
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if { [string match $flop_prefix* [[$inst getMaster] getName]] } {
     lappend flops $inst
-    set branch_of($inst) [[[$inst findITerm CLK] getNet] getName]
+    set branch_of($inst) [clock_branch [[$inst findITerm CLK] getNet]]
   }
 }
 set flop_total [llength $flops]

@@ -48,8 +48,9 @@ write_spef {spef}
 
 # Clock network walk. Pins that are register clocks (flops and SRAM clock
 # pins) end a branch. Every other cell is crossed from its input to its
-# outputs, and the first cell that is neither a buffer nor an inverter names
-# the branch (a root clock gate or the SPI clock mux).
+# outputs. The first cell of the clock control that is neither a buffer nor
+# an inverter names the branch (a root clock gate or the SPI clock mux); the
+# clock gates from synthesis stay inside the always-on branch.
 TREE_TCL = """
 foreach lib {{{libs}}} {{
   read_liberty $lib
@@ -117,7 +118,8 @@ foreach clock [all_clocks] {{
           set cell [get_cells -of_objects $pin]
           set lib_cell [get_lib_cells -of_objects $cell]
           set cell_branch $branch
-          if {{ $branch eq "always-on" && ![get_property $lib_cell is_buffer] && ![get_property $lib_cell is_inverter] }} {{
+          if {{ $branch eq "always-on" && [string match u_clock_ctrl.* [get_full_name $cell]]
+                && ![get_property $lib_cell is_buffer] && ![get_property $lib_cell is_inverter] }} {{
             set cell_branch [get_full_name $cell]
           }}
           foreach output [get_pins -of_objects $cell -filter "direction == output"] {{
