@@ -23,11 +23,17 @@ KIT_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIBS := $(foreach m,1024x64 512x64 64x64,$(foreach c,slow_1p08V_125C fast_1p32V_m55C, \
                $(BUILD)/views/RM_IHPSG13_1P_$(m)_c2_bm_bist_$(c).lib))
 
-# SRAM Liberty with A_DOUT's max_capacitance in the library's own unit (pF)
-$(BUILD)/views/%.lib: $(KIT_LIB)/%.lib
+# SRAM Liberty with A_DOUT's max_capacitance in the library's own unit (pF).
+# The SRAMs' input slew limit falls from 0.5952 ns at the slow corner to
+# 0.476 ns at typical and 0.38 ns at fast, while a slew shrinks less than
+# that toward the fast corner. The flow repairs slew at the slow corner, so
+# its slow copy holds every such input to the fast corner's 0.38 ns.
+SRAM_SLOW_SLEW = $(if $(findstring slow,$*),-e 's/max_transition\( *\): *"0.5952"/max_transition\1: "0.38"/')
+$(BUILD)/views/%.lib: $(KIT_LIB)/%.lib $(PROJECT)/Makefile
 	mkdir -p $(dir $@)
-	sed 's/max_capacitance  *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
+	sed -e 's/max_capacitance  *: *"6.4e-14"/max_capacitance : 0.064/' $(SRAM_SLOW_SLEW) $< > $@
 	grep -q 'max_capacitance : 0.064' $@
+	! grep -q '"0.5952"' $@
 
 sram_views: $(SRAM_LIBS)
 
@@ -63,12 +69,14 @@ route: sram_views
 	$(ROUTE_ORFS) clean_route
 	$(ROUTE_ORFS) do-route
 
-# Fill, final report and GDS with the SRAM layouts; copies for sign-off and the chip
+# Fill, final report and GDS with the SRAM layouts, the last timing report at
+# sign-off's corner scaling (flow/final_timing.tcl); copies for sign-off and the chip
 final: sram_views
 	test -f $(RESULTS)/5_route.odb || { echo "run make route first"; exit 1; }
 	$(ROUTE_ORFS) clean_finish
 	$(ROUTE_ORFS) do-finish
 	$(ROUTE_ORFS) do-gds
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/final_timing.tcl RUN_LOG_NAME_STEM=6_timing
 	for f in odb gds sdc spef v; do cp $(RESULTS)/6_final.$$f $(BUILD)/final.$$f; done
 
 # ECO on the routed core at sign-off's corners (flow/eco.tcl), then the final
@@ -113,8 +121,12 @@ core:
 	$(MAKE) final
 	$(MAKE) views
 
+# Floorplan and scan targets, then constraints, macros and supplies of the
+# placed core (scripts/check_placed.tcl)
 check_floorplan:
 	python3 $(PROJECT)/scripts/check_floorplan.py --odb $(BUILD)/placed.odb --config $(PROJECT)/flow/config.mk
+	PLACED_DB=$(BUILD)/placed.odb PLACED_SDC=$(PROJECT)/constraints/gopak_core.sdc SRAM_VIEWS=$(BUILD)/views \
+	  FLOW_CONFIG=$(PROJECT)/flow/config.mk openroad -no_init -no_splash -threads 4 -exit $(PROJECT)/scripts/check_placed.tcl
 
 # Picture of the placed core for the run records
 place_image:
@@ -130,6 +142,7 @@ clean_flow:
 include $(PROJECT)/scripts/checks.mk
 include $(PROJECT)/flow/gopak_chip/chip.mk
 include $(PROJECT)/scripts/own_checks.mk
+include $(PROJECT)/scripts/handoff.mk
 
 SIGNOFF_THREADS ?= 8
 

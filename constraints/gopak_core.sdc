@@ -89,8 +89,10 @@ if {$sdc_mode eq "shift"} {
 if {$sdc_mode eq "flow"} {
   # test_mode and mbist_en are static in every mode, and each sign-off mode
   # holds them by case analysis. In this file they are free only so that the
-  # flow sees the paths they select; their own changes are never timed.
-  set_false_path -from [get_ports {test_mode mbist_en}]
+  # flow sees the paths they select. test_mode's own changes are never timed.
+  # mbist_en also enters a synchronizer, whose first stage would be left
+  # unconstrained, so it is bounded below like the asynchronous inputs.
+  set_false_path -from [get_ports test_mode]
 
   # The flow runs clk at the functional 10 ns, while the tester moves these
   # pins at the 40 ns shift period. We give their paths four cycles.
@@ -121,8 +123,10 @@ set_multicycle_path -hold 1 -to [get_ports {mbist_done mbist_fail}]
 # core period from the chip pin (8.6 ns here, after the pad and ring), so that
 # every bit reaches its first flop within a cycle of its edge at the pins.
 set async_inputs [get_ports {i2s_sck i2s_ws i2s_sd gpio_in}]
-if {$sdc_mode ne "shift"} {
+if {$sdc_mode in {func mbist}} {
   set async_inputs [get_ports {rst_n i2s_sck i2s_ws i2s_sd gpio_in}]
+} elseif {$sdc_mode eq "flow"} {
+  set async_inputs [get_ports {rst_n i2s_sck i2s_ws i2s_sd gpio_in mbist_en}]
 }
 set_input_delay 0.0 -clock clk $async_inputs
 set_max_delay 8.6 -ignore_clock_latency -from $async_inputs

@@ -8,25 +8,31 @@
 source [file join [file dirname [info script]] repair_procs.tcl]
 
 # Rounds
-# Sign-off times the slow corner with 1.12 times the extracted capacitance,
-# which the flow's nominal extraction does not see, so slew and capacitance
-# get 30% margin and setup 0.2 ns. A round routes the changed nets again,
-# and the next one starts from a fresh extraction. Two rounds always run, so
-# that the nets of the first are judged on their own wires, and a third
-# only where a limit is still broken.
+# Each round extracts the routed core and scales it as sign-off times its
+# corners, 1.12 times the capacitance at the slow corner and 0.88 times at
+# the fast one, so that the repair sees sign-off's figures. Drivers over a
+# limit on their own routed wires are sized up first, which keeps the wires.
+# repair_design then judges the nets it changes on placement estimates, so
+# slew and capacitance keep 30% margin, setup 0.2 ns and hold 0.05 ns. Two
+# rounds always run, so that the nets of the first are judged on their own
+# wires, and a third where a limit or a slack is still missed.
 set ::env(SLEW_MARGIN) 30
 set ::env(CAP_MARGIN) 30
 set ::env(SETUP_SLACK_MARGIN) 0.2
+set ::env(HOLD_SLACK_MARGIN) 0.05
 set round 1
+set judged 0
 while { 1 } {
   global_route -start_incremental
-  read_extraction [extract_copy 5_2_route_round$round]
-  set misses [electrical_misses]
+  read_extraction [extract_copy 5_2_route_round$round {1.12 0.88}] {1.12 0.88}
+  set misses [expr { [electrical_misses] + [timing_misses] }]
   if { $round > 2 && $misses == 0 } {
     global_route -end_incremental
+    set judged 1
     break
   }
   set before [net_pins]
+  size_up_violators
   repair_design_helper
   split_fanout 8
   repair_timing_helper
@@ -39,7 +45,7 @@ while { 1 } {
   global_route -end_incremental
 
   set changed [unroute_changed $before]
-  utl::info FLW 950 "Round $round: $misses electrical misses, routing $changed changed nets again."
+  utl::info FLW 950 "Round $round: $misses misses, routing $changed changed nets again."
 
   detailed_route {*}$::all_args
   set antenna_rounds 0
@@ -52,4 +58,23 @@ while { 1 } {
     break
   }
   incr round
+}
+
+# Last look
+# The third round's own nets have not been judged on their wires yet. A
+# driver still over a limit there is sized up in place, and only the nets
+# that legalization then moves are routed again.
+if { !$judged } {
+  global_route -start_incremental
+  read_extraction [extract_copy 5_2_route_last {1.12 0.88}] {1.12 0.88}
+  set before [net_pins]
+  size_up_violators
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  set changed [unroute_changed $before]
+  utl::info FLW 952 "Last look: [electrical_misses] electrical misses, routing $changed changed nets again."
+  if { $changed > 0 } {
+    detailed_route {*}$::all_args
+  }
 }

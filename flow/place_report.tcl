@@ -1,5 +1,8 @@
 # Placed timing at the slow corner, worst path of each class
 
+# Supplies of the cells that placement repair added
+global_connect
+
 set report_file $::env(REPORTS_DIR)/3_place_timing_classes.rpt
 set slow [lindex $::env(CORNERS) 0]
 

@@ -29,13 +29,25 @@ proc extract_copy { name { scales {} } } {
 # changed nets as wire-load models, and their wires came out as long as
 # before. Global-route estimates failed on nets that an earlier repair had
 # routed (RSZ-0074).
-proc read_extraction { spef } {
+# With SCALES given to extract_copy, the slow corner reads the first scaled
+# copy and the fast corner the second.
+proc read_extraction { spef { scales {} } } {
   estimate_parasitics -placement
-  read_spef $spef
+  if { [llength $scales] == 2 } {
+    set stem [file rootname $spef]
+    read_spef -corner slow $stem.[lindex $scales 0].spef
+    read_spef -corner fast $stem.[lindex $scales 1].spef
+  } else {
+    read_spef $spef
+  }
   set_propagated_clock [all_clocks]
   report_worst_slack -max
   report_worst_slack -min
   report_check_types -max_slew -max_capacitance -max_fanout
+}
+
+proc timing_misses { } {
+  return [expr { ([sta::worst_slack -max] < 0.0) + ([sta::worst_slack -min] < 0.0) }]
 }
 
 proc electrical_misses { } {

@@ -7,7 +7,7 @@
 set project [file normalize [file join [file dirname [info script]] ..]]
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set names {
   slow {slow_1p08V_125C slow_1p08V_125C}
   typ  {typ_1p20V_25C typ_1p20V_25C}
@@ -15,9 +15,9 @@ set names {
 }
 lassign [dict get $names $corner] cell_corner sram_corner
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+read_liberty $kit/sg13g2_stdcell_$cell_corner.lib
 foreach sram {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
+  read_liberty $kit/${sram}_$sram_corner.lib
 }
 read_db $::env(VIEW_DB)
 
