@@ -70,6 +70,7 @@
       "+test=spi",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
+      "+test=reset_race",
       "+test=rarity +seed=1",
       "+test=rarity +seed=2",
       "+test=mbist",

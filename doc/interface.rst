@@ -523,9 +523,12 @@ Resets and privacy
 ------------------
 
 ``rst_n`` low resets the whole core at once, and the SPI frame logic with it.
-The core leaves reset two ``clk`` cycles after ``rst_n`` rises. The SPI frame
-logic leaves reset at the next fall of ``spi_cs_n``, so a core reset inside a
-frame never restarts the bit count inside that frame. ``spi_cs_n`` high resets
+The core leaves reset two ``clk`` cycles after ``rst_n`` rises. A frame that
+began while ``rst_n`` was low is carried out if ``rst_n`` rises at least 10 ns
+before its first rising SCK edge, and ignored to its end if ``rst_n`` rises
+10 ns or more after that edge. In between it is either carried out or
+ignored, whole. A core reset inside a frame therefore never restarts the bit
+count inside that frame. ``spi_cs_n`` high resets
 only the SPI frame logic (bit counter, shift register, MISO register); the
 hand-off registers keep their values.
 

@@ -643,11 +643,14 @@ effect needs no further cycles, because every pipeline, handshake and pending
 flag of the core is a flop on that reset, and SRAM contents are handled by the
 clear and the valid counts. The same pulse asserts the SPI frame reset at
 once, clears the SPI request toggle and the core's synchronizer and copy of
-it, and so leaves no half-finished hand-off to replay. The frame logic leaves
-reset at the next fall of ``spi_cs_n``, which needs no minimum of its own
-beyond the 40 ns that ``spi_cs_n`` must stay high between frames (one SCK
-cycle, enough to reset the bit counter, shift register and MISO register,
-which are on that reset). In ``test_mode`` both resets come straight from
+it, and so leaves no half-finished hand-off to replay. After a reset the
+frame logic stays blocked until the first rising SCK edge of a frame. A
+frame whose first edge comes after the release runs whole, and one that was
+cut by the reset is ignored to its end (the 10 ns bound on ``rst_n`` sets the
+margin on either side of the edge, see the interface's Resets and privacy).
+Between frames ``spi_cs_n`` must stay high for 40 ns (one SCK cycle, enough
+to reset the bit counter, shift register and MISO register, which are on
+that reset). In ``test_mode`` both resets come straight from
 ``rst_n``.
 
 Self-test
@@ -696,7 +699,12 @@ of it is the clock of about 700 enable flops on the ungated branch; the fix
 we plan is clock gates inferred in synthesis, which leaves the RTL as it is.
 ``rst_n`` reaches the SPI frame registers without a synchronizer, so a frame
 whose first SCK edge meets the release of the reset could take an unknown
-command whose first bit is 1 as a write; no test covers that race.
+command whose first bit is 1 as a write. The bench run ``test=reset_race``
+now releases the reset in 1 ns steps across the first edges of a write frame
+and after each edge of a longer one, and checks that a frame is written
+whole or not at all. A simulation without delays cannot split the flops at
+one edge, so the case of a command whose first bit is 1 still rests on the
+reasoning of the crossing entry.
 
 .. include:: units.rst
 

@@ -37,8 +37,9 @@ entry of the bench's plusargs in ``designs/gopak_chip.json``:
    signoff run signoff/gopak_chip.toml --only design,bench
 
 The core partition's sign-off (``signoff/gopak_core.toml``) runs the same
-bench, with the core inside the pad ring. All runs together take about 25 s
-in Verilator. The workload streams audio at 16 kHz with 32-bit slots, so a
+bench, with the core inside the pad ring. The ten runs together take 27 to
+32 s in Verilator, depending on the machine's load (run record "Pad reset
+released at the start of a frame"). The workload streams audio at 16 kHz with 32-bit slots, so a
 sample takes 6,250 cycles as in use. The other runs that
 need frames use the fastest I2S timing the interface allows, a 4 MHz bit clock
 with 16-bit slots (800 core cycles a sample), so that a frame takes 1.28 ms.
@@ -119,6 +120,17 @@ Test plan
        reset in byte 100 of a 4 KB burst whose data looks like frames, then a
        correct access in the next frame
      - Resets and privacy, Reset lengths; DR-2, DR-8
+   * - ``+test=reset_race``
+     - ``rst_n`` released at the start of a write frame that began in reset:
+       a one-byte write to ``DET_FRAMES`` with the release in 1 ns steps from
+       30 ns before the first rising edge to 90 ns after it, and once after
+       ``spi_cs_n`` rises, written for every release before the edge and for
+       none after it; a 16-byte write whose bytes each open an embedded
+       write to ``DET_FRAMES``, released 10 ns after each of its first 48
+       edges, never written; after every case ``DET_FRAMES`` read back in a
+       clean frame and every register at its reset value
+     - Resets and privacy, Reset lengths; the ``rst_n`` crossing into the
+       SPI flops (Constraints and budgets, Clock-domain crossings)
    * - ``+test=rarity +seed=1``, ``+seed=2``
      - random host traffic and audio with each action weighted toward the
        abstract states {``wake``, frozen, busy, host reading RB, privacy}
@@ -190,6 +202,45 @@ Test plan
 A run that fails because the RTL disagrees with the specification stays in the
 plan and is listed with the reason in the project's list of open items
 (``signoff/pending``).
+
+Pad reset at the start of a frame
+---------------------------------
+
+``rst_n`` reaches the SPI frame flops without a synchronizer, and the
+``blocked`` flop keeps a frame that the reset has cut from running on. The
+``reset_race`` run checks this from the ports. Each case pulls ``rst_n`` low,
+starts a write frame 60 ns later and releases ``rst_n`` at a set time from
+the frame's first rising SCK edge. A clean frame then reads ``DET_FRAMES``
+back, a written value is put back to 32, and a burst read compares every
+register with its reset value (``STATUS.init_busy`` aside). Each read's
+status byte must be ``0x01``, so ``overrun`` and ``late`` stay clear as well.
+A case that fails prints its release time and the register, and the run ends
+with one summary line::
+
+   NOTE reset race: 170 cases, 0 failed; written by 30 of 30 releases before the first edge, 1 of 1 on it, 0 of 139 after it
+
+The simulation has no delays, so the first rising edge alone decides. A
+release before it must let the whole frame through, a release after it must
+leave the register at its reset value, and a release on the edge may do
+either, but never anything else. In silicon the decision falls anywhere in
+a band around the edge, whose width the delays of ``rst_n`` and SCK to the
+flops set. The bench does not model that band, which rests on the crossing's
+written reason.
+
+The fine sweep alone cannot tell whether ``blocked`` works. A count that
+restarts one to three bits late reads ``0x02`` as ``0x04``, ``0x08`` or
+``0x10``, which are ignored anyway, and a one-byte frame is too short to
+hold a whole write after any slip. The second sweep therefore sends a frame
+that repeats ``02 02 00 18 V`` from its first byte, so frame logic that
+restarted its count at byte 5 would find a complete write of V to
+``DET_FRAMES`` there. With ``blocked`` tied low in a copy of the RTL, the
+release 10 ns after edge 39 wrote both ``DET_FRAMES`` and ``SMOOTH``, and
+the run failed (run record "Pad reset released at the start of a frame").
+
+Two things stay outside the test. The bench sees only the ports, so a host
+bus request that changes no register would go unseen. It also sends only the
+two valid commands, while a command whose first bit is 1 can turn into a
+write if the first edge splits the flops (specification, RTL freeze).
 
 Vectors for the added cases
 ---------------------------

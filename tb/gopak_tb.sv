@@ -1941,6 +1941,133 @@ module gopak_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Resets: rst_n released at the start of a frame
+
+  localparam int RACE_NEVER = 0;
+  localparam int RACE_ALWAYS = 1;
+  localparam int RACE_EITHER = 2;
+
+  // rst_n falls before spi_cs_n and rises release_ns after the frame's first
+  // rising edge, so a negative release_ns comes ahead of that edge
+  task automatic race_frame(input real release_ns, input int count);
+    real lead_ns;
+    lead_ns = reset_min_ns() + 20.0;
+    spi_wait_gap();
+    rst_n = 1'b0;
+    fork
+      begin
+        #(lead_ns);
+        spi_write(REG_BASE + 24'(REG_DET_FRAMES), count);
+      end
+      begin
+        #(lead_ns + SCK_HALF_NS + release_ns);
+        rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // One frame from spi_tx to DET_FRAMES, then the register read back in a
+  // clean frame and every other register at its reset value. A written value
+  // is put back to 32 before the full check.
+  task automatic race_case(input real release_ns, input int count, input logic [7:0] value, input int rule,
+                           inout int written, inout int failed);
+    logic [7:0] seen;
+    string      what;
+    int         failures_before;
+    failures_before = failure_count;
+    what = $sformatf("rst_n released %0.0f ns from the first edge of a %0d-byte write", release_ns, count + 4);
+
+    #(200.0);
+    race_frame(release_ns, count);
+    spi_read_byte(REG_BASE + 24'(REG_DET_FRAMES), seen);
+    if (seen !== value && seen !== 8'd32) begin
+      fail($sformatf("%s: DET_FRAMES is 0x%02h, expected 0x%02h or the reset value", what, seen, value));
+    end else if (rule == RACE_ALWAYS && seen !== value) begin
+      fail($sformatf("%s: DET_FRAMES kept its reset value, expected the write of 0x%02h", what, value));
+    end else if (rule == RACE_NEVER && seen === value) begin
+      fail($sformatf("%s: DET_FRAMES took the write of 0x%02h, expected the reset value", what, value));
+    end
+    if (seen === value) begin
+      written++;
+      spi_write_byte(REG_BASE + 24'(REG_DET_FRAMES), 8'd32);
+    end
+    check_reset_values(what, 1'b0);
+    if (failure_count != failures_before) begin
+      failed++;
+    end
+  endtask
+
+  task automatic test_reset_race();
+    logic [7:0] value;
+    logic [7:0] frame_pattern [0:4];
+    int         failed;
+    int         early_cases;
+    int         early_written;
+    int         edge_cases;
+    int         edge_written;
+    int         late_cases;
+    int         late_written;
+
+    wait_init();
+    failed = 0;
+    early_cases = 0;
+    early_written = 0;
+    edge_cases = 0;
+    edge_written = 0;
+    late_cases = 0;
+    late_written = 0;
+
+    // One data byte, released in 1 ns steps from 10 ns before spi_cs_n falls
+    // to 10 ns past the third rising edge. The bench has no delays, so the
+    // write must land for every release before the first edge and for none
+    // after it; a release on the edge itself may go either way.
+    for (int offset = -30; offset <= 90; offset++) begin
+      value = 8'h80 | 8'(offset + 30);
+      spi_tx[0] = value;
+      if (offset < 0) begin
+        race_case(real'(offset), 1, value, RACE_ALWAYS, early_written, failed);
+        early_cases++;
+      end else if (offset == 0) begin
+        race_case(real'(offset), 1, value, RACE_EITHER, edge_written, failed);
+        edge_cases++;
+      end else begin
+        race_case(real'(offset), 1, value, RACE_NEVER, late_written, failed);
+        late_cases++;
+      end
+    end
+
+    // the whole frame inside the reset, released 40 ns after spi_cs_n rises
+    value = 8'h7F;
+    spi_tx[0] = value;
+    race_case(1640.0, 1, value, RACE_NEVER, late_written, failed);
+    late_cases++;
+
+    // Every byte of this frame also reads as the start of a write of V to
+    // DET_FRAMES, so frame logic that restarted its count after a release
+    // would find that write in byte 5. One release in each SCK cycle of the
+    // first six bytes, 10 ns after the edge.
+    for (int cycle = 0; cycle < 48; cycle++) begin
+      value = 8'hC0 | 8'(cycle);
+      frame_pattern[0] = SPI_WRITE;
+      frame_pattern[1] = REG_BASE[23:16];
+      frame_pattern[2] = REG_BASE[15:8];
+      frame_pattern[3] = REG_DET_FRAMES;
+      frame_pattern[4] = value;
+      for (int i = 0; i < 12; i++) begin
+        spi_tx[i] = frame_pattern[(i + 4) % 5];
+      end
+      race_case(40.0 * real'(cycle) + 10.0, 12, value, RACE_NEVER, late_written, failed);
+      late_cases++;
+    end
+
+    $display("NOTE reset race: %0d cases, %0d failed; written by %0d of %0d releases before the first edge, %0d of %0d on it, %0d of %0d after it",
+             early_cases + edge_cases + late_cases, failed, early_written, early_cases, edge_written, edge_cases,
+             late_written, late_cases);
+    wait_init();
+    check_reset_values("after the reset race", 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Memory self-test
 
   task automatic run_self_test(input string what);
@@ -3278,6 +3405,14 @@ module gopak_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "reset_race") begin
+      test_reset_race();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "rarity") begin
       test_rarity();
       test_finished = 1'b1;
@@ -3344,6 +3479,7 @@ module gopak_tb;
       "rarity": watchdog_ns = 60.0e6;
       "review": watchdog_ns = 30.0e6;
       "privacy": watchdog_ns = 20.0e6;
+      "reset_race": watchdog_ns = 15.0e6;
       default: watchdog_ns = 10.0e6;
     endcase
 
@@ -3362,7 +3498,7 @@ module gopak_tb;
     end
 
     case (test_name)
-      "workload", "spi", "resets", "rarity", "mbist", "privacy", "review": begin
+      "workload", "spi", "resets", "reset_race", "rarity", "mbist", "privacy", "review": begin
         test_started = 1'b1;
         wait (test_finished);
       end
