@@ -22,7 +22,8 @@ branch. ``sg13g2_slgcp_1`` is the kit's only clock gate, and it took 0.8 ns
 at the slow corner to drive the wire to the centre of its branch, so the
 buffer above it takes that wire. Each branch then gets a further buffer in
 every region that it reaches, where a region is a spine (a run of rows from
-the core's west edge) or the east column. Over a macro only Metal5 is free,
+the core's west edge), the east column east of the macros, or the column
+channel between them. Over a macro only Metal5 is free,
 and it runs east-west, so a tree that spanned a band of macros detoured
 through the column channel. The buffer of the root's own region sits amid its
 sinks, and the buffer of any other region on its row nearest the root gates,
@@ -57,6 +58,16 @@ spine alone, so its tree starts at the buffer above its gate.
      -
      - 1,269
      -
+
+The clock gates that synthesis infers on the always-on branch each drove up
+to 64 flops spread over several hundred microns, and the slow edge of a gate
+at the end of a long wire put 0.9 ns between the gate and its flops. Before
+the root buffers go in, ``flow/clock_gate_split.tcl`` cuts each gate's flops
+into groups of at most eight by halving the longer side of their bounding box
+and gives each group a copy of the gate at its centre (84 gates at
+``rtl11``). The tree builder then treats every copy as a sink of the
+always-on branch and builds the few flops below it as a small tree of their
+own (run record "Clock gates in synthesis and the tree around them").
 
 The root and region buffers are fixed and marked as netlist cells, because
 the tree builder moves a root driver to the centre of its sinks and skips a

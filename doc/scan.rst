@@ -34,11 +34,18 @@ The tester shifts at 25 MHz with these pins held:
      - 40 ns, inputs moved and outputs strobed at 40% of the period
 
 With ``scan_en`` high the three root clock gates (array, window, verifier)
-are open through their test enable, and ``test_mode`` sets the SPI clock mux
+and the clock gates that synthesis infers on the always-on branch are open
+through their test enable, and ``test_mode`` sets the SPI clock mux
 to ``clk`` and takes both resets straight from ``rst_n``. Every flop then runs
 on ``clk``, but through one of five branches: the ungated ``clk``, the gated
 ``clk_array``, ``clk_window`` and ``clk_verifier``, and ``clk_spi`` behind the
 mux.
+
+Because ``scan_en`` holds every clock gate open, the chain test sees no fault
+on a gate's enable side or in its latch: a gate whose enable is stuck at 1
+still shifts, and so does one stuck at 0. Such faults would show only in
+capture cycles, and no capture patterns exist yet. The enable muxes that the
+inferred gates replaced had the same blind spot.
 
 Chains
 ------

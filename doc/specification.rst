@@ -599,6 +599,13 @@ and three branches behind root clock gates (``array``, ``verifier``,
 ``window``), each an ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper. A
 gate's enable is the OR of its requests (a pending job or sample, a busy unit,
 a host access in flight) and of ``mbist_en``. Its test enable is ``scan_en``.
+Inside the always-on branch synthesis puts every group of four or more flops
+that share an enable behind a clock gate of its own (an ``sg13g2_slgcp_1``
+with its enable taken from the flops' own hold condition, 596 of the 718
+always-on flops behind 32 gates), and the clock tree splits each such gate
+so that no copy drives more than eight flops. These gates also take
+``scan_en`` as test enable. They are not in the RTL, and their names come
+from synthesis.
 ``spi_sck`` reaches the SPI flops through the ``clock_mux`` wrapper, which
 selects ``clk`` while ``test_mode`` is high, so that every flop shifts on one
 clock.
@@ -692,11 +699,12 @@ The outline joins the locked limits at the freeze:
      - die 3220 x 3220 um
      - core partition at the centre, pad ring and seal ring around it
 
-Two weaknesses were known at the freeze. The listening power is 15.82% of
+Two weaknesses were known at the freeze. The listening power was 15.82% of
 the verifying power on the synthesized netlist (run record "Own checks"),
-over the 15% target, and most
-of it is the clock of about 700 enable flops on the ungated branch; the fix
-we plan is clock gates inferred in synthesis, which leaves the RTL as it is.
+over the 15% target, and most of it was the clock of about 700 enable flops
+on the ungated branch. The flow now infers clock gates for them in synthesis
+(run record "Clock gates in synthesis and the tree around them"), which
+leaves the RTL as it is.
 ``rst_n`` reaches the SPI frame registers without a synchronizer, so a frame
 whose first SCK edge meets the release of the reset could take an unknown
 command whose first bit is 1 as a write. The bench run ``test=reset_race``

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Probe, used by no make target yet: flops on clk and behind inferred clock gates, by unit, in a gopak_core netlist."""
+"""Flops on clk and behind the clock gates inferred in synthesis, by unit, in a gopak_core netlist."""
 import argparse
 import collections
 import re

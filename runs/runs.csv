@@ -24,3 +24,9 @@ grt_rtl10,2026-12-25,5b1bb61,grt,0.00,0.000,0.10,0,,,,"make route, global route 
 route_rtl10,2026-12-25,34887de,final,0.064,0.000,-0.015,0,0,884946,53.55,"make route final views on grt_rtl10; three repair rounds after detailed routing (124, 27, 4 electrical misses); sign-off run gopak_core: 27 checks pass, DRC and LVS clean, fails hold by 0.015 ns on one scan input at the fast corner and 10 electrical pins"
 eco_rtl10,2026-12-25,34887de,eco,0.064,0.000,0.022,,0,,,"flow/eco.tcl on route_rtl10 (variant eco, not promoted): sign-off slack passes in every mode and corner, electrical misses unchanged"
 chip_rtl10,2026-12-25,608a6fc,gds,,,,0,1,179.63,,"make chip on the views and GDS of route_rtl10; sign-off run gopak_chip (again at 92bd8a0 with the pending list complete: SIGNOFF OPEN, 27 pass; drc, electrical and levels open): slack passes in every mode and corner, LVS 26 of 26, IR 0.23% VDD 0.40% VSS, gatesim and bench pass; DRC one M2Fil.h window at (2000, 1600); spi_miso pad 10.25 pF against its tables' 10 pF"
+ctsA,2026-12-25,875383e,cts,0.08,0.000,0.10,,,,,"work tree of 875383e without the gate split and channel region: clock gates from synthesis (32 gates, 596 flops); placed-estimate clock 3.617 ns from the pad (over 3.5), skew 0.657 ns; record clock_gating"
+ctsB,2026-12-25,875383e,cts,0.12,0.000,0.10,,,,,"as ctsA with each inferred gate split to at most eight flops (84 gates): insertion 3.385 ns, skew 0.625 ns (array branch) on placement estimates"
+ctsC,2026-12-25,875383e,cts,0.06,0.000,0.10,,,,,"as ctsB with the column channel a clock region of its own: insertion 3.327 ns, skew 0.533 ns on placement estimates"
+place_rtl11,2026-12-25,3e32f59,place,0.09,0.000,-0.57,,,801352,52.0,"make synth floorplan place with clock gates inferred in synthesis; 8 chains of 724, 4 lockup latches; make check_floorplan passes with the placed-core check (constraints, macros, supplies)"
+cts_rtl11,2026-12-25,3e32f59,cts,0.05,0.000,0.10,,,,,"make cts on place_rtl11 (tree as ctsC)"
+grt_rtl11,2026-12-25,3e32f59,grt,0.03,0.000,0.09,0,,,,"make route, global route of cts_rtl11: no overflow (18.0% usage), 174 antenna violations repaired to 0; clock at global-route estimates 3.106 ns from the pad, skew 0.628 ns (window branch latest, array earliest)"

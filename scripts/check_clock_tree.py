@@ -11,6 +11,8 @@ from pathlib import Path
 
 PROJECT = Path(__file__).resolve().parent.parent
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+# Cell and memory Liberty as the flow and sign-off read them
+FLOW_LIB = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "lib"
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 RCX_RULES = FLOW_HOME / "platforms" / "ihp-sg13g2" / "rcx_patterns.rules"
 SRAMS = ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist",
@@ -165,8 +167,8 @@ def pad_delay(corner, work):
 
 def measure(odb, spef, corner, mode, sdc_dir, threads, log, estimate="placement"):
     cells, srams, _ = CORNERS[corner]
-    libs = [KIT / "sg13g2_stdcell" / "lib" / f"sg13g2_stdcell_{cells}.lib"]
-    libs += [KIT / "sg13g2_sram" / "lib" / f"{name}_{srams}.lib" for name in SRAMS]
+    libs = [FLOW_LIB / f"sg13g2_stdcell_{cells}.lib"]
+    libs += [FLOW_LIB / f"{name}_{srams}.lib" for name in SRAMS]
     if spef:
         parasitics = f"read_spef {spef}"
     else:

@@ -20,9 +20,11 @@ CORE_SCOPE = "power_window/bench/dut/u_core"
 LIMIT_PCT = 15.0
 PIN_COVERAGE_PCT = 95.0
 
-STDCELL_LIB = icarus.KIT / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib"
-IO_LIB = icarus.KIT / "sg13g2_io" / "lib" / "sg13g2_io_typ_1p2V_3p3V_25C.lib"
+# Cell and memory Liberty as the flow and sign-off read them (the kit's own
+# copy of the cells is a later revision)
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+STDCELL_LIB = FLOW_HOME / "platforms" / "ihp-sg13g2" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib"
+IO_LIB = icarus.KIT / "sg13g2_io" / "lib" / "sg13g2_io_typ_1p2V_3p3V_25C.lib"
 SRAM_LIBS = [FLOW_HOME / "platforms" / "ihp-sg13g2" / "lib" / f"{macro}_typ_1p20V_25C.lib"
              for macro in icarus.SRAM_MACROS]
 

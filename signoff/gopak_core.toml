@@ -37,7 +37,7 @@ sdc = ["constraints/gopak_core.mbist.sdc"]
 hold = { scan_en = 0, test_mode = 0, "sg13g2_slgcp_1/SCE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, their chains and lockup latches are added after synthesis, and the root clock gates take scan_en as test enable; functional mode holds scan_en and test_mode low"
+reason = "scan flops, their chains and lockup latches are added after synthesis, and the root clock gates and the gates inferred in synthesis take scan_en as test enable; functional mode holds scan_en and test_mode low"
 
 [power]
 mode = "func"
