@@ -92,6 +92,7 @@ eco: sram_views
 	test -f $(ECO_RESULTS)/6_1_fill.odb || { echo "the ECO wrote no database"; exit 1; }
 	$(ECO_ORFS) do-6_report
 	$(ECO_ORFS) do-gds
+	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/final_timing.tcl RUN_LOG_NAME_STEM=6_timing
 	for f in odb gds sdc spef v; do cp $(ECO_RESULTS)/6_final.$$f $(BUILD)/final.$$f; done
 
 # The partition's views: Liberty at each corner and mode in a session of its

@@ -20,6 +20,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Parasitics
+set_routing_layers -clock Metal4-Metal5
+set_wire_rc -clock -layers {Metal4 Metal5}
 global_route -start_incremental
 extract_copy 6_eco_extract {1.12 0.88}
 estimate_parasitics -placement
@@ -29,16 +31,16 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout
 
-# Repair
+# Clock branches, then repair
 set before [net_pins]
+balance_clock_branches 0.1
+size_up_violators
 set ::env(SLEW_MARGIN) 10
 set ::env(CAP_MARGIN) 10
 repair_design_helper
 split_fanout 8
 set ::env(SETUP_SLACK_MARGIN) 0.05
 set ::env(HOLD_SLACK_MARGIN) 0.05
-repair_timing_helper
-size_up_violators
 repair_timing_helper
 split_fanout 8
 detailed_placement

@@ -209,3 +209,73 @@ proc size_up_violators { } {
     }
   }
 }
+
+# Clock branches
+# The tree builder balances the branches on its own wire estimate. Once
+# routed, the array and verifier branches came 0.2 to 0.4 ns ahead of the
+# window branch, which took the skew to within 0.07 ns of its limit. A branch
+# whose latest sink is early by more than STEP gets a buffer after its root
+# buffer, one at a time, until it lies within STEP of the latest sink of the
+# whole clock. The always-on branch holds the clock gates' own sinks and is
+# left as it is.
+proc branch_latest { root } {
+  set latest -1e9
+  set queue [list [get_nets -of_objects [get_pins $root/X]]]
+  while { [llength $queue] > 0 } {
+    set next {}
+    foreach net $queue {
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if { [llength [get_property $pin clocks]] == 0 } {
+          continue
+        }
+        if { [get_property $pin is_register_clock] } {
+          set latest [expr { max($latest, [get_property $pin arrival_max_rise]) }]
+          continue
+        }
+        foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+          if { [$output net] ne "NULL" } {
+            lappend next [$output net]
+          }
+        }
+      }
+    }
+    set queue $next
+  }
+  return $latest
+}
+
+proc balance_clock_branches { step } {
+  set roots {}
+  foreach gate [get_cells u_clock_ctrl.u_gate_*.u_cell] {
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]] -filter "direction == input"]
+    lappend roots [get_full_name [get_cells -of_objects [lindex $loads 0]]]
+  }
+  foreach cell [get_cells clkroot_always_on*] {
+    if { [regexp {^clkroot_always_on[0-9]+$} [get_full_name $cell]] } {
+      set always_on [get_full_name $cell]
+    }
+  }
+  for { set round 0 } { $round < 4 } { incr round } {
+    set latest [branch_latest $always_on]
+    foreach root $roots {
+      dict set arrival $root [branch_latest $root]
+      set latest [expr { max($latest, [dict get $arrival $root]) }]
+    }
+    set added 0
+    foreach root $roots {
+      set early [expr { $latest - [dict get $arrival $root] }]
+      utl::info FLW 970 [format "Clock branch %-28s latest %.3f ns, %.3f ns before the clock's latest." $root [dict get $arrival $root] $early]
+      if { $early <= $step } {
+        continue
+      }
+      lassign [[[ord::get_db_block] findInst $root] getLocation] x y
+      insert_buffer -net [get_full_name [get_nets -of_objects [get_pins $root/X]]] -buffer_cell sg13g2_buf_16 \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clock_delay_buf -net_name clock_delay_net
+      incr added
+    }
+    if { $added == 0 } {
+      break
+    }
+  }
+}
