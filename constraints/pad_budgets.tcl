@@ -9,7 +9,6 @@ set corners {
 
 # Board, ring and partition figures
 set board_edge 1.0
-set board_load 10.0
 set core_edge 0.3
 set core_side_load 0.1
 set wire 0.1
@@ -39,7 +38,11 @@ file delete $netlist_file
 
 set_input_transition $board_edge [get_ports in_pad]
 set_input_transition $core_edge [get_ports {out4_core out16_core tri_core tri_enable}]
-set_load $board_load [get_ports {out4_pad out16_pad tri_pad}]
+
+# Board loads as in the chip SDC. The tables of the 4 mA and tri-state pads
+# end at 10 pF, which the tri-state pad's own 0.25 pF shares.
+set_load 9.5 [get_ports {out4_pad tri_pad}]
+set_load 10.0 [get_ports out16_pad]
 set_load $core_side_load [get_ports in_core]
 
 # Latest or earliest arrival over the given edges at one end
@@ -53,6 +56,16 @@ proc arrival { corner from to side { edges { rise fall } } } {
   }
   return [tcl::mathfunc::$side {*}$found]
 }
+
+# Load at each output pad pin, board and pad pin together
+puts [format "%-6s %-9s %7s" corner pad load_pf]
+foreach { corner name } $corners {
+  foreach { pad port } { out4 out4_pad out16 out16_pad tri16 tri_pad } {
+    set load [sta::capacitance_sta_ui [[get_nets $port] capacitance [get_scenes $corner] max]]
+    puts [format "%-6s %-9s %7.3f" $corner $pad $load]
+  }
+}
+puts ""
 
 # Pad delays with the derate; a clock pad counts only its rising edge
 set arcs {

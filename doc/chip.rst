@@ -261,8 +261,9 @@ ring and off every I/O cell and bond pad:
        above it
      - every cell outline by 1.1 um
    * - Metal1 to Metal5
-     - 3.5 um squares at a 5 um pitch (4.5 um on Metal2), then 1 um squares
-       at a 1.5 um pitch in what is left
+     - 3.5 um squares at a 5 um pitch (4.5 um on Metal2, 4 um on Metal3 and
+       Metal5), then 2 um squares at a 2.5 um pitch and 1 um squares at a
+       1.5 um pitch in what is left
      - drawn metal and fill by 0.5 um, the SRAMs below Metal5, and the
        partition while it is an abstract
    * - TopMetal1, TopMetal2
@@ -271,6 +272,16 @@ ring and off every I/O cell and bond pad:
 
 Metal fill over the routed partition avoids its drawn metal, so it lies on the
 partition's wires without being in the partition's own extraction.
+
+Each smaller square fills both the leftovers around the larger squares and the
+gaps where no larger square fitted at all. KLayout's ``fill_region`` returns
+these two apart. The gaps matter most among the partition's logic, where the
+routed Metal2 wires leave free strips a few microns wide. The drawn Metal2
+there covers only about 10%, so the 800 um windows over the logic depend on
+the small squares to reach the kit's 25% (M2Fil.h). In the window at
+(1600, 1200) to (2400, 2000) um, whose SRAMs cover a fifth of its area, Metal2
+and its fill come to 26.6%. Metal3 has its lowest window there as well, also
+at 26.6%.
 
 Running it
 ----------
@@ -348,5 +359,10 @@ figures.
    * - global density
      - Activ 36.0%, GatPoly 15.7%, Metal1 to Metal5 39.7 to 50.3%,
        TopMetal1 45.0%, TopMetal2 51.1%
+   * - global density, GDS step again with the current fill (run record
+       ``chip_fill``)
+     - Metal1 41.0%, Metal2 40.6%, Metal3 50.3%, Metal4 49.6%, Metal5 53.3%,
+       the others unchanged; kit's density deck clean, lowest Metal2 window
+       26.6%
    * - supply drop at 66 mW (estimate)
      - VDD 0.23%, VSS 0.39%

@@ -78,10 +78,11 @@ flops ``clk``, and the SPI pins become tester pins like the scan pins.
 
 Every clock has a setup uncertainty of 0.3 ns and a hold uncertainty of
 0.05 ns. Cells and nets are derated by 5% early and late. At the chip pins the
-board gives a 1 ns edge on every input and a 10 pF load on every output. At the
-partition pins an input pad drives about like ``sg13g2_buf_2`` (its ``p2c`` slew
-lies between ``buf_2`` and ``buf_4`` up to 0.3 pF), and an output sees the pad's
-``c2p`` pin and the ring wiring, taken as 0.1 pF.
+board gives a 1 ns edge on every input and loads each output with its budget
+from the section on output pad loads. At the partition pins an input pad drives about
+like ``sg13g2_buf_2`` (its ``p2c`` slew lies between ``buf_2`` and ``buf_4`` up
+to 0.3 pF), and an output sees the pad's ``c2p`` pin and the ring wiring,
+taken as 0.1 pF.
 
 Chip port budgets
 -----------------
@@ -145,18 +146,83 @@ the flop to the pin, without clock latency.
 ``spi_cs_n`` is not sampled by SCK on its way to MISO. It falls at most 16 ns
 after a rising edge and the host samples the first bit at the next one, with
 20 ns of setup, which would leave 4 ns for the input pad, the core and the
-pad enable. At the slow corner these take about 6 ns (1.25 ns in, 4.69 ns for
-the enable into 10 pF). That first bit belongs to the command byte, whose MISO
+pad enable. At the slow corner these take about 6 ns (1.25 ns in, 4.60 ns for
+the enable into 9.75 pF). That first bit belongs to the command byte, whose MISO
 carries no data, so the path gets a second SCK cycle (see Exceptions).
+
+Output pad loads
+----------------
+
+Each output pad is timed against the board load below. The kit's delay tables
+for the pad pin run from 1 to 10 pF for ``sg13g2_IOPadOut4mA`` and
+``sg13g2_IOPadTriOut16mA``, and from 1 to 15 pF for ``sg13g2_IOPadOut16mA``,
+with the same points at all three corners. The load that the tables are read
+at is the board load plus the pad's own pin capacitance and the chip's wiring
+to the bond pad. Only the tri-state pad has a pin capacitance (0.249, 0.241 and
+0.235 pF at the slow, typical and fast corners), and the wiring adds about
+2 fF. A board load above the budget would be timed past the last table point,
+that is, by extrapolation.
+
+.. list-table:: Load budget of the output pins
+   :header-rows: 1
+
+   * - pins
+     - pad
+     - table range (pF)
+     - pad pin (pF)
+     - board budget (pF)
+     - at the pad pin, slow (pF)
+   * - ``spi_miso``
+     - ``sg13g2_IOPadTriOut16mA``
+     - 1 to 10
+     - 0.25
+     - 9.5
+     - 9.75
+   * - ``wake``
+     - ``sg13g2_IOPadOut16mA``
+     - 1 to 15
+     - none
+     - 10
+     - 10.0
+   * - ``scan_out[0]`` to ``scan_out[7]``
+     - ``sg13g2_IOPadOut4mA``
+     - 1 to 10
+     - none
+     - 9.5
+     - 9.5
+   * - ``mbist_done``, ``mbist_fail``
+     - ``sg13g2_IOPadOut4mA``
+     - 1 to 10
+     - none
+     - 9.5
+     - 9.5
+
+The budget is the most that the board, package and host or tester pin may
+present together. The 0.25 pF of the tri-state pad and a little wiring must
+fit under its 10 pF point, so the 10 pF tables get a 9.5 pF budget, and the
+4 mA pads keep the same figure. ``wake`` stays at the 10 pF planning figure,
+well inside its tables. A load above the budget is a board that the chip is
+not timed for. A lighter one only speeds the pad up: with 0.75 pF on every
+output, the worst output hold slack is still 1.13 ns (``spi_cs_n`` to
+``spi_miso`` at the fast corner), the same as at the budget. The chip SDC sets
+these loads with ``set_load``, and the sign-off configuration holds the SDC to
+them (``load_ff``) and each pad pin to its tables' range.
+
+With these loads, ``spi_miso`` reaches its pin 6.78 ns after the rising SCK
+edge at the slow corner (0.29 ns for the clock pad, 1.80 ns from the
+partition's SCK pin to its ``spi_miso`` pin, 4.69 ns in the pad), against the
+19.7 ns that the 20 ns output delay and the 0.3 ns uncertainty leave, so MISO
+meets its budget with 12.92 ns of slack (sign-off run ``h3_timing``).
 
 Pad delays
 ----------
 
 The pads are timed by ``constraints/pad_budgets.tcl`` with the kit's Liberty:
 a 1 ns edge and 0.1 pF on the core side for the input pad, a 0.3 ns edge from
-the core and 10 pF of board for the output pads. The figures include the 5%
-derate; each is the later of rise and fall, and the clock column is the input
-pad's rising edge alone.
+the core and the board loads above for the output pads. The script also
+prints the load at each output pad pin. The figures include the 5% derate;
+each is the later of rise and fall, and the clock column is the input pad's
+rising edge alone.
 
 .. list-table:: Pad delays (ns, late)
    :header-rows: 1
@@ -171,24 +237,24 @@ pad's rising edge alone.
    * - slow
      - 1.25
      - 0.23
-     - 9.15
+     - 8.80
      - 4.57
-     - 4.68
-     - 4.69
+     - 4.59
+     - 4.60
    * - typical
      - 1.00
      - 0.15
-     - 5.77
+     - 5.55
      - 2.83
+     - 2.81
      - 2.86
-     - 2.92
    * - fast
      - 0.84
      - 0.09
-     - 4.03
+     - 3.87
      - 2.02
-     - 2.02
-     - 2.05
+     - 1.97
+     - 2.01
 
 Note that the input pad is slow only on a falling edge (0.14 ns rising and
 1.08 ns falling at the slow corner, before the derate), which is why the
@@ -204,7 +270,9 @@ data pad and the wiring and shrinks by the clock pad. An output delay grows by
 the clock pad, the output pad and both wires. Each sum is taken at its own
 corner, and the worst corner is kept, rounded outwards to 0.1 ns. The hold
 side of an input takes the early data pad less the late clock pad and wire,
-which comes to -0.12 ns.
+which comes to -0.12 ns. The output rows were taken with 10 pF on every output
+pad. At the present loads they would come out up to 0.3 ns shorter, so the
+core keeps that much in hand.
 
 .. list-table:: Core budgets at the partition pins
    :header-rows: 1
@@ -326,7 +394,7 @@ the proof or the test that covers it.
      - nothing reads it outside test; ``shift`` times it
    * - multicycle 2 to ``mbist_done``, ``mbist_fail``
      - all
-     - level outputs behind a 4 mA pad that takes 9.2 ns into 10 pF
+     - level outputs behind a 4 mA pad that takes 8.8 ns into 9.5 pF
      - both are flops set once at the end of the march and held until
        ``mbist_en`` falls; the self-test run must check that they stay
        constant over that time

@@ -102,8 +102,9 @@ MISO pad.
      - high with ``mbist_done`` if any memory failed
 
 Inputs ``scan_en``, ``test_mode`` and ``mbist_en`` are static in functional
-use and are tied low on the board. The board is taken as a 10 pF load on every
-output and a 1 ns edge on every input.
+use and are tied low on the board. The board is taken as a 9.5 pF load on
+every output but ``wake`` (10 pF), within the range of the pads' delay tables
+with their own pin capacitance counted, and a 1 ns edge on every input.
 
 I2S
 ---

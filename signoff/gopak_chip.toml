@@ -101,17 +101,24 @@ output_ns = [0.0, 16.0]
 name = ["mbist_done", "mbist_fail"]
 output_ns = [0.0, 0.0]
 
+# Board loads as in the chip SDC: 9.5 pF behind the 4 mA and tri-state pads,
+# whose delay tables end at 10 pF with the tri-state pad's own 0.25 pF
+# counted, and 10 pF behind the 16 mA wake pad, whose tables reach 15 pF
 [[timing.port]]
 name = ["*"]
+load_ff = 9500
+
+[[timing.port]]
+name = ["wake"]
 load_ff = 10000
 
 # Output pads
-# The pads' own Liberty limits (0.7 to 2.6 pF and 1.2 ns at the pad pin) lie
-# below the 10 pF board load, although their delay tables reach 10 to 30 pF.
+# The pads' own Liberty limits (0.7 to 6.5 pF and 1.2 ns at the pad pin) lie
+# below the board load, although their delay tables reach 10 or 15 pF.
 # The pins are held to the tables' range and to the port budgets instead.
 [[timing.macro_pin]]
 name = ["u_pad_*.u_cell/pad"]
-reason = "a bond pad drives the board's 10 pF, which is over the pad cell's own capacitance and slew limits but inside its delay tables"
+reason = "a bond pad drives the board's 9.5 or 10 pF, which is over the pad cell's own capacitance and slew limits but inside its delay tables"
 
 [[crossing]]
 scheme = "other"

@@ -117,10 +117,17 @@ def fill_layers(layout, top, name, patterns, keep_out, area, space=0.0):
         for number, (cell, (cell_pitch_x, cell_pitch_y)) in enumerate(cells):
             if region.is_empty():
                 break
-            remaining = kdb.Region() if number + 1 < len(cells) else None
+            # fill_region returns the polygons that took no cell at all apart
+            # from the leftovers of those that did. Both go on to the next
+            # pattern, or every gap between wires too narrow for the first
+            # square stays empty.
+            last = number + 1 == len(cells)
+            remaining = None if last else kdb.Region()
+            unfilled = None if last else kdb.Region()
             top.fill_region(region, cell.cell_index(), kdb.Box(0, 0, um(cell_pitch_x), um(cell_pitch_y)),
-                            kdb.Point(0, 0), remaining, margin, None, kdb.Box())
-            region = remaining
+                            kdb.Point(0, 0), remaining, margin, unfilled, kdb.Box())
+            if not last:
+                region = remaining + unfilled
     return [cell for cell, pitch in cells]
 
 
