@@ -24,15 +24,20 @@ set round 1
 set judged 0
 while { 1 } {
   global_route -start_incremental
-  read_extraction [extract_copy 5_2_route_round$round {1.12 0.88}] {1.12 0.88}
+  set spef [extract_copy 5_2_route_round$round {1.12 0.88}]
+  read_extraction $spef {1.12 0.88}
   set misses [expr { [electrical_misses] + [timing_misses] }]
   if { $round > 2 && $misses == 0 } {
     global_route -end_incremental
     set judged 1
     break
   }
+  # A resized cell leaves its nets' parasitics unread (EST-0104 in the next
+  # repair), so the extraction is read again.
   set before [net_pins]
-  size_up_violators
+  if { [size_up_violators] > 0 } {
+    read_extraction $spef {1.12 0.88}
+  }
   repair_design_helper
   split_fanout 8
   repair_timing_helper

@@ -23,18 +23,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_routing_layers -clock Metal4-Metal5
 set_wire_rc -clock -layers {Metal4 Metal5}
 global_route -start_incremental
-extract_copy 6_eco_extract {1.12 0.88}
-estimate_parasitics -placement
-read_spef -corner slow $::env(RESULTS_DIR)/6_eco_extract.1.12.spef
-read_spef -corner fast $::env(RESULTS_DIR)/6_eco_extract.0.88.spef
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout
+set spef [extract_copy 6_eco_extract {1.12 0.88}]
+read_extraction $spef {1.12 0.88}
 
 # Clock branches, then repair
+# Each edit leaves parasitics unread for the nets it touched, so the
+# extraction is read again after it.
 set before [net_pins]
-balance_clock_branches 0.1
-size_up_violators
+if { [balance_clock_branches 0.1 0.1] > 0 } {
+  read_extraction $spef {1.12 0.88}
+}
+if { [size_up_violators] > 0 } {
+  read_extraction $spef {1.12 0.88}
+}
 set ::env(SLEW_MARGIN) 10
 set ::env(CAP_MARGIN) 10
 repair_design_helper

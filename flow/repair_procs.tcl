@@ -148,9 +148,10 @@ proc unroute_changed { before } {
 # Drivers that repair left over a limit
 # repair_design judges each net that it repairs on a placement estimate, so
 # a routed net that detours around the macros keeps its slew or capacitance
-# miss through every round. Its driver goes up one drive strength, or, where
-# the kit has no larger one, a buffer beside it takes the loads.
+# miss through every round. Its driver goes up one drive strength, which
+# keeps the net's wires.
 proc size_up_violators { } {
+  set sized 0
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
   set report [sta::redirect_string_end]
@@ -171,14 +172,11 @@ proc size_up_violators { } {
     dict set done $net_name 1
 
     set driver {}
-    set loads {}
     set pins [$net pin_iterator]
     while { [$pins has_next] } {
       set member [$pins next]
       if { [$member is_driver] } {
         set driver $member
-      } elseif { [$member is_load] } {
-        lappend loads $member
       }
     }
     $pins finish
@@ -197,27 +195,27 @@ proc size_up_violators { } {
         }
       }
     }
+    # A driver at its largest size is left to repair_design: a buffer
+    # inserted here on a net read from SPEF stopped the session with
+    # EST-0104 (inconsistent parasitics state).
     if { $larger ne {} } {
       replace_cell $cell $larger
       utl::info FLW 961 "Sized $cell up from $master to $larger."
+      incr sized
     } else {
-      lassign [[[ord::get_db_block] findInst $cell] getLocation] x y
-      insert_buffer -net $net_name -load_pins $loads -buffer_cell sg13g2_buf_4 \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name violator_buf -net_name violator_net
-      utl::info FLW 962 "Buffered the loads of $cell ($master) beside it."
+      utl::info FLW 962 "$cell ($master) has no larger size; left to repair_design."
     }
   }
+  return $sized
 }
 
 # Clock branches
 # The tree builder balances the branches on its own wire estimate. Once
 # routed, the array and verifier branches came 0.2 to 0.4 ns ahead of the
-# window branch, which took the skew to within 0.07 ns of its limit. A branch
-# whose latest sink is early by more than STEP gets a buffer after its root
-# buffer, one at a time, until it lies within STEP of the latest sink of the
-# whole clock. The always-on branch holds the clock gates' own sinks and is
-# left as it is.
+# window branch, which took the skew to within 0.07 ns of its limit. A gated
+# branch whose latest sink is early by more than STEP gets one buffer after
+# its root buffer for every STAGE (the delay of one) that it is early. The
+# always-on branch holds the clock gates' own sinks and is left as it is.
 proc branch_latest { root } {
   set latest -1e9
   set queue [list [get_nets -of_objects [get_pins $root/X]]]
@@ -244,7 +242,7 @@ proc branch_latest { root } {
   return $latest
 }
 
-proc balance_clock_branches { step } {
+proc balance_clock_branches { step stage } {
   set roots {}
   foreach gate [get_cells u_clock_ctrl.u_gate_*.u_cell] {
     set loads [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]] -filter "direction == input"]
@@ -255,27 +253,34 @@ proc balance_clock_branches { step } {
       set always_on [get_full_name $cell]
     }
   }
-  for { set round 0 } { $round < 4 } { incr round } {
-    set latest [branch_latest $always_on]
-    foreach root $roots {
-      dict set arrival $root [branch_latest $root]
-      set latest [expr { max($latest, [dict get $arrival $root]) }]
-    }
-    set added 0
-    foreach root $roots {
-      set early [expr { $latest - [dict get $arrival $root] }]
-      utl::info FLW 970 [format "Clock branch %-28s latest %.3f ns, %.3f ns before the clock's latest." $root [dict get $arrival $root] $early]
-      if { $early <= $step } {
-        continue
-      }
-      lassign [[[ord::get_db_block] findInst $root] getLocation] x y
+  set latest [branch_latest $always_on]
+  foreach root $roots {
+    dict set arrival $root [branch_latest $root]
+    set latest [expr { max($latest, [dict get $arrival $root]) }]
+  }
+
+  # Buffers go in on placement estimates: insert_buffer on nets read from
+  # SPEF stopped the session with EST-0104.
+  set added 0
+  foreach root $roots {
+    set early [expr { $latest - [dict get $arrival $root] }]
+    set count [expr { $early > $step ? int(floor($early / $stage)) : 0 }]
+    utl::info FLW 970 [format "Clock branch %-28s latest %.3f ns, %.3f ns before the clock's latest: %d buffers." \
+      $root [dict get $arrival $root] $early $count]
+    dict set counts $root $count
+    incr added $count
+  }
+  if { $added == 0 } {
+    return 0
+  }
+  estimate_parasitics -placement
+  foreach root $roots {
+    lassign [[[ord::get_db_block] findInst $root] getLocation] x y
+    for { set buffer 0 } { $buffer < [dict get $counts $root] } { incr buffer } {
       insert_buffer -net [get_full_name [get_nets -of_objects [get_pins $root/X]]] -buffer_cell sg13g2_buf_16 \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name clock_delay_buf -net_name clock_delay_net
-      incr added
-    }
-    if { $added == 0 } {
-      break
     }
   }
+  return $added
 }
