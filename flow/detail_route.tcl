@@ -73,13 +73,16 @@ if { !$judged } {
   global_route -start_incremental
   read_extraction [extract_copy 5_2_route_last {1.12 0.88}] {1.12 0.88}
   set before [net_pins]
-  size_up_violators
+  set sized [size_up_violators]
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
   set changed [unroute_changed $before]
-  utl::info FLW 952 "Last look: [electrical_misses] electrical misses, routing $changed changed nets again."
-  if { $changed > 0 } {
+  utl::info FLW 952 "Last look: [electrical_misses] electrical misses, $sized drivers sized up, routing $changed changed nets again."
+
+  # A larger cell keeps its place but not its pins, so its nets are routed
+  # again even where nothing moved.
+  if { $changed > 0 || $sized > 0 } {
     detailed_route {*}$::all_args
   }
 }
