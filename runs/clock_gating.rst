@@ -108,3 +108,52 @@ branch earliest::
 
 That left 0.07 ns to the limit before detailed routing, against the 0.1 ns of
 margin we aimed at.
+
+Routed core
+-----------
+
+On the routed core of ``route_rtl11``, with sign-off's typical extraction
+(run ``gopak_core``), the own check passes with margin::
+
+   listening: standard cells 4.3285 mW (sequential 0.7654, combinational 0.0426, clock 3.5206)
+   verifying: standard cells 44.3157 mW (sequential 18.9413, combinational 3.3808, clock 21.9936)
+   PASS  listening / verifying standard-cell power: 9.77% (at most 15%), 4.3285 mW / 44.3157 mW
+
+.. list-table:: Standard-cell power on the routed core, typical corner (mW, own check)
+   :header-rows: 1
+
+   * - group
+     - listening, ``route_rtl10``
+     - listening, ``route_rtl11``
+     - verifying, ``route_rtl10``
+     - verifying, ``route_rtl11``
+   * - sequential
+     - 3.2821
+     - 0.7654
+     - 21.0965
+     - 18.9413
+   * - combinational
+     - 0.0448
+     - 0.0426
+     - 3.5517
+     - 3.3808
+   * - clock network
+     - 4.6167
+     - 3.5206
+     - 22.5692
+     - 21.9936
+   * - standard cells
+     - 7.9437
+     - 4.3285
+     - 47.2175
+     - 44.3157
+   * - ratio
+     - 16.82%
+     -
+     - 9.77%
+     -
+
+The clock network is now most of the listening power (3.52 of 4.33 mW): the
+always-on tree runs every cycle to reach the gates, the ungated flops and
+the memories. The split by clock branch was measured on the tree of ``ctsC``
+without wires in the review (finding R3-3), not on the routed core.
