@@ -147,10 +147,10 @@ On the routed core of ``route_rtl11``, with sign-off's typical extraction
      - 4.3285
      - 47.2175
      - 44.3157
-   * - ratio
+   * - listening over verifying
      - 16.82%
-     -
      - 9.77%
+     -
      -
 
 The clock network is now most of the listening power (3.52 of 4.33 mW): the
