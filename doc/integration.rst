@@ -307,9 +307,10 @@ Scan
 
 With ``test_mode`` high every flop runs on ``clk``, the SPI flops through
 their clock mux and the resets straight from ``rst_n``, and ``scan_en`` opens
-the root clock gates. The chains run from ``scan_in[i]`` to ``scan_out[i]``:
-8 chains of 724 flops, 5,792 scan flops in all with 4 lockup latches (run
-``route_rtl10``, ``make check-scan-final``). A tester:
+the root clock gates and the clock gates that synthesis adds on the always-on
+branch. The chains run from ``scan_in[i]`` to ``scan_out[i]``: 8 chains of
+724 flops, 5,792 scan flops in all with 4 lockup latches (run
+``route_rtl11``, ``make check-scan-final``). A tester:
 
 #. sets ``test_mode`` to 1, ``mbist_en`` to 0, ``rst_n`` to 1 and ``spi_sck``
    to 0, and runs ``clk`` at 40 ns;
@@ -322,8 +323,8 @@ the root clock gates. The chains run from ``scan_in[i]`` to ``scan_out[i]``:
 
 The project writes no test patterns. What has been shown is a shift through
 every chain of the final netlist, in which each ``scan_out`` repeats its
-``scan_in`` after exactly 724 cycles (run ``route_rtl10``, run record "Own
-checks on the routed core and chip").
+``scan_in`` after exactly 724 cycles (run ``route_rtl11``,
+``make check-scan-final``).
 
 Self-test
 ~~~~~~~~~
@@ -344,8 +345,8 @@ tester:
 ``mbist_done`` and ``mbist_fail`` are levels held until ``mbist_en`` falls,
 and are timed to reach the pins within two ``clk`` cycles, so they are read as
 levels. SPI stays usable in this mode. The self-test also passes on both final
-netlists and reports exactly the macros given a stuck bit (run ``route_rtl10``,
-``make check-mbist-final``).
+netlists and reports exactly the macros given a stuck bit (run ``route_rtl11``
+with its chip, ``make check-mbist-final``).
 
 Power and supply drop
 ---------------------
@@ -363,21 +364,20 @@ analysed.
      - figure
      - run
    * - verifying, core
-     - 57.14 mW on ``VDD`` (about 48 mA), of which 10.30 mW in the SRAMs and
-       22.25 mW in the clock network
-     - sign-off run ``gopak_core``
+     - 54.71 mW on ``VDD`` (about 46 mA)
+     - sign-off run ``gopak_core`` on ``route_rtl11``
    * - verifying, chip
      - 57.16 mW, of which 0.014 mW in the pad cells
      - sign-off run ``gopak_chip``
    * - verifying, standard cells
-     - 47.22 mW
-     - ``make check-power-ratio`` on ``route_rtl10``, extraction of
+     - 44.32 mW
+     - ``make check-power-ratio`` on ``route_rtl11``, extraction of
        ``gopak_core``
    * - listening between detector runs
-     - 7.94 mW in standard cells and 0.008 mW in the SRAMs (about 6.6 mA)
+     - 4.33 mW in standard cells and 0.008 mW in the SRAMs (about 3.6 mA)
      - as above
    * - listening against verifying
-     - 16.82% of standard-cell power, over the 15% target
+     - 9.77% of standard-cell power, against at most 15%
      - as above
 
 The supply drop is static, with ideal supplies at the pads, so package and
@@ -392,8 +392,8 @@ current is left out.
      - ``VDD`` / ``VSS``
      - run
    * - core, from its supply pins
-     - 0.113% (1.36 mV) / 0.077% (0.92 mV)
-     - sign-off run ``gopak_core``
+     - 0.092% (1.10 mV) / 0.119% (1.43 mV)
+     - sign-off run ``gopak_core`` on ``route_rtl11``
    * - chip, pads to the core's pins
      - 0.231% (2.77 mV) / 0.402% (4.83 mV)
      - sign-off run ``gopak_chip``
@@ -404,8 +404,8 @@ current is left out.
 Open items
 ----------
 
-The chip is not signed off. Both sign-off runs end OPEN, and each miss stands
-in ``signoff/pending`` with its figure:
+The chip is not signed off. The core's sign-off run ends OPEN, and each miss
+stands in ``signoff/pending`` with its figure:
 
 .. list-table:: Open items
    :header-rows: 1
@@ -415,35 +415,17 @@ in ``signoff/pending`` with its figure:
      - figure
      - run
    * - core hold at the fast corner
-     - -0.015 ns on one of 13,744 endpoints (``scan_in[3]`` to the scan
-       input of a sequencer flop); the ECO variant meets it with +0.022 ns and
-       is not applied
-     - ``gopak_core``, ``eco_rtl10``
+     - -0.0009 ns on one of 13,795 endpoints (``scan_in[0]`` to the scan
+       input of a requantizer flop)
+     - ``gopak_core`` on ``route_rtl11``
    * - core slew and capacitance
-     - 4 pins over their slew limit at the slow corner (worst 3.20 ns against
-       2.51 ns), 2 SRAM inputs over theirs at typical and fast, 3 pins over
-       300 fF (worst 307.3 fF)
-     - ``gopak_core``
-   * - load of the ``spi_miso`` pad
-     - 10.25 pF against the last point (10 pF) of its delay tables; the pad
-       list gives the loads of the current constraints, which no run has
-       signed off yet
-     - ``gopak_chip``
-   * - chip Metal2 density
-     - one 800 um window at (2000, 1600) um under 25% (rule M2Fil.h)
-     - ``gopak_chip``
-   * - clock skew
-     - 0.740 ns against 0.7 ns at the slow corner
-     - ``make check-clock-tree`` on ``route_rtl10``
-   * - listening power
-     - 16.82% of verifying power against 15%
-     - ``make check-power-ratio`` on ``route_rtl10``
-   * - flat timing across the hierarchy
-     - setup -0.117 ns at the slow corner with 900 core drivers unannotated,
-       a figure not trusted either way
-     - ``make check-flat-timing`` on ``route_rtl10`` and ``chip_rtl10``
+     - 1 pin over its slew limit (2.557 ns against 2.507 ns) and 2 pins over
+       300 fF (358.4 and 328.7 fF) at the slow corner, on drivers that have
+       no larger size
+     - ``gopak_core`` on ``route_rtl11``
 
 Besides these, the race between the release of ``rst_n`` and the first SCK
-edge of a frame has no test (see Clock and reset), a falling-edge SPI host at
+edge of a frame is tested only in simulation without delays (bench run
+``test=reset_race``), a falling-edge SPI host at
 25 MHz is outside the signed-off budget (see SPI at the pins), and the supply
 sequence, the ``IOVDD`` drop and the package are not analysed.

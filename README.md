@@ -56,7 +56,7 @@ miss stands in `signoff/pending` with its figure.
 | DRC, LVS | clean, no waiver | core: 0 DRC markers (862 rules), LVS 12 of 12 | `gopak_core` |
 | MBIST | all ten SRAMs, fails on a faulted memory | MBIST | `make check-mbist-final` |
 | no control output unknown after reset | four-state simulation | passes on the final netlists of both levels | `make check-xprop-final` |
-| flat timing across the hierarchy | every mode, slow and fast | passes on `route_rtl10` and `chip_rtl10` (func setup +0.064 ns, hold +0.029 ns at fast) | `runs/flat_timing.rst` |
+| flat timing across the hierarchy | every mode, slow and fast | passes in every mode: setup +0.281 ns at the slow corner, hold +0.043 ns at the fast corner | `make check-flat-timing` on `route_rtl11` and its chip |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for 50 um | passes on the chip GDS | `make chip_check_tm2` on the chip of `route_rtl11` |
 
 CI on a clean clone (`.ci/run`) passed at commit 2b18d41 in 21 minutes.
