@@ -11,16 +11,16 @@ gopak_chip,core_area_um2,6.04304e+06
 gopak_chip,die_area_um2,1.03684e+07
 gopak_chip,excepted_endpoints,122
 gopak_chip,exceptions,16
-gopak_chip,hold_slack_ns,0.338072
+gopak_chip,hold_slack_ns,0.348892
 gopak_chip,max_delays_ns,10
 gopak_chip,multicycles,3
 gopak_chip,period_ns,10
-gopak_chip,power_mw,57.1579
-gopak_chip,setup_slack_ns,0.761382
+gopak_chip,power_mw,54.7217
+gopak_chip,setup_slack_ns,0.869495
 gopak_chip,synth_cells,32
 gopak_chip,timed_endpoints,90
 gopak_chip,verify_cycles_per_16_lanes,70913
-gopak_chip,wire_length_um,12017.2
+gopak_chip,wire_length_um,12018.2
 gopak_core,bench_dense_lane_busy_pct,99.441
 gopak_core,bench_lanes,8
 gopak_core,bench_listen_end_ns,1.91715e+07
