@@ -367,8 +367,8 @@ analysed.
      - 54.71 mW on ``VDD`` (about 46 mA)
      - sign-off run ``gopak_core`` on ``route_rtl11``
    * - verifying, chip
-     - 57.16 mW, of which 0.014 mW in the pad cells
-     - sign-off run ``gopak_chip``
+     - 54.72 mW
+     - sign-off run ``gopak_chip`` on the core of ``route_rtl11``
    * - verifying, standard cells
      - 44.32 mW
      - ``make check-power-ratio`` on ``route_rtl11``, extraction of
@@ -395,10 +395,10 @@ current is left out.
      - 0.092% (1.10 mV) / 0.119% (1.43 mV)
      - sign-off run ``gopak_core`` on ``route_rtl11``
    * - chip, pads to the core's pins
-     - 0.231% (2.77 mV) / 0.402% (4.83 mV)
-     - sign-off run ``gopak_chip``
+     - 0.222% / 0.385%
+     - sign-off run ``gopak_chip`` on the core of ``route_rtl11``
    * - both levels at 1.25 times the load
-     - 0.430% / 0.599%, against 2%
+     - 0.393% / 0.630%, against 2%
      - ``make check-ir-sum`` on ``gopak_core`` and ``gopak_chip``
 
 Open items

@@ -20,7 +20,7 @@ floorplan.
 
 Not signed off. The RTL is frozen (see the specification, section "RTL
 freeze") and is unchanged since. The figures below come from commit 13ce63a
-and later runs of this session: the core `gopak_core` was built through
+and the runs named in the table: the core `gopak_core` was built through
 `make synth floorplan place cts route final views` (run `rtl11`, with the
 repair rounds of the route stage resumed from the stage's own saved copies,
 see the run record "Core with clock gates from synthesis"), and the chip
@@ -35,8 +35,13 @@ chip's Metal2 fill, the SPI reset race (directed bench run), and the
 flow's last timing report, which now equals sign-off's. The core's sign-off
 run `gopak_core` ends OPEN: 27 checks pass and the open items are hold,
 0.0009 ns short on one scan input at the fast corner, and Liberty's slew or
-capacitance limit on three pins whose drivers have no larger size. Every
-miss stands in `signoff/pending` with its figure.
+capacitance limit on three pins whose drivers have no larger size. The
+chip's run `gopak_chip` on that core passes 28 checks (timing in every mode
+and corner, LVS, IR, gate-level runs, bench, DRC with no marker) and ends
+FAIL: its DRC check failed only on a pending row for the Metal2 density
+window that no longer covered a failure (the row was removed while the run
+was under way), and its levels check is open because the core's verdict is.
+Every miss stands in `signoff/pending` with its figure.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -49,11 +54,11 @@ miss stands in `signoff/pending` with its figure.
 | scan | 8 chains at 25 MHz, shift through every chain of the final netlist | 8 chains of 724 flops, 4 lockup latches; shift simulation passes on the routed netlist | `make check-scan-final` on `route_rtl11` |
 | testbench, coverage, mutants | self-checking; 90% of lines and branches | 10 runs pass on RTL and on the synthesized and routed netlists from four starts (gatesim 20 of 20); 98.26% of lines, 97.44% of branches; mutants 26 of 30 and 18 of 20 caught | `gopak_core` |
 | clock insertion, skew | 3.5 ns, 0.7 ns, flat from the `clk` pad | 3.153 ns and 0.686 ns at the slow corner, 1.572 ns and 0.412 ns at the fast corner | `make check-clock-tree` on `route_rtl11` |
-| SPI budgets, port timing | MOSI/CS 16 ns in, MISO 20 ns out | MISO slack 12.92 ns at the slow corner with the pad at 9.75 pF | `h3_timing` (`runs/pad_loads.rst`) |
+| SPI budgets, port timing | MOSI/CS 16 ns in, MISO 20 ns out | met at the chip in every mode and corner (setup +0.869 ns, hold +0.349 ns over all chip paths); MISO slack 12.92 ns at the slow corner with the pad at 9.75 pF | `gopak_chip`; `h3_timing` (`runs/pad_loads.rst`) |
 | listening / verifying power | at most 15% | 9.77% on the routed netlist, 4.33 of 44.32 mW of standard-cell power | `make check-power-ratio` on `route_rtl11` |
-| IR drop at 1.25x verification load | 2% per rail, both levels summed | core 0.092% VDD and 0.119% VSS | `gopak_core` |
+| IR drop at 1.25x verification load | 2% per rail, both levels summed | 1.25 x (0.092 + 0.222) = 0.393% on VDD, 1.25 x (0.119 + 0.385) = 0.630% on VSS, at 54.71 mW | `make check-ir-sum` on `gopak_core`, `gopak_chip` |
 | spare cells, decap | 1% within 250 um; half the filler area | 1.15% in 50 clusters, farthest row point 228.5 um; decap 55.2% of the filler area | `make check-cells` on `route_rtl11` |
-| DRC, LVS | clean, no waiver | core: 0 DRC markers (862 rules), LVS 12 of 12 | `gopak_core` |
+| DRC, LVS | clean, no waiver | core: 0 DRC markers (862 rules), LVS 12 of 12; chip: no DRC marker outside the kit's pad cells (density included), LVS 26 of 26 | `gopak_core`, `gopak_chip` |
 | MBIST | all ten SRAMs, fails on a faulted memory | MBIST | `make check-mbist-final` |
 | no control output unknown after reset | four-state simulation | passes on the final netlists of both levels | `make check-xprop-final` |
 | flat timing across the hierarchy | every mode, slow and fast | passes in every mode: setup +0.281 ns at the slow corner, hold +0.043 ns at the fast corner | `make check-flat-timing` on `route_rtl11` and its chip |
