@@ -32,3 +32,4 @@ cts_rtl11,2026-12-25,3e32f59,cts,0.05,0.000,0.10,,,,,"make cts on place_rtl11 (t
 grt_rtl11,2026-12-25,3e32f59,grt,0.03,0.000,0.09,0,,,,"make route, global route of cts_rtl11: no overflow (18.0% usage), 174 antenna violations repaired to 0; clock at global-route estimates 3.106 ns from the pad, skew 0.628 ns (window branch latest, array earliest)"
 route_rtl11,2026-12-26,13ce63a,final,0.281,0.000,-0.001,0,0,,,"make route final views on grt_rtl11 (rounds resumed from the route stage's own copies after the EST-0104 and last-look stops; record route_rtl11); final report at sign-off scaling: setup +0.281, hold -0.001 ns at fast, 2 slew and 2 capacitance misses; clock 3.153 ns from the pad, skew 0.686 ns"
 eco_rtl11,2026-12-26,13ce63a,eco,0.284,0.000,-0.050,,0,,,"flow/eco.tcl on route_rtl11 (not promoted): clock branches delayed at their roots (1 + 3 buffers), hold met on estimates but -0.050 ns once the 336 changed nets were routed"
+chip_rtl11,2026-12-26,13ce63a,gds,,,,0,0,,,"make chip on the views and GDS of route_rtl11; sign-off run gopak_chip: 28 checks pass (slack setup +0.869 hold +0.349 ns, LVS 26 of 26, IR 0.222%/0.385%, DRC no marker), FAIL on the stale density pending row, levels open on the core's OPEN verdict"
