@@ -64,7 +64,7 @@ Every miss stands in `signoff/pending` with its figure.
 | flat timing across the hierarchy | every mode, slow and fast | passes in every mode: setup +0.281 ns at the slow corner, hold +0.043 ns at the fast corner | `make check-flat-timing` on `route_rtl11` and its chip |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for 50 um | passes on the chip GDS | `make chip_check_tm2` on the chip of `route_rtl11` |
 
-CI on a clean clone (`.ci/run`) passed at commit 2b18d41 in 21 minutes.
+CI on a clean clone (`.ci/run`) passed at commit ab9589e in 20 minutes.
 
 ## Layout of the repository
 
