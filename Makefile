@@ -6,7 +6,7 @@ BUILD    := $(PROJECT)/build/gopak_core
 RESULTS  := $(BUILD)/results/ihp-sg13g2/gopak_core/base
 THREADS  ?= 8
 # The back end's results repeat exactly only at a fixed thread count
-ROUTE_THREADS ?= 6
+ROUTE_THREADS ?= 10
 
 ORFS = nice -n 10 $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(BUILD) \
@@ -146,11 +146,14 @@ include $(PROJECT)/scripts/own_checks.mk
 include $(PROJECT)/scripts/handoff.mk
 
 SIGNOFF_THREADS ?= 8
+# The chip's run reached 45 GB at three cores (DRC of the merged GDS).
+CHIP_SIGNOFF_THREADS ?= 3
 
 .PHONY: ci model_test vectors function early signoff signoff-runs
 
 # Release: every level from the committed files to GDS, sign-off at both
-# levels, then the own checks. Every step runs; the target fails if any did.
+# levels with the release bars (an open item fails), then the own checks.
+# Every step runs; the target fails if any did.
 signoff:
 	$(MAKE) core
 	$(MAKE) chip
@@ -158,8 +161,8 @@ signoff:
 
 signoff-runs:
 	status=0; \
-	signoff run $(PROJECT)/signoff/gopak_core.toml -j $(SIGNOFF_THREADS) --record || status=1; \
-	signoff run $(PROJECT)/signoff/gopak_chip.toml -j $(SIGNOFF_THREADS) --record || status=1; \
+	signoff run $(PROJECT)/signoff/gopak_core.toml -j $(SIGNOFF_THREADS) --release --record || status=1; \
+	signoff run $(PROJECT)/signoff/gopak_chip.toml -j $(CHIP_SIGNOFF_THREADS) --release --record || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

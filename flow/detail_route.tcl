@@ -3,7 +3,7 @@
 # The first routed core missed setup by 0.78 ns and Liberty's slew limit on
 # 99 pins, where routed nets came out longer than global routing had
 # estimated (a NAND2 into 0.40 pF). We extract, repair, place and route the
-# changed nets again, in up to three rounds.
+# changed nets again, in rounds, until a round's own routing is judged clean.
 
 source [file join [file dirname [info script]] repair_procs.tcl]
 
@@ -11,25 +11,42 @@ source [file join [file dirname [info script]] repair_procs.tcl]
 # Each round extracts the routed core and scales it as sign-off times its
 # corners, 1.12 times the capacitance at the slow corner and 0.88 times at
 # the fast one, so that the repair sees sign-off's figures. Drivers over a
-# limit on their own routed wires are sized up first, which keeps the wires.
+# limit on their own routed wires are sized up first, which keeps the wires,
+# and those at their largest size are buffered at the end of the round.
 # repair_design then judges the nets it changes on placement estimates, so
-# slew and capacitance keep 30% margin, setup 0.2 ns and hold 0.05 ns. Two
-# rounds always run, so that the nets of the first are judged on their own
-# wires, and a third where a limit or a slack is still missed.
+# slew and capacitance keep 30% margin, setup 0.2 ns and hold 0.05 ns.
+#
+# Every routed state is judged before the stage ends: the rounds stop only
+# when the extraction of the last routing shows no miss (hold read to
+# 0.01 ns, as the flow's report lies within a few ps of sign-off's), or
+# after six rounds. On rtl11 a last look that only sized drivers and did not
+# judge its own routing left hold 1 ps short and three pins over their
+# limits (run gopak_core on rtl11). Two rounds always run, so that the nets
+# of the first are judged on their own wires.
 set ::env(SLEW_MARGIN) 30
 set ::env(CAP_MARGIN) 30
 set ::env(SETUP_SLACK_MARGIN) 0.2
 set ::env(HOLD_SLACK_MARGIN) 0.05
+set max_rounds 6
 set round 1
-set judged 0
 while { 1 } {
   global_route -start_incremental
   set spef [extract_copy 5_2_route_round$round {1.12 0.88}]
   read_extraction $spef {1.12 0.88}
-  set misses [expr { [electrical_misses] + [timing_misses] }]
+  set electrical [electrical_misses]
+  set timing [timing_misses]
+  set hold_short [expr { [sta::worst_slack -min] < 0.01 }]
+  set misses [expr { $electrical + $timing + $hold_short }]
+  utl::info FLW 953 "Judged routing before round $round: $electrical electrical misses,\
+    setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns."
   if { $round > 2 && $misses == 0 } {
     global_route -end_incremental
-    set judged 1
+    utl::info FLW 954 "Routing judged clean after [expr { $round - 1 }] rounds."
+    break
+  }
+  if { $round > $max_rounds } {
+    global_route -end_incremental
+    utl::warn FLW 955 "Routing still has $misses misses after $max_rounds rounds."
     break
   }
   # A resized cell leaves its nets' parasitics unread (EST-0104 in the next
@@ -45,6 +62,7 @@ while { 1 } {
   # Timing repair removes buffers, which merges loads again (a driver of 12
   # after one round), so the fanout is split once more.
   split_fanout 8
+  buffer_violators
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
@@ -59,30 +77,5 @@ while { 1 } {
     detailed_route {*}$::all_args
     incr antenna_rounds
   }
-  if { $round == 3 } {
-    break
-  }
   incr round
-}
-
-# Last look
-# The third round's own nets have not been judged on their wires yet. A
-# driver still over a limit there is sized up in place, and only the nets
-# that legalization then moves are routed again.
-if { !$judged } {
-  global_route -start_incremental
-  read_extraction [extract_copy 5_2_route_last {1.12 0.88}] {1.12 0.88}
-  set before [net_pins]
-  set sized [size_up_violators]
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental
-  set changed [unroute_changed $before]
-  utl::info FLW 952 "Last look: [electrical_misses] electrical misses, $sized drivers sized up, routing $changed changed nets again."
-
-  # A larger cell keeps its place but not its pins, so its nets are routed
-  # again even where nothing moved.
-  if { $changed > 0 || $sized > 0 } {
-    detailed_route {*}$::all_args
-  }
 }

@@ -150,7 +150,9 @@ proc unroute_changed { before } {
 # a routed net that detours around the macros keeps its slew or capacitance
 # miss through every round. Its driver goes up one drive strength, which
 # keeps the net's wires.
+set ::largest_violators {}
 proc size_up_violators { } {
+  set ::largest_violators {}
   set sized 0
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
@@ -195,18 +197,110 @@ proc size_up_violators { } {
         }
       }
     }
-    # A driver at its largest size is left to repair_design: a buffer
-    # inserted here on a net read from SPEF stopped the session with
-    # EST-0104 (inconsistent parasitics state).
+    # A driver at its largest size is buffered by buffer_violators at the
+    # end of the round: a buffer inserted here on a net read from SPEF
+    # stopped the session with EST-0104 (inconsistent parasitics state).
     if { $larger ne {} } {
       replace_cell $cell $larger
       utl::info FLW 961 "Sized $cell up from $master to $larger."
       incr sized
     } else {
-      utl::info FLW 962 "$cell ($master) has no larger size; left to repair_design."
+      utl::info FLW 962 "$cell ($master) has no larger size; buffered at the end of the round."
+      lappend ::largest_violators [list $net_name [net_loads [[ord::get_db_block] findNet $net_name]]]
     }
   }
   return $sized
+}
+
+proc net_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return [lsort $loads]
+}
+
+# Drivers at their largest size
+# repair_design leaves such a net over its limit where the routed wire is
+# longer than its placement estimate (a NAND2 at 2.56 ns into a pin that
+# allows 2.51, a NOR2 and a delay cell into 0.33 to 0.36 pF, run gopak_core
+# on rtl11). The net's loads move behind a buf_8 beside the driver, which
+# then drives the routed wire (2.4 pF allowed); behind a buffer, the buf_8
+# stands among the loads instead. A net that this round's
+# repair has changed is left to the next round's judgement. The parasitics
+# are estimated again first, as insert_buffer refuses nets read from SPEF
+# (EST-0104), and the next round extracts the routed result anyway.
+proc buffer_violators { } {
+  set buffered 0
+  if { [llength $::largest_violators] == 0 } {
+    return 0
+  }
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+  foreach item $::largest_violators {
+    lassign $item net_name loads
+    set net [$block findNet $net_name]
+    if { $net eq "NULL" || [net_loads $net] ne $loads || [llength $loads] == 0 } {
+      utl::info FLW 964 "$net_name changed in this round; left to the next judgement."
+      continue
+    }
+    if { [$net getSigType] eq "CLOCK" } {
+      utl::info FLW 965 "$net_name is a clock net; not buffered here."
+      continue
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq {} } {
+      continue
+    }
+    # A buffer already at its largest size (a repeater of repair_design
+    # into an SRAM pin) gains nothing from a buffer beside it: the new one
+    # goes to the middle of its loads, so that it drives short wires.
+    set lib_cell [lindex [get_lib_cells -quiet */[[[$driver getInst] getMaster] getName]] 0]
+    set repeater 0
+    if { $lib_cell ne {} } {
+      set repeater [get_property $lib_cell is_buffer]
+      if { [catch { get_property $lib_cell is_inverter } inverter] == 0 && $inverter } {
+        set repeater 1
+      }
+    }
+    set pins {}
+    set boxes {}
+    foreach load $loads {
+      lappend pins [get_pins $load]
+    }
+    if { $repeater } {
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend boxes [$iterm getBBox]
+        }
+      }
+      set where "among its loads"
+    } else {
+      set boxes [list [$driver getBBox]]
+      set where "beside its driver"
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach box $boxes {
+      incr sum_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      incr sum_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    }
+    set x [ord::dbu_to_microns [expr { $sum_x / [llength $boxes] }]]
+    set y [ord::dbu_to_microns [expr { $sum_y / [llength $boxes] }]]
+    insert_buffer -net $net_name -load_pins $pins -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+      -buffer_name limit_buf -net_name limit_net
+    utl::info FLW 963 "Buffered the [llength $loads] loads of $net_name behind a buf_8 $where."
+    incr buffered
+  }
+  set ::largest_violators {}
+  return $buffered
 }
 
 # Clock branches
