@@ -193,14 +193,23 @@ therefore extracts the routed core in a session of its own (extraction drops
 the router's patches, after which the router stops on non-orthogonal wires),
 reads the parasitics back, and repairs: slew and capacitance with 30%
 margin, fanout above 8 by splitting the loads among copies of the driver,
-then setup with 0.2 ns margin. The nets whose pins changed or moved lose
-their wires, and the router connects them again, with antenna repair after
-it. Two such rounds always run, and a third where a Liberty limit is still
-broken on the fresh extraction. The margins are wide because sign-off times
-the slow corner with 1.12 times the extracted capacitance and the fast one
-with 0.88 times it, which the flow's nominal extraction does not see. The
-stage erases the hold margin of the earlier stages, so these rounds repair
-hold only to zero.
+then setup with 0.2 ns margin and hold with 0.05 ns. A driver over a limit on
+its own routed wire is sized up first, which keeps its wires; a driver at
+its largest size (a NAND2, a NOR2 or a delay cell) gets a ``buf_8`` beside
+it that takes its loads and drives the routed wire, and a repeater at its
+largest size gets one among its loads. The nets whose pins changed or moved
+lose their wires, and the router connects them again, with antenna repair
+after it. Sign-off times the slow corner with 1.12 times the extracted
+capacitance and the fast one with 0.88 times it, so each round reads the
+extraction at those scales, and the margins cover the nets that the repair
+judges on placement estimates.
+
+Every routed state is judged: the rounds end only when the extraction of the
+last routing shows no Liberty miss, no setup miss and hold of at least
+0.01 ns, or after six rounds, and at least two rounds run. On ``rtl11`` a
+last step that only sized drivers, and did not judge its own routing, left
+hold 0.0009 ns short at sign-off and three pins over their limits whose
+drivers had no larger size (run ``gopak_core`` on ``rtl11``).
 
 ECO at sign-off's corners
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -212,7 +221,11 @@ also makes a spacer), extracts the core once and writes the extraction at
 corners, and repairs slew and capacitance with 10% margin, setup and hold
 with 0.05 ns. The changed nets are routed again, fill goes back in, and the
 stock final report and GDS follow. The procedures that the detailed-route
-hook and the ECO share are in ``flow/repair_procs.tcl``.
+hook and the ECO share are in ``flow/repair_procs.tcl``. The ECO is not part
+of ``make core`` or ``make signoff``: its repair at sign-off's scaling now
+runs inside the route stage, and on ``rtl11`` its balancing of the clock
+branches, judged on placement estimates, made hold worse after routing
+(-0.050 ns, run ``eco_rtl11``).
 
 Views
 ~~~~~
