@@ -227,8 +227,8 @@ proc net_loads { net } {
 # longer than its placement estimate (a NAND2 at 2.56 ns into a pin that
 # allows 2.51, a NOR2 and a delay cell into 0.33 to 0.36 pF, run gopak_core
 # on rtl11). The net's loads move behind a buf_8 beside the driver, which
-# then drives the routed wire (2.4 pF allowed); behind a buffer, the buf_8
-# stands among the loads instead. A net that this round's
+# then drives the routed wire (2.4 pF allowed); behind a buffer or an
+# inverter, the buf_8 stands among the loads instead. A net that this round's
 # repair has changed is left to the next round's judgement. The parasitics
 # are estimated again first, as insert_buffer refuses nets read from SPEF
 # (EST-0104), and the next round extracts the routed result anyway.
@@ -259,17 +259,13 @@ proc buffer_violators { } {
     if { $driver eq {} } {
       continue
     }
-    # A buffer already at its largest size (a repeater of repair_design
-    # into an SRAM pin) gains nothing from a buffer beside it: the new one
-    # goes to the middle of its loads, so that it drives short wires.
-    set lib_cell [lindex [get_lib_cells -quiet */[[[$driver getInst] getMaster] getName]] 0]
-    set repeater 0
-    if { $lib_cell ne {} } {
-      set repeater [get_property $lib_cell is_buffer]
-      if { [catch { get_property $lib_cell is_inverter } inverter] == 0 && $inverter } {
-        set repeater 1
-      }
-    }
+    # A repeater already at its largest size (a buf_16 of repair_design
+    # into an SRAM pin far away) gains nothing from a buffer beside it: the
+    # new one goes to the middle of its loads, so that it drives short
+    # wires. Any other driver, a delay cell included, has its whole wire
+    # taken off its output by a buffer beside it.
+    set master [[[$driver getInst] getMaster] getName]
+    set repeater [regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]
     set pins {}
     set boxes {}
     foreach load $loads {
