@@ -12,13 +12,15 @@ source [file join [file dirname [info script]] repair_procs.tcl]
 # corners, 1.12 times the capacitance at the slow corner and 0.88 times at
 # the fast one, so that the repair sees sign-off's figures. Drivers over a
 # limit on their own routed wires are sized up first, which keeps the wires,
-# and those at their largest size are buffered at the end of the round.
+# and those at their largest size are buffered at the end of the round, as
+# are the hold misses that the repair misjudges on its estimates.
 # repair_design then judges the nets it changes on placement estimates, so
 # slew and capacitance keep 30% margin, setup 0.2 ns and hold 0.05 ns.
 #
 # Every routed state is judged before the stage ends: the rounds stop only
 # when the extraction of the last routing shows no miss (hold read to
-# 0.01 ns, as the flow's report lies within a few ps of sign-off's), or
+# 0.01 ns, as the flow's report lies within a few ps of sign-off's) and the
+# router's last check no antenna violation, or
 # after six rounds. On rtl11 a last look that only sized drivers and did not
 # judge its own routing left hold 1 ps short and three pins over their
 # limits (run gopak_core on rtl11). Two rounds always run, so that the nets
@@ -29,6 +31,7 @@ set ::env(SETUP_SLACK_MARGIN) 0.2
 set ::env(HOLD_SLACK_MARGIN) 0.05
 set max_rounds 6
 set round 1
+set ::antennas_left [check_antennas]
 while { 1 } {
   global_route -start_incremental
   set spef [extract_copy 5_2_route_round$round {1.12 0.88}]
@@ -36,9 +39,10 @@ while { 1 } {
   set electrical [electrical_misses]
   set timing [timing_misses]
   set hold_short [expr { [sta::worst_slack -min] < 0.01 }]
-  set misses [expr { $electrical + $timing + $hold_short }]
+  set misses [expr { $electrical + $timing + $hold_short + $::antennas_left }]
   utl::info FLW 953 "Judged routing before round $round: $electrical electrical misses,\
-    setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns."
+    $::antennas_left antenna violations, setup [format %.3f [sta::worst_slack -max]] ns,\
+    hold [format %.3f [sta::worst_slack -min]] ns."
   if { $round > 2 && $misses == 0 } {
     global_route -end_incremental
     utl::info FLW 954 "Routing judged clean after [expr { $round - 1 }] rounds."
@@ -49,6 +53,10 @@ while { 1 } {
     utl::warn FLW 955 "Routing still has $misses misses after $max_rounds rounds."
     break
   }
+  # Hold misses are listed on the extraction, before the repair estimates
+  # their nets again (flow/repair_procs.tcl, hold_misses).
+  set hold_ends [hold_misses 0.01]
+
   # A resized cell leaves its nets' parasitics unread (EST-0104 in the next
   # repair), so the extraction is read again.
   set before [net_pins]
@@ -63,6 +71,7 @@ while { 1 } {
   # after one round), so the fanout is split once more.
   split_fanout 8
   buffer_violators
+  delay_hold_ends $hold_ends
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
@@ -71,11 +80,24 @@ while { 1 } {
   utl::info FLW 950 "Round $round: $misses misses, routing $changed changed nets again."
 
   detailed_route {*}$::all_args
+
+  # Antennas
+  # Each repair reroutes, and each reroute repeats the router's first
+  # passes over the whole core (about ten minutes). On the first release
+  # attempt a round's repairs went 76, 9, 2, 2, 2 and 1 violations, so the
+  # diodes take the global-route stage's ratio margin, and the loop stops
+  # once a repair no longer lowers the count. What is left is judged with
+  # the next round, which repairs it again.
   set antenna_rounds 0
-  while { [check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
-    repair_antennas
+  set ::antennas_left [check_antennas]
+  set previous -1
+  while { $::antennas_left > 0 && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) \
+            && ($previous < 0 || $::antennas_left < $previous) } {
+    repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
     detailed_route {*}$::all_args
     incr antenna_rounds
+    set previous $::antennas_left
+    set ::antennas_left [check_antennas]
   }
   incr round
 }

@@ -206,7 +206,8 @@ proc size_up_violators { } {
       incr sized
     } else {
       utl::info FLW 962 "$cell ($master) has no larger size; buffered at the end of the round."
-      lappend ::largest_violators [list $net_name [net_loads [[ord::get_db_block] findNet $net_name]]]
+      set db_net [sta::sta_to_db_net $net]
+      lappend ::largest_violators [list [$db_net getName] [net_loads $db_net]]
     }
   }
   return $sized
@@ -373,4 +374,52 @@ proc balance_clock_branches { step stage } {
     }
   }
   return $added
+}
+
+# Hold misses that the repair misjudges
+# repair_timing estimates every net that it looks at from placement. On the
+# port net of scan_in[0] and the next one that gave 0.054 and 0.055 pF where
+# the extraction read 0.026, so the repair saw the path to the first flop of
+# chain 0 at +0.11 ns, inserted nothing, and the routed core kept -0.017 ns
+# at the fast corner through every round (first release attempt, rounds 2
+# and 3). Endpoints under LIMIT on the extraction are therefore listed
+# before the repair, and any of them with at least a nanosecond of setup
+# slack gets a delay cell in front of its pin after the repair.
+proc hold_misses { limit } {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $limit \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    lappend pins [get_full_name [$path_end pin]]
+  }
+  return [lsort -unique $pins]
+}
+
+proc delay_hold_ends { pins } {
+  set delayed 0
+  if { [llength $pins] == 0 } {
+    return 0
+  }
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if { $pin eq {} } {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if { $setup < 1.0 } {
+      utl::warn FLW 967 "$name misses hold with [format %.3f $setup] ns of setup slack; left to the next round."
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set box [$inst getBBox]
+    set x [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+    set y [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    insert_buffer -load_pins $pin \
+      -buffer_cell sg13g2_dlygate4sd3_1 -location [list $x $y] -buffer_name hold_end -net_name hold_end_net
+    utl::info FLW 966 "Delay cell before $name (hold [format %.3f $hold] ns on the estimate, setup [format %.3f $setup] ns)."
+    incr delayed
+  }
+  return $delayed
 }
