@@ -197,16 +197,26 @@ then setup with 0.2 ns margin and hold with 0.05 ns. A driver over a limit on
 its own routed wire is sized up first, which keeps its wires; a driver at
 its largest size (a NAND2, a NOR2 or a delay cell) gets a ``buf_8`` beside
 it that takes its loads and drives the routed wire, and a repeater at its
-largest size gets one among its loads. The nets whose pins changed or moved
-lose their wires, and the router connects them again, with antenna repair
-after it. Sign-off times the slow corner with 1.12 times the extracted
+largest size gets one among its loads. The repair estimates from placement
+every net it looks at, and on the path from ``scan_in[0]`` to the first flop
+of chain 0 that estimate was twice the routed capacitance, so the repair saw
+hold met where routing gave -0.017 ns, round after round (run record "Route
+stage that judges its own last routing"). The endpoints under 0.01 ns of
+hold on the extraction are therefore listed before the repair, and each one
+with at least 1 ns of setup slack gets a delay cell before its pin after
+it. The nets whose pins changed or moved lose their wires, and the router
+connects them again. Antennas are then repaired with the global-route
+stage's 30% ratio margin, each repair followed by a reroute, until a repair
+no longer lowers the count; a reroute repeats the router's first passes over
+the whole core, 8 to 12 minutes at ten threads. Sign-off times the slow corner with 1.12 times the extracted
 capacitance and the fast one with 0.88 times it, so each round reads the
 extraction at those scales, and the margins cover the nets that the repair
 judges on placement estimates.
 
 Every routed state is judged: the rounds end only when the extraction of the
-last routing shows no Liberty miss, no setup miss and hold of at least
-0.01 ns, or after six rounds, and at least two rounds run. On ``rtl11`` a
+last routing shows no Liberty miss, no setup miss, hold of at least
+0.01 ns and no antenna violation, or after six rounds, and at least two
+rounds run. On ``rtl11`` a
 last step that only sized drivers, and did not judge its own routing, left
 hold 0.0009 ns short at sign-off and three pins over their limits whose
 drivers had no larger size (run ``gopak_core`` on ``rtl11``).
@@ -256,10 +266,11 @@ abstract comes from the same session as the slow view.
 Results
 ~~~~~~~
 
-The figures are those of the core rebuilt by ``make core`` from placement
-``place_rtl10`` (run record "Core rebuilt from the committed files"), timed by
-sign-off (run ``gopak_core``) and measured by the own scripts on the same
-database.
+The figures are those of the core ``rtl11`` (run record "Core with clock
+gates from synthesis"), timed by sign-off (run ``gopak_core`` on ``rtl11``)
+and measured by the own scripts on the same database (run record "Own checks
+on rtl11"). The route stage has changed since (see "Repair after detailed
+routing" above); no sign-off run has judged it yet.
 
 .. list-table:: Routed core
    :header-rows: 1
@@ -268,39 +279,40 @@ database.
      - value
      - target
    * - setup slack, slow corner (sign-off)
-     - +0.064 ns
+     - +0.281 ns
      - at least 0
    * - hold slack, fast corner (sign-off)
-     - -0.015 ns on one scan input; +0.022 ns after the ECO
+     - -0.0009 ns on one scan input
      - at least 0
    * - clock insertion from the pad, slow / fast
-     - 3.20 / 1.61 ns
+     - 3.153 / 1.572 ns
      - 3.5 ns
    * - clock skew, slow / fast
-     - 0.740 / 0.442 ns
+     - 0.686 / 0.412 ns
      - 0.7 ns
-   * - router violations, antenna violations
-     - 0, 0
+   * - router violations
+     - 0
      - 0
    * - spare cells
-     - 676 in 52 clusters, 1.19% of 56,780 instances
+     - 650 in 50 clusters, 1.15% of the instances
      - 1%
    * - farthest row point from a spare cell
-     - 227 um
+     - 228.5 um
      - 250 um
    * - decap share of the filler area
-     - 55.1%
+     - 55.2%
      - 50%
-   * - standard-cell area, utilization
-     - 884,946 um2, 53.5%
+   * - standard-cell area, utilization (sign-off)
+     - 898,400 um2, 53.8%
      -
 
-The skew misses by 0.04 ns at the slow corner, inside the always-on branch,
-whose sinks spread from 2.229 ns to 2.873 ns (the latest are the flops of
-``mbist``). Liberty's limits are still broken on 10 pins, which are listed
-with their figures in ``signoff/pending``: the resizer judges each net that
-it repairs on a placement estimate, so routed nets that detour around the
-macros keep their misses through every round and through the ECO.
+The skew passes with 14 ps to spare at the slow corner, short of the margin
+aimed at (about 0.6 ns): the always-on branch spreads from 2.299 to 2.822 ns
+and the array branch from 2.137 to 2.658 ns, and the latest sink is the first
+stage of the privacy synchronizer (own check on ``rtl11``). Liberty's limits
+were broken on three pins whose drivers have no larger size, and hold by
+0.0009 ns on one scan input; the route stage now buffers such drivers and
+delays such endpoints.
 
 The closest setup paths meet timing, and more margin on them would take
 pipelining in the RTL rather than more repair, which the freeze admits only
@@ -315,11 +327,11 @@ with a report's reason:
      - cause
    * - ``u_array.u_requant.quad``
      - ``u_array.u_requant.s1_value[*]``
-     - +0.28 at sign-off
+     - +0.28 at sign-off on ``rtl11``
      - the quad select of the bias spans the requantizer's parameter bank
    * - ``u_array.u_weight_mem.loaded_macro[0]``
      - ``u_verifier_post.operand[*]``, ``u_array.u_weight_mem.host_rdata[*]``
-     - +0.064 at sign-off
+     - +0.064 at sign-off on ``rtl10``
      - one flop selects the word for the verifier and the host across the core
    * - ``u_mbist.bist_data``
      - ``A_BIST_DIN[*]`` of every SRAM

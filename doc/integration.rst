@@ -404,8 +404,10 @@ current is left out.
 Open items
 ----------
 
-The chip is not signed off. The core's sign-off run ends OPEN, and each miss
-stands in ``signoff/pending`` with its figure:
+The chip is not signed off. The core's last sign-off run ended OPEN on the
+items below. The route stage has been changed since to close them (buffers
+for drivers at their largest size, delay cells for hold misses, every routed
+state judged), and no sign-off run has judged that stage yet:
 
 .. list-table:: Open items
    :header-rows: 1

@@ -1,0 +1,164 @@
+Route stage that judges its own last routing
+============================================
+
+The core's sign-off run on ``rtl11`` (run ``gopak_core``) left hold 0.0009 ns
+short at the fast corner on ``scan_in[0]`` to the scan input of
+``u_array.u_requant.s2_high[6]``, and three pins over Liberty's limits at the
+slow corner: ``_146691_/B1`` at 2.557 ns against 2.507 behind a
+``sg13g2_nand2_2``, ``_151953_/Y`` (a ``sg13g2_nor2_2``) at 358.4 fF and the
+delay cell ``hold17965`` at 328.7 fF, both against 300 fF. This record follows
+the route stage (``flow/detail_route.tcl`` with ``flow/repair_procs.tcl``)
+from that result to a stage that ends only on a judged routing, and the
+attempts at a clean ``make signoff`` that it took. Every run here used a clean
+clone with an empty ``build/`` unless it says otherwise; the back end ran at
+ten threads, the trials at four.
+
+Causes read on rtl11
+--------------------
+
+* The stage ran three repair rounds and then a "last look" that sized up the
+  drivers still over a limit and routed their nets again, without extracting
+  that routing. The last look's own extraction had read ``worst slack min
+  -0.00``; nothing after it repaired hold.
+* The three drivers had no larger size (``nand2_2``, ``nor2_2`` and
+  ``dlygate4sd3_1`` are each their family's largest), so the sizing step
+  skipped them, and ``repair_design``, which judges each net it repairs on a
+  placement estimate, saw no miss on the routed wires that detour around the
+  macros.
+
+Trial of one buffered round on the rtl11 database
+-------------------------------------------------
+
+One round of the new stage (the rtl11 routed database ``5_2_route.odb`` in a
+scratch folder, four threads, not part of any build) read before it::
+
+   [INFO FLW-0953] Judged routing before round 1: 4 electrical misses, setup 0.281 ns, hold -0.001 ns.
+   [INFO FLW-0962] wire18656 (sg13g2_buf_16) has no larger size; buffered at the end of the round.
+   [INFO FLW-0962] _146690_ (sg13g2_nand2_2) has no larger size; buffered at the end of the round.
+   [INFO FLW-0962] _151953_ (sg13g2_nor2_2) has no larger size; buffered at the end of the round.
+   [INFO FLW-0962] hold17965 (sg13g2_dlygate4sd3_1) has no larger size; buffered at the end of the round.
+
+Each of the four nets got a ``sg13g2_buf_8`` beside its driver, taking all
+its loads. After the round's routing (185 nets, antenna repairs 6, 2 and 1)
+the extraction read::
+
+   worst slack max 0.28
+   worst slack min 0.00
+   u_array.u_act_mem.u_a0.u_macro/A_BIST_ADDR[1]    0.38    0.59   -0.21 (VIOLATED)
+   [INFO FLW-0953] Judged routing before round 2: 3 electrical misses, setup 0.284 ns, hold 0.001 ns.
+
+The NAND2, NOR2 and delay-cell nets were within their limits. The SRAM pin
+got worse (0.43 to 0.59 ns against the flow's 0.38 ns, which is the fast
+corner's limit held at the slow corner): its driver is already a ``buf_16``
+repeater, and a ``buf_8`` beside it only weakens the wire's drive. A repeater
+at its largest size now gets its ``buf_8`` among its loads instead.
+
+Attempts at one clean ``make signoff``
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - attempt
+     - commit
+     - outcome
+   * - 1
+     - 9c2f0e3
+     - Stopped by hand in the route stage's first round. The pending rows of
+       the three misses were taken out first (sign-off fails a row under which
+       nothing fails), and the attempt restarted on that commit.
+   * - 2
+     - 9c2f0e3
+     - Stopped by hand after round 1 had placed its buffers: the delay cells
+       counted as buffers (Liberty's ``is_buffer``), so their ``buf_8`` went
+       among the loads and left the long wire on the delay cell's output,
+       over 300 fF, round after round. The rule now goes by the cell's name:
+       only ``sg13g2_buf_*`` and ``sg13g2_inv_*`` count as repeaters (commit
+       668d1ec).
+   * - 3
+     - 668d1ec
+     - Front end 11 minutes, stock detailed route and its antenna repair
+       36 minutes, then three judged rounds (table below). Hold stayed at
+       -0.017 ns on the same endpoint at every judgement, so the stage would
+       have run all six rounds; stopped by hand in round 3.
+   * - 4
+     - 5441be3
+     - See "Attempt 4" below.
+
+.. list-table:: Judgements of attempt 3 (extraction at sign-off's scaling)
+   :header-rows: 1
+
+   * - before round
+     - electrical misses
+     - setup (ns)
+     - hold (ns)
+     - nets routed again
+     - antenna violations after each reroute
+   * - 1
+     - 350
+     - -2.343
+     - -0.296
+     - 2,936
+     - 76, 9, 2, 2, 2 (five repairs, the limit)
+   * - 2
+     - 21
+     - +0.276
+     - -0.017
+     - 955
+     - 18, 2, 0
+   * - 3
+     - 7
+     - +0.189
+     - -0.017
+     - 249
+     - (stopped)
+
+The hold miss that no round repaired
+------------------------------------
+
+At each judgement the hold repair listed ``u_array.u_requant.s2_high[6]`` SCD
+at -0.017 ns and ended with every endpoint at +0.053 ns or more, yet the next
+routing gave -0.017 ns again. The routed path is ``scan_in[0]`` (input delay
+-0.2 ns at hold), three ``dlygate4sd3_1`` and the flop. Between the round-2
+and round-3 databases the nine new hold cells (``hold18802`` to
+``hold18810``) sat elsewhere, and ``scan_in[0]`` still drove ``hold18725`` and
+two antenna diodes. The same repair, run again on the round-2 database with
+its extraction in a scratch session, shows why::
+
+   before the repair (extraction):   scan_in[0] 0.026 pF, hold18725/X 0.026 pF, arrival 0.946 ns, slack -0.017
+   after the repair (its estimate):  scan_in[0] 0.054 pF, hold18725/X 0.055 pF, arrival 1.074 ns
+
+The repair estimates from placement every net it looks at, and the estimate
+of these two nets is twice their routed capacitance; on its own figures the
+endpoint met hold with 0.11 ns, so it inserted nothing there. The route stage
+now lists the endpoints under 0.01 ns on the extraction before the repair,
+and after the repair puts a ``dlygate4sd3_1`` before each such pin whose
+setup slack is at least 1 ns (``hold_misses`` and ``delay_hold_ends``). In the
+same scratch session on the round-2 database it listed two endpoints and
+delayed both::
+
+   [INFO FLW-0966] Delay cell before u_array.u_requant.s2_high[6]$_DFF_PN0_/SCD (hold 0.085 ns on the estimate, setup 20.089 ns).
+   [INFO FLW-0966] Delay cell before u_array.u_weight_mem.u_w1.u_macro/A_DIN[27] (hold 0.482 ns on the estimate, setup 7.776 ns).
+
+The second endpoint had also been repaired by ``repair_timing``, so it gets
+more delay than it needs; the rule trades that for not trusting an estimate
+that has been seen wrong.
+
+Antenna repairs
+---------------
+
+Every repair of antennas reroutes, and every reroute repeats the router's
+first passes over the whole core: 8 to 12 minutes each at ten threads. In
+attempt 3, round 1 spent five repairs (about 50 minutes) going from 76 to 2
+violations and left one. The repair now takes the ratio margin of the
+global-route stage (30%), the loop stops once a repair no longer lowers the
+count, and what is left counts as a miss at the next judgement, so the stage
+cannot end on an antenna violation. A trial on the round-2 database of
+attempt 3 (scratch folder, four threads) went 15, then 3 violations with the
+margin, against 18, 2 and 0 without it in attempt 3's own round 2.
+
+Attempt 4
+---------
+
+(in progress at the time of writing; see below)

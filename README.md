@@ -18,30 +18,39 @@ floorplan.
 
 ## Status
 
-Not signed off. The RTL is frozen (see the specification, section "RTL
-freeze") and is unchanged since. The figures below come from commit 13ce63a
-and the runs named in the table: the core `gopak_core` was built through
-`make synth floorplan place cts route final views` (run `rtl11`, with the
-repair rounds of the route stage resumed from the stage's own saved copies,
-see the run record "Core with clock gates from synthesis"), and the chip
-through `make chip` on its views and GDS. No single clean `make signoff` has
-been run yet, so no release exists.
+Not signed off, and no release exists. The RTL is frozen (see the
+specification, section "RTL freeze") and is unchanged since. The figures
+below come from commit 13ce63a and the runs named in the table: the core
+`gopak_core` was built through `make synth floorplan place cts route final
+views` (run `rtl11`, with the repair rounds of the route stage resumed from
+the stage's own saved copies, see the run record "Core with clock gates from
+synthesis"), and the chip through `make chip` on its views and GDS.
 
 Closed since the first full pass: the listening power (clock gates inferred
-in synthesis), the clock skew (now within the limit, with little margin),
+in synthesis), the clock skew (within the limit, with 14 ps of margin only),
 the flat timing check (both SPEFs joined at the core pins, every mode
 passes), the `spi_miso` pad load (board loads within the pads' tables), the
-chip's Metal2 fill, the SPI reset race (directed bench run), and the
-flow's last timing report, which now equals sign-off's. The core's sign-off
-run `gopak_core` ends OPEN: 27 checks pass and the open items are hold,
-0.0009 ns short on one scan input at the fast corner, and Liberty's slew or
-capacitance limit on three pins whose drivers have no larger size. The
-chip's run `gopak_chip` on that core passes 28 checks (timing in every mode
-and corner, LVS, IR, gate-level runs, bench, DRC with no marker) and ends
-FAIL: its DRC check failed only on a pending row for the Metal2 density
-window that no longer covered a failure (the row was removed while the run
-was under way), and its levels check is open because the core's verdict is.
-Every miss stands in `signoff/pending` with its figure.
+chip's Metal2 fill, the SPI reset race (directed bench run), and the flow's
+last timing report, which equals sign-off's. The core's sign-off run
+`gopak_core` on `rtl11` ended OPEN: 27 checks passed and the open items were
+hold, 0.0009 ns short on one scan input at the fast corner, and Liberty's
+slew or capacitance limit on three pins whose drivers have no larger size.
+The chip's run `gopak_chip` on that core passed 28 checks (timing in every
+mode and corner, LVS, IR, gate-level runs, bench, DRC with no marker) and
+ended FAIL only on a stale pending row, with its levels check open on the
+core's verdict.
+
+Since those runs the route stage judges the extraction of its own last
+routing and repeats its rounds until that shows no miss: drivers at their
+largest size get a buffer, hold misses that the repair misjudges on its
+placement estimates get a delay cell, and antenna repairs stop once they no
+longer help (commit 5441be3, run record "Route stage that judges its own last
+routing"). A trial round on the `rtl11` database brought the three pins
+within their limits; no sign-off run has judged the new stage yet, and the
+attempts at one clean `make signoff` so far were stopped in the route stage
+to fix what they showed. `signoff/pending` is therefore removed: the next run
+judges the three items afresh. `make signoff` runs both levels' sign-off with
+the release bars (`--release`), so any open item fails it.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -64,7 +73,7 @@ Every miss stands in `signoff/pending` with its figure.
 | flat timing across the hierarchy | every mode, slow and fast | passes in every mode: setup +0.281 ns at the slow corner, hold +0.043 ns at the fast corner | `make check-flat-timing` on `route_rtl11` and its chip |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for 50 um | passes on the chip GDS | `make chip_check_tm2` on the chip of `route_rtl11` |
 
-CI on a clean clone (`.ci/run`) passed at commit ab9589e in 20 minutes.
+CI on a clean clone (`.ci/run`) passed at commit ab9589e in 20 minutes and at 668d1ec in 22 minutes (beside a route run).
 
 ## Layout of the repository
 
