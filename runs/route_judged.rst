@@ -64,10 +64,10 @@ Attempts at one clean ``make signoff``
      - commit
      - outcome
    * - 1
-     - 9c2f0e3
-     - Stopped by hand in the route stage's first round. The pending rows of
-       the three misses were taken out first (sign-off fails a row under which
-       nothing fails), and the attempt restarted on that commit.
+     - 323558a
+     - Stopped by hand in global routing: the pending rows of the three
+       misses were still in, and sign-off fails a row under which nothing
+       fails. They were taken out (commit 7a38301) and the attempt restarted.
    * - 2
      - 9c2f0e3
      - Stopped by hand after round 1 had placed its buffers: the delay cells
