@@ -65,7 +65,7 @@ Attempts at one clean ``make signoff``
      - outcome
    * - 1
      - 323558a
-     - Stopped by hand in global routing: the pending rows of the three
+     - Stopped by hand in its first detailed route: the pending rows of the three
        misses were still in, and sign-off fails a row under which nothing
        fails. They were taken out (commit 7a38301) and the attempt restarted.
    * - 2
