@@ -404,6 +404,7 @@ proc delay_hold_ends { pins } {
   foreach name $pins {
     set pin [get_pins -quiet $name]
     if { $pin eq {} } {
+      utl::warn FLW 968 "$name is not a cell pin; its hold miss is left to the next round."
       continue
     }
     set setup [get_property $pin slack_max]
@@ -412,8 +413,10 @@ proc delay_hold_ends { pins } {
       utl::warn FLW 967 "$name misses hold with [format %.3f $setup] ns of setup slack; left to the next round."
       continue
     }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set box [$inst getBBox]
+    # The pin's own shape, not its cell's: a delay cell at the centre of an
+    # SRAM went to the nearest free row, hundreds of microns from the pin,
+    # and drove A_BM[2] of W1 with a 1.80 ns edge (release attempt 4).
+    set box [[sta::sta_to_db_pin $pin] getBBox]
     set x [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
     set y [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
     insert_buffer -load_pins $pin \

@@ -33,3 +33,5 @@ grt_rtl11,2026-12-25,3e32f59,grt,0.03,0.000,0.09,0,,,,"make route, global route 
 route_rtl11,2026-12-26,13ce63a,final,0.281,0.000,-0.001,0,0,,,"make route final views on grt_rtl11 (rounds resumed from the route stage's own copies after the EST-0104 and last-look stops; record route_rtl11); final report at sign-off scaling: setup +0.281, hold -0.001 ns at fast, 2 slew and 2 capacitance misses; clock 3.153 ns from the pad, skew 0.686 ns"
 eco_rtl11,2026-12-26,13ce63a,eco,0.284,0.000,-0.050,,0,,,"flow/eco.tcl on route_rtl11 (not promoted): clock branches delayed at their roots (1 + 3 buffers), hold met on estimates but -0.050 ns once the 336 changed nets were routed"
 chip_rtl11,2026-12-26,13ce63a,gds,,,,0,0,,,"make chip on the views and GDS of route_rtl11; sign-off run gopak_chip: 28 checks pass (slack setup +0.869 hold +0.349 ns, LVS 26 of 26, IR 0.222%/0.385%, DRC no marker), FAIL on the stale density pending row, levels open on the core's OPEN verdict"
+route_trial_rtl11,2026-12-26,323558a,route,0.284,0.000,0.001,,,,,"one round of the judged route stage on route_rtl11's routed database in a scratch session (buf_8 beside each driver at its largest size, before the repeater rule): the NAND2, NOR2 and delay-cell pins within limits; A_BIST_ADDR[1] 0.59 ns against the flow's 0.38 (buf_8 beside a buf_16); record route_judged"
+release_try3,2026-12-26,668d1ec,route,0.189,0.000,-0.017,0,,,,"clean make signoff stopped by hand in route round 3: judgements 350/21/7 electrical misses, hold -0.017 ns on scan_in[0] to s2_high[6] SCD at every round (repair misjudged on placement estimates); record route_judged"
