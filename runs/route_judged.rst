@@ -161,4 +161,84 @@ margin, against 18, 2 and 0 without it in attempt 3's own round 2.
 Attempt 4
 ---------
 
-(in progress at the time of writing; see below)
+Commit 5441be3, ``make signoff`` on a clean clone from 10:35. Synthesis took
+1 minute, floorplan 2, placement with its checks 9, the tree 2; global routing
+with its antenna repair (174, 51, 9, 3 and 0 violations) and the decap took 8,
+and the stock detailed route with its antenna repair (20, then 1, then 0)
+38 minutes. The judged rounds then read:
+
+.. list-table:: Judgements of attempt 4 (extraction at sign-off's scaling)
+   :header-rows: 1
+
+   * - before round
+     - electrical misses
+     - antenna violations
+     - setup (ns)
+     - hold (ns)
+     - delay cells at hold misses
+     - nets routed again
+     - antenna violations after each reroute
+   * - 1
+     - 350
+     - 0
+     - -2.343
+     - -0.296
+     - 23 (14 SCE, 3 SCD, 1 RESET_B, 5 SRAM inputs)
+     - 3,083
+     - 77, 6, 2, 0
+   * - 2
+     - 27
+     - 0
+     - +0.146
+     - -0.004
+     - 2
+     - 943
+     - 24, 4, 2, 1, 1 (stopped: no longer falling)
+   * - 3
+     - 8
+     - 1
+     - +0.289
+     - +0.052
+     - none listed
+     - 116
+     - (the stop ended here)
+
+The first judgement equals attempt 3's to the last digit, as it should at a
+fixed thread count. The round-2 hold endpoint was the scan path of attempt 3
+no longer: ``s2_high[6]`` met hold after its delay cell. The judgement before
+round 2 showed two new faults of the round:
+
+* ``A_BM[2]`` of W1 at 1.80 ns against 0.38 ns: its delay cell had been
+  placed at the centre of the SRAM's cell, not at the pin, and legalization
+  moved it to the nearest free row, far from the pin's edge. The cell now
+  goes to the pin's own shape (commit 344963b; a scratch session on the
+  round-2 database put the three delay cells at the SRAM's bottom edge and at
+  the flop).
+* Fanout above 8 on a few nets (``host_data[3]`` of the weight memory at 14),
+  where the antenna repair adds diodes after the round has split the loads;
+  attempt 3, without the ratio margin, had 17 and 16. The next round splits
+  them again, and the judgement keeps the stage going until none is left.
+
+Before round 3 (13:19) setup and hold were met with margin (+0.289 and
++0.052 ns at sign-off's scaling). The eight electrical misses were led by
+``A_DIN[36]`` of A1 at 0.68 ns against the flow's 0.38 ns, an SRAM input that
+round 1 had given a delay cell at the SRAM's centre (the fault fixed in
+344963b), by fanout 12 on ``_150703_/Y`` and by ``fanout18799/X`` at 0.31 pF
+against 0.30. One antenna violation was left for round 3. The attempt was
+still in round 3 when this stop ended, so it gives no sign-off figure; the
+fixes of 344963b have not been routed yet.
+
+Open after attempt 4
+--------------------
+
+* Fanout above 8 comes back after each round's antenna repair (14, then 12),
+  because the diodes go in after the round has split the loads. The
+  judgement keeps the stage going while it lasts, but no run has shown it
+  converge within six rounds.
+* One antenna violation survived a round's repairs twice (attempt 3 round 1,
+  attempt 4 round 2); the next round repairs it again, and the stage cannot
+  end on it.
+* A clean ``make signoff`` needs about 5.5 hours here: front end 22 minutes,
+  the stock detailed route 38, each judged round 40 to 55 minutes (its
+  reroutes for antennas take most of it), then about an hour for each
+  level's sign-off run.

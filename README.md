@@ -44,7 +44,7 @@ Since those runs the route stage judges the extraction of its own last
 routing and repeats its rounds until that shows no miss: drivers at their
 largest size get a buffer, hold misses that the repair misjudges on its
 placement estimates get a delay cell, and antenna repairs stop once they no
-longer help (commit 5441be3, run record "Route stage that judges its own last
+longer help (commits 5441be3 and 344963b, run record "Route stage that judges its own last
 routing"). A trial round on the `rtl11` database brought the three pins
 within their limits; no sign-off run has judged the new stage yet, and the
 attempts at one clean `make signoff` so far were stopped in the route stage
