@@ -201,6 +201,14 @@ and the stock detailed route with its antenna repair (20, then 1, then 0)
      - +0.052
      - none listed
      - 116
+     - 0 after the first reroute
+   * - 4
+     - 2
+     - 0
+     - +0.289
+     - +0.052
+     - none listed
+     - 13
      - (the stop ended here)
 
 The first judgement equals attempt 3's to the last digit, as it should at a
@@ -224,8 +232,9 @@ Before round 3 (13:19) setup and hold were met with margin (+0.289 and
 ``A_DIN[36]`` of A1 at 0.68 ns against the flow's 0.38 ns, an SRAM input that
 round 1 had given a delay cell at the SRAM's centre (the fault fixed in
 344963b), by fanout 12 on ``_150703_/Y`` and by ``fanout18799/X`` at 0.31 pF
-against 0.30. One antenna violation was left for round 3. The attempt was
-still in round 3 when this stop ended, so it gives no sign-off figure; the
+against 0.30. One antenna violation was left for round 3. Before round 4 (13:41) two
+electrical misses were left, no antenna violation, and setup and hold were
+unchanged. The attempt was still in round 4 when this stop ended, so it gives no sign-off figure; the
 fixes of 344963b have not been routed yet.
 
 Open after attempt 4

@@ -35,4 +35,4 @@ eco_rtl11,2026-12-26,13ce63a,eco,0.284,0.000,-0.050,,0,,,"flow/eco.tcl on route_
 chip_rtl11,2026-12-26,13ce63a,gds,,,,0,0,,,"make chip on the views and GDS of route_rtl11; sign-off run gopak_chip: 28 checks pass (slack setup +0.869 hold +0.349 ns, LVS 26 of 26, IR 0.222%/0.385%, DRC no marker), FAIL on the stale density pending row, levels open on the core's OPEN verdict"
 route_trial_rtl11,2026-12-26,323558a,route,0.284,0.000,0.001,,,,,"one round of the judged route stage on route_rtl11's routed database in a scratch session (buf_8 beside each driver at its largest size, before the repeater rule): the NAND2, NOR2 and delay-cell pins within limits; A_BIST_ADDR[1] 0.59 ns against the flow's 0.38 (buf_8 beside a buf_16); record route_judged"
 release_try3,2026-12-26,668d1ec,route,0.189,0.000,-0.017,0,,,,"clean make signoff stopped by hand in route round 3: judgements 350/21/7 electrical misses, hold -0.017 ns on scan_in[0] to s2_high[6] SCD at every round (repair misjudged on placement estimates); record route_judged"
-release_try4,2026-12-26,5441be3,route,0.289,0.000,0.052,0,,,,"clean make signoff, still in route round 3 when the stop ended: judgements before rounds 1/2/3 read 350/27/8 electrical misses, setup -2.343/+0.146/+0.289 ns, hold -0.296/-0.004/+0.052 ns; the scan_in[0] hold miss closed by its delay cell; record route_judged"
+release_try4,2026-12-26,5441be3,route,0.289,0.000,0.052,0,,,,"clean make signoff, still in route round 4 when the stop ended: judgements before rounds 1/2/3/4 read 350/27/8/2 electrical misses, setup -2.343/+0.146/+0.289/+0.289 ns, hold -0.296/-0.004/+0.052/+0.052 ns; the scan_in[0] hold miss closed by its delay cell; record route_judged"

@@ -49,8 +49,9 @@ routing"). A trial round on the `rtl11` database brought the three pins
 within their limits; no sign-off run has judged the new stage yet. Of the
 attempts at one clean `make signoff`, three were stopped in the route stage
 to fix what they showed, and the fourth (5441be3) met setup and hold at
-sign-off's scaling before its third round (+0.289 and +0.052 ns, with eight
-Liberty misses left) and was still routing when this work stopped. `signoff/pending` is therefore removed: the next run
+sign-off's scaling from its third round on (+0.289 and +0.052 ns, with two
+Liberty misses left before its fourth) and was still routing when this work
+stopped. `signoff/pending` is therefore removed: the next run
 judges the three items afresh. `make signoff` runs both levels' sign-off with
 the release bars (`--release`), so any open item fails it.
 
