@@ -23,12 +23,18 @@ at the slow corner to drive the wire to the centre of its branch, so the
 buffer above it takes that wire. Each branch then gets a further buffer in
 every region that it reaches, where a region is a spine (a run of rows from
 the core's west edge), the east column east of the macros, or the column
-channel between them. Over a macro only Metal5 is free,
-and it runs east-west, so a tree that spanned a band of macros detoured
-through the column channel. The buffer of the root's own region sits amid its
-sinks, and the buffer of any other region on its row nearest the root gates,
-straight up or down the channel. The window branch lies in the front-end
-spine alone, so its tree starts at the buffer above its gate.
+channel between them. Over a macro only Metal5 is free, and it runs
+east-west, so a vertical trunk must pass a band of macros in the column
+channel or in the east column. The column channel is nearly full of signal
+wires, and trunks that the tree builder had laid straight through it were
+routed round through the east column, up to 1.5 mm longer than balanced for
+(0.686 ns of skew on the routed core of ``rtl11``). The buffer of the
+root's own region therefore sits amid its sinks, and the buffer of any other
+region on its row nearest the root gates in a trunk column 40 um into the
+east column, driven by a trunk buffer in the root gates' rows of that column.
+The window branch lies in the front-end spine alone, so its tree starts at
+the buffer above its gate (run record "Clock skew probe: trunks through the
+east column").
 
 .. list-table:: Clock regions at ``place_rtl9``
    :header-rows: 1
@@ -75,9 +81,13 @@ net whose driver the resizer made. It then builds a tree below every region
 buffer and balances all branches against each other, the gated ones against
 the always-on one, with delay buffers (42 at ``place_rtl9``). Liberty's
 fanout limit of 8 binds the tree too, so clusters hold 8 sinks at most within
-60 um, and trunks get a buffer every 250 um. Clock nets route on Metal4 and
-Metal5, whose resistance is a quarter of Metal2's, and the tree is built with
-their wire model so that it stays balanced once routed.
+60 um, and trunks get a buffer every 250 um. The builder's own rule for
+moving buffers off macros put the buffers of some SRAM clock pins on the far
+side of the macro, so it is turned off (``-no_obstruction_aware``), and
+detailed placement puts them in the row that faces the pins. Clock nets
+route on Metal4 and Metal5, whose resistance is a quarter of Metal2's, and
+the tree is built with their wire model so that it stays balanced once
+routed.
 
 Insertion budget
 ~~~~~~~~~~~~~~~~
@@ -309,7 +319,12 @@ routing" above); no sign-off run has judged it yet.
 The skew passes with 14 ps to spare at the slow corner, short of the margin
 aimed at (about 0.6 ns): the always-on branch spreads from 2.299 to 2.822 ns
 and the array branch from 2.137 to 2.658 ns, and the latest sink is the first
-stage of the privacy synchronizer (own check on ``rtl11``). Liberty's limits
+stage of the privacy synchronizer (own check on ``rtl11``). The trunks are
+the cause, and the trunk column described under "Clock tree" took the skew
+at the slow corner from 0.686 to 0.304 ns and the insertion from the pad
+from 3.176 to 2.925 ns, both read after the first detailed route (runs
+``skew4_route`` and ``release_try5``), where the repair rounds had not yet
+run. Its full route stage and sign-off are still to come. Liberty's limits
 were broken on three pins whose drivers have no larger size, and hold by
 0.0009 ns on one scan input; the route stage now buffers such drivers and
 delays such endpoints.

@@ -10,6 +10,16 @@ export CTS_BUF_LIST         = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export PRE_CTS_TCL          = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL         = $(FLOW_DIR)/post_cts.tcl
 
+# The tree builder moves a buffer off a macro by a rule of its own, which put
+# the buffers for the SRAM clock pins in the channel rows on the far side of
+# the SRAM (0.47 ns of slew at u_fb at global route). Without it, detailed
+# placement takes them to the row that faces the pins. CTS_ARGS replaces
+# every option of the stock script, so it repeats the settings above.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -buf_list {$(CTS_BUF_LIST)} \
+  -no_obstruction_aware
+
 # The stock repair after the tree would time the SDC as placement read it.
 # post_cts.tcl reads it again with the tree built and repairs there.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -38,9 +38,7 @@ foreach inst [$block getInsts] {
     -location [list [ord::dbu_to_microns [$box xMin]] [expr { [ord::dbu_to_microns [$box yMin]] + $row_height }]] \
     -buffer_name clkroot_$gate_name -net_name ${net_name}_gate
   set gate_box $box
-  lappend gate_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
 }
-set channel_x [expr { [tcl::mathop::+ {*}$gate_x] / [llength $gate_x] }]
 
 # Always-on branch
 # The always-on flops, the rewind buffer's SRAMs and the SPI clock mux leave
@@ -75,6 +73,23 @@ foreach inst [$block getInsts] {
     set east_x [expr { max($east_x, [[$inst getBBox] xMax]) }]
   }
 }
+
+# Trunk column
+# The 40 um gap between the two macro columns is taken up by signal wires, so
+# global routing took every trunk that crossed a band of macros there around
+# through the east column, up to 1.5 mm longer than the tree builder had
+# balanced for (skew 0.32 ns on its estimate, 0.63 ns at global route). The
+# trunks to other regions now run in the east column itself, 40 um in from
+# its edge.
+set trunk_x {}
+foreach row [$block getRows] {
+  set row_x [[$row getBBox] xMin]
+  if { $row_x >= $east_x && ($trunk_x eq {} || $row_x < $trunk_x) } {
+    set trunk_x $row_x
+  }
+}
+set trunk_x [expr { $trunk_x + [ord::microns_to_dbu 40] }]
+
 set runs {}
 foreach row [lsort -command { apply { { a b } { expr { [[$a getBBox] yMin] - [[$b getBBox] yMin] } } } } [$block getRows]] {
   set box [$row getBBox]
@@ -139,13 +154,15 @@ foreach root [get_cells {clkroot_u_gate_* clkroot_always_on*}] {
         set y [expr { $y + $pin_y / double($count) }]
       }
     } else {
-      set x $channel_x
+      set x $trunk_x
       set y $root_y
     }
 
     # The buffer of the root's own region goes amid its sinks. Any other
-    # region's buffer goes to its row nearest the root gates, which for a
-    # spine lies straight up or down the column channel that they sit in.
+    # region's buffer goes to its row nearest the root gates in the trunk
+    # column, and a trunk buffer in the root gates' rows there drives it. The
+    # tree builder leaves these single-load trunks alone, so the top of each
+    # branch stays inside the root gates' spine.
     set best {}
     foreach row $row_regions {
       lassign $row x0 y0 x1 y1 row_region
@@ -158,9 +175,16 @@ foreach root [get_cells {clkroot_u_gate_* clkroot_always_on*}] {
         set best [list $distance $row_x $y0]
       }
     }
+    set buffer_name [regsub {\d+$} [get_name $root] {}]_$region
     insert_buffer -net [$net getName] -load_pins $region_pins($region) -buffer_cell sg13g2_buf_16 \
       -location [list [ord::dbu_to_microns [expr { int([lindex $best 1]) }]] [ord::dbu_to_microns [lindex $best 2]]] \
-      -buffer_name [regsub {\d+$} [get_name $root] {}]_$region -net_name [$net getName]_$region
+      -buffer_name $buffer_name -net_name [$net getName]_$region
+    if { $region ne $root_region } {
+      set region_buffer [[[[sta::sta_to_db_pin [lindex $region_pins($region) 0]] getNet] getFirstOutput] getInst]
+      insert_buffer -load_pins [get_pins [$region_buffer getName]/A] -buffer_cell sg13g2_buf_16 \
+        -location [list [ord::dbu_to_microns $trunk_x] [ord::dbu_to_microns $root_y]] \
+        -buffer_name ${buffer_name}_trunk -net_name [$net getName]_${region}_trunk
+    }
     utl::info FLW 933 [format "Clock region %-8s of %-36s %5d sinks" $region [get_full_name $root] $count]
   }
 }

@@ -123,3 +123,9 @@ At ``grt3`` the always-on flops of the rewind buffer were the latest sinks
 0.02 ns to spare before detailed routing. Setup at global route was
 +0.03 ns at the slow corner, hold +0.10 ns at the fast corner, with no
 overflow and no antenna violation after repair.
+
+The trunks that crossed a band of macros through the column channel were
+later routed round through the east column, which put 0.686 ns of skew on
+the routed core of ``rtl11``. They now run in a column of their own inside
+the east column (run record "Clock skew probe: trunks through the east
+column").

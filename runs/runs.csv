@@ -36,3 +36,6 @@ chip_rtl11,2026-12-26,13ce63a,gds,,,,0,0,,,"make chip on the views and GDS of ro
 route_trial_rtl11,2026-12-26,323558a,route,0.284,0.000,0.001,,,,,"one round of the judged route stage on route_rtl11's routed database in a scratch session (buf_8 beside each driver at its largest size, before the repeater rule): the NAND2, NOR2 and delay-cell pins within limits; A_BIST_ADDR[1] 0.59 ns against the flow's 0.38 (buf_8 beside a buf_16); record route_judged"
 release_try3,2026-12-26,668d1ec,route,0.189,0.000,-0.017,0,,,,"clean make signoff stopped by hand in route round 3: judgements 350/21/7 electrical misses, hold -0.017 ns on scan_in[0] to s2_high[6] SCD at every round (repair misjudged on placement estimates); record route_judged"
 release_try4,2026-12-26,5441be3,route,0.289,0.000,0.052,0,,,,"clean make signoff, still in route round 4 when the stop ended: judgements before rounds 1/2/3/4 read 350/27/8/2 electrical misses, setup -2.343/+0.146/+0.289/+0.289 ns, hold -0.296/-0.004/+0.052/+0.052 ns; the scan_in[0] hold miss closed by its delay cell; record route_judged"
+skew0,2026-12-26,2d96a51,grt,0.03,,0.09,0,,,,"clock tree probe from place_rtl11's placement, unchanged flow at 4 threads (same database as grt_rtl11): skew 0.629/0.445 ns slow/fast at global route, insertion from the pad 3.077 ns; record clock_skew_probe"
+skew4,2026-12-26,2d96a51,grt,0.02,,0.10,0,,,,"trunk column in the east column and -no_obstruction_aware (flow/cts.tcl and flow/backend.mk on top of 2d96a51): skew 0.307/0.176 ns slow/fast at global route, insertion from the pad 2.887 ns; record clock_skew_probe"
+skew4_route,2026-12-26,2d96a51,route,-1.940,,-0.094,0,,,,"skew4 through the first detailed route at 4 threads, stopped in round 2: skew 0.304/0.167 ns and insertion 2.925/1.399 ns from the pad (slow/fast) against 0.686/0.413 and 3.176/1.587 for release_try5 at the same stage; slack is the judgement before round 1; record clock_skew_probe"
