@@ -218,7 +218,10 @@ it. The nets whose pins changed or moved lose their wires, and the router
 connects them again. Antennas are then repaired with the global-route
 stage's 30% ratio margin, each repair followed by a reroute, until a repair
 no longer lowers the count; a reroute repeats the router's first passes over
-the whole core, 8 to 12 minutes at ten threads. Sign-off times the slow corner with 1.12 times the extracted
+the whole core, 8 to 12 minutes at ten threads. Diodes are loads, and a
+repair put up to nine of them on one long net whose loads the round had just
+split (fanout 15), so nets over the fanout limit are split again after each
+repair, before its reroute. Sign-off times the slow corner with 1.12 times the extracted
 capacitance and the fast one with 0.88 times it, so each round reads the
 extraction at those scales, and the margins cover the nets that the repair
 judges on placement estimates.

@@ -88,12 +88,18 @@ while { 1 } {
   # diodes take the global-route stage's ratio margin, and the loop stops
   # once a repair no longer lowers the count. What is left is judged with
   # the next round, which repairs it again.
+  #
+  # Diodes count as loads. On the fifth release attempt every round's repair
+  # put up to nine diodes on a long net whose loads the round had just split
+  # (a buf_4 with five loads and nine diodes, fanout 15 at the next
+  # judgement), so each repair is followed at once by a split of such nets.
   set antenna_rounds 0
   set ::antennas_left [check_antennas]
   set previous -1
   while { $::antennas_left > 0 && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) \
             && ($previous < 0 || $::antennas_left < $previous) } {
     repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    split_diode_fanout
     detailed_route {*}$::all_args
     incr antenna_rounds
     set previous $::antennas_left

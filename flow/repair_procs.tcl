@@ -130,6 +130,21 @@ proc split_fanout { limit } {
   }
 }
 
+# Fanout after antenna repair
+# The split buffers take the diodes with the loads beside them, and only the
+# split nets and any cell that legalization moved lose their wires.
+proc split_diode_fanout { } {
+  set before [net_pins]
+  global_route -start_incremental
+  split_fanout 8
+  detailed_placement
+  global_route -end_incremental
+  set changed [unroute_changed $before]
+  if { $changed > 0 } {
+    utl::info FLW 952 "Split the fanout of antenna diodes: routing $changed nets again."
+  }
+}
+
 # Nets whose pins changed or moved since BEFORE lose their wires
 proc unroute_changed { before } {
   set changed 0

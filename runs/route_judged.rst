@@ -237,6 +237,110 @@ electrical misses were left, no antenna violation, and setup and hold were
 unchanged. The attempt was still in round 4 when this stop ended, so it gives no sign-off figure; the
 fixes of 344963b have not been routed yet.
 
+Attempt 5
+---------
+
+Commit 2d96a51 (the stage of 344963b), ``make signoff`` on a clean clone from
+14:03 (run ``release_try5``). The front end to the built tree took 10
+minutes, global routing with its antenna repair and the decap 5, and the
+route stage 2 hours 58 minutes at ten threads: the stock detailed route
+with its antenna repair (46 diodes, then 2) 35 minutes, then six judged
+rounds of 12 to 44 minutes. The stage ended on a clean judgement:
+
+.. code-block:: text
+
+   [INFO FLW-0953] Judged routing before round 7: 0 electrical misses, 0 antenna violations, setup 0.289 ns, hold 0.053 ns.
+   [INFO FLW-0954] Routing judged clean after 6 rounds.
+
+.. list-table:: Judgements of attempt 5 (extraction at sign-off's scaling)
+   :header-rows: 1
+
+   * - before round
+     - electrical misses
+     - setup (ns)
+     - hold (ns)
+     - delay cells at hold misses
+     - nets routed again
+     - antenna violations after each reroute
+   * - 1
+     - 350
+     - -2.343
+     - -0.296
+     - 23
+     - 3,127
+     - 73, 9, 1, 0
+   * - 2
+     - 19
+     - +0.158
+     - -0.009
+     - 2
+     - 1,115
+     - 25, 1, 0
+   * - 3
+     - 9
+     - +0.289
+     - +0.017
+     - none
+     - 304
+     - 17, 0
+   * - 4
+     - 10
+     - +0.289
+     - +0.053
+     - none
+     - 211
+     - 3, 0
+   * - 5
+     - 0
+     - -0.090
+     - +0.053
+     - none
+     - 44
+     - 0
+   * - 6
+     - 1
+     - +0.289
+     - +0.053
+     - none
+     - 2
+     - 0
+   * - 7
+     - 0
+     - +0.289
+     - +0.053
+     - (clean, stage ends)
+     -
+     -
+
+No antenna violation was left at any judgement. The delay cells of round 1
+now sit at their pins, and no SRAM input went over its limit from them.
+Three things kept the stage going until its last allowed round:
+
+* Fanout from antenna diodes. Each round's repair put up to nine diodes on
+  a long net whose loads the round had just split: before round 4,
+  ``place12551`` (a ``sg13g2_buf_4`` at x = 937 um with five loads up to
+  830 um away) drove nine diodes as well, fanout 15; before rounds 2 and 3
+  the same happened on other nets (17 and 13). The next round split them,
+  and round 4's own repair (3 nets, 6 diodes) happened to leave none over 8.
+* Buffers that ``repair_design`` places on placement estimates. Their
+  routed nets went over the flow's slew or capacitance limits at the next
+  judgement (four ``sg13g2_buf_8`` wire buffers before round 4, one before
+  round 6), and were sized up there.
+* A setup miss of -0.090 ns before round 5, from
+  ``u_array.u_weight_mem.loaded_macro[0]`` to ``u_verifier_post.operand[3]``:
+  a ``sg13g2_buf_1`` that round 4's ``repair_design`` had added
+  (``fanout18864``) drove 0.294 pF of routed wire with a 1.86 ns edge.
+  Round 5's ``repair_design`` rebuffered that net before ``repair_timing``
+  looked, so the timing repair saw no violation on the estimate, and the
+  routing of round 5 met setup again (+0.289 ns).
+
+A split of the nets over the fanout limit now follows each antenna repair in
+the round, before its reroute (``split_diode_fanout``). A scratch session on
+this attempt's round-4 database (run ``fantest``, 4 threads) split the four
+nets over the limit and routed the 222 changed nets again: fanout misses
+went from 4 to 0, and the three antenna violations of that reroute were
+repaired in the next pass.
+
 Open after attempt 4
 --------------------
 
