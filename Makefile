@@ -149,10 +149,10 @@ SIGNOFF_THREADS ?= 8
 # The chip's run reached 45 GB at three cores (DRC of the merged GDS).
 CHIP_SIGNOFF_THREADS ?= 3
 
-.PHONY: ci model_test vectors function early signoff signoff-runs
+.PHONY: ci model_test vectors function early signoff signoff-runs release-runs
 
-# Release: every level from the committed files to GDS, sign-off at both
-# levels with the release bars (an open item fails), then the own checks.
+# Every level from the committed files to GDS, both levels' sign-off runs
+# with their figures recorded in runs/signoff.csv, then the own checks.
 # Every step runs; the target fails if any did.
 signoff:
 	$(MAKE) core
@@ -161,9 +161,18 @@ signoff:
 
 signoff-runs:
 	status=0; \
-	signoff run $(PROJECT)/signoff/gopak_core.toml -j $(SIGNOFF_THREADS) --release --record || status=1; \
-	signoff run $(PROJECT)/signoff/gopak_chip.toml -j $(CHIP_SIGNOFF_THREADS) --release --record || status=1; \
+	signoff run $(PROJECT)/signoff/gopak_core.toml -j $(SIGNOFF_THREADS) --record || status=1; \
+	signoff run $(PROJECT)/signoff/gopak_chip.toml -j $(CHIP_SIGNOFF_THREADS) --record || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+# The release bars on the same build, once the record from make signoff is
+# committed: the sign-off command compares a release run's figures with the
+# record and refuses to write the record in that run.
+release-runs:
+	status=0; \
+	signoff run $(PROJECT)/signoff/gopak_core.toml -j $(SIGNOFF_THREADS) --release --out $(PROJECT)/build/signoff/release_core || status=1; \
+	signoff run $(PROJECT)/signoff/gopak_chip.toml -j $(CHIP_SIGNOFF_THREADS) --release --out $(PROJECT)/build/signoff/release_chip || status=1; \
 	exit $$status
 
 ci: model_test function synth floorplan place check_floorplan chip_synth early

@@ -44,16 +44,22 @@ Since those runs the route stage judges the extraction of its own last
 routing and repeats its rounds until that shows no miss: drivers at their
 largest size get a buffer, hold misses that the repair misjudges on its
 placement estimates get a delay cell, and antenna repairs stop once they no
-longer help (commits 5441be3 and 344963b, run record "Route stage that judges its own last
-routing"). A trial round on the `rtl11` database brought the three pins
-within their limits; no sign-off run has judged the new stage yet. Of the
-attempts at one clean `make signoff`, three were stopped in the route stage
-to fix what they showed, and the fourth (5441be3) met setup and hold at
-sign-off's scaling from its third round on (+0.289 and +0.052 ns, with two
-Liberty misses left before its fourth) and was still routing when this work
-stopped. `signoff/pending` is therefore removed: the next run
-judges the three items afresh. `make signoff` runs both levels' sign-off with
-the release bars (`--release`), so any open item fails it.
+longer help (commits 5441be3 and 344963b, run record "Route stage that
+judges its own last routing"). The fifth attempt at one clean `make
+signoff` (commit 2d96a51, run `release_try5`) built both levels to GDS, and
+its route stage was judged clean after six rounds (setup +0.289 ns, hold
++0.053 ns at sign-off's scaling, no Liberty miss, no antenna violation). Its
+sign-off step then stopped at once, because the sign-off command (1.6d)
+refuses to write the record in a run with the release bars; `make signoff`
+now records without them, and `make release-runs` applies them afterwards.
+The sign-off runs, own checks and hand-off were started on that build with
+the fixed commands; their results are not in this README yet.
+
+Since commit 2d96a51 the clock tree's trunks run in a column of their own
+(skew after the first detailed route 0.304 ns against 0.686 ns, runs
+`skew4_route` and `release_try5`), and the route stage splits nets that
+antenna diodes take over the fanout limit (run `fantest`). Neither change
+has been through a full route stage or sign-off.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -114,9 +120,13 @@ the core flow through detailed placement with its floorplan check, the chip's
 synthesis, and the early sign-off of both levels.
 
 Release (every level from the committed files to GDS, both sign-off runs
-recorded in `runs/signoff.csv`, then the project's own checks; several hours):
+recorded in `runs/signoff.csv`, then the project's own checks; about five
+hours here), then, with that record committed, both levels with the release
+bars on the same build (about two hours), and the hand-off:
 
     make signoff
+    make release-runs
+    make handoff
 
 Stages: `make synth`, `floorplan`, `place`, `cts`, `route`, `final` and
 `views` build the core in `build/gopak_core/` (`make core` runs them in
