@@ -41,3 +41,4 @@ skew4,2026-12-26,2d96a51,grt,0.02,,0.10,0,,,,"trunk column in the east column an
 skew4_route,2026-12-26,2d96a51,route,-1.940,,-0.094,0,,,,"skew4 through the first detailed route at 4 threads, stopped in round 2: skew 0.304/0.167 ns and insertion 2.925/1.399 ns from the pad (slow/fast) against 0.686/0.413 and 3.176/1.587 for release_try5 at the same stage; slack is the judgement before round 1; record clock_skew_probe"
 release_try5,2026-12-26,2d96a51,route,0.289,0.000,0.053,0,,,,"clean make signoff from 14:03: route stage 2 h 58 min at 10 threads, judged clean after 6 rounds (electrical misses 350/19/9/10/0/1/0, setup -2.343/+0.158/+0.289/+0.289/-0.090/+0.289/+0.289 ns, hold -0.296/-0.009/+0.017/+0.053/+0.053/+0.053/+0.053 ns); record route_judged"
 fantest,2026-12-26,2d96a51,route,,,,,,,,"scratch session on release_try5's round-4 database with split_diode_fanout: 4 nets over the fanout limit split, 222 nets routed again, fanout misses 4 -> 0, antenna violations 3 -> 0 after one repair; record route_judged"
+release_try5_signoff,2026-12-26,2d96a51,signoff,0.289,0.000,0.053,0,0,900349,53.82,"sign-off runs gopak_core and gopak_chip with --record on the build of release_try5: SIGNOFF PASS at both (29 and 30 checks); chip setup +0.869 hold +0.448 ns, IR 0.119%/0.386%, DRC 0 markers, LVS 12/12 and 26/26; record release_1_0"

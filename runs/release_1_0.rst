@@ -1,0 +1,163 @@
+Release 1.0: one clean run of both levels
+=========================================
+
+Both levels were built from commit 2d96a51 on a clean clone with an empty
+``build/``, by ``make signoff`` started at 14:03 UTC (run ``release_try5``).
+The core and the chip reached GDS. The target's sign-off step then stopped
+at once: the sign-off command (1.6d) refuses to write the record in a run
+with the release bars, and that commit's ``signoff-runs`` asked for both in
+one run::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The Makefile now records without the bars (``make signoff``) and applies
+them in runs of their own (``make release-runs``). On the same build, the
+two recording runs, the own checks and the hand-off were run with exactly
+those commands, and then both levels with the release bars, each in its own
+folder. Release 1.0 is tag ``v1.0``: commit 2d96a51 with that Makefile
+change and this run's record (``runs/signoff.csv``). Its build inputs (RTL,
+constraints, flow scripts and settings) are those of 2d96a51.
+
+Stages
+------
+
+.. list-table:: Time of each stage (UTC, 26 December)
+   :header-rows: 1
+
+   * - stage
+     - from
+     - to
+     - minutes
+   * - synthesis
+     - 14:03
+     - 14:04
+     - 1
+   * - floorplan
+     - 14:04
+     - 14:06
+     - 2
+   * - placement and its floorplan check
+     - 14:06
+     - 14:11
+     - 5
+   * - clock tree
+     - 14:11
+     - 14:14
+     - 2
+   * - global route, antennas, decap
+     - 14:14
+     - 14:19
+     - 5
+   * - stock detailed route and its antenna repair
+     - 14:19
+     - 14:54
+     - 35
+   * - six judged repair rounds
+     - 14:54
+     - 17:17
+     - 143
+   * - fill, final report, GDS
+     - 17:17
+     - 17:23
+     - 7
+   * - core views (three corners, two modes, LEF)
+     - 17:23
+     - 17:25
+     - 2
+   * - chip synthesis, floorplan, route
+     - 17:25
+     - 17:26
+     - 1
+   * - chip GDS with seal ring and fill
+     - 17:26
+     - 17:43
+     - 18
+   * - sign-off run ``gopak_core`` (record)
+     - 17:53
+     - 18:38
+     - 45
+   * - sign-off run ``gopak_chip`` (record)
+     - 18:38
+     - 19:32
+     - 54
+
+The route stage ran at ten threads, the core's sign-off at eight cores and
+the chip's at three (it held 40 GB during its DRC). The route stage's rounds
+are described in the run record "Route stage that judges its own last
+routing", section "Attempt 5".
+
+Verdicts
+--------
+
+.. code-block:: text
+
+   SIGNOFF PASS gopak_core: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS gopak_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table:: Main figures of the recording runs
+   :header-rows: 1
+
+   * - figure
+     - ``gopak_core``
+     - ``gopak_chip``
+   * - setup slack, worst mode and corner
+     - +0.289 ns (shift, slow)
+     - +0.869 ns
+   * - hold slack, worst mode and corner
+     - +0.053 ns (fast)
+     - +0.448 ns
+   * - Liberty slew, capacitance, fanout
+     - 28 of 28 items pass
+     - pass
+   * - DRC, LVS
+     - 0 markers; 12 of 12
+     - 0 markers; 26 of 26
+   * - IR drop (static)
+     - 0.119%
+     - 0.386%
+   * - power in the bench's verification window
+     - 54.81 mW
+     - 54.82 mW
+   * - standard-cell area, utilization
+     - 900,349 um2, 53.8%
+     -
+   * - wire length, vias, router violations
+     - 3.358 m, 393,546, 0
+     - 12.0 mm
+   * - lines, branches, mutants (all, control)
+     - 98.26%, 97.44%, 26 of 30, 18 of 20
+     - 98.26%, 97.44%, 26 of 30, 17 of 20
+
+The recording runs wrote ``runs/signoff.csv``. Against the record of the
+``rtl11`` runs, core setup moved from +0.281 to +0.289 ns, core hold from
+-0.0009 to +0.053 ns, chip hold from +0.349 to +0.448 ns, and the core's
+cell area grew by 0.2%.
+
+Release bars
+------------
+
+The runs with the release bars (``release_core``, then ``release_chip``)
+had not ended when this record was first written; it will be brought up to
+date with their verdicts.
+
+Own checks
+----------
+
+The own checks (``make -k own-checks``) had not ended when this record was
+first written; it will be brought up to date with their results.
+
+Open items
+----------
+
+* The clock skew, by the own check, is within the limit but short of the
+  margin aimed at; the trunk column that takes it to about 0.3 ns after
+  the first detailed route is on the main line, not in this release
+  (run record "Clock skew probe: trunks through the east column").
+* The route stage needed all six of its rounds to end clean. The split of
+  the fanout that antenna diodes add (run ``fantest``) is on the main line,
+  not in this release.
+* Mutants that survive at the core and chip (listed in each run's
+  ``mutants`` notes): registers that are never reset (``half_sum``,
+  ``bist_fail``, ``read_issued``), ``rewind_valid[13]`` stuck at 1,
+  ``macro_bist_wen`` stuck at 1, and ``bit_count[2]`` inverted in the SPI
+  target. They pass the bar, and stay listed until the bench catches them.
