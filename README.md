@@ -12,59 +12,41 @@ ring of 52 pads.
 
 ![routed chip](runs/gopak_chip_route.png)
 
-The picture shows the routed chip of run `chip_rtl10` (pads, core ring,
-TopMetal2 straps and the partition); the chip of the runs below has the same
-floorplan.
+The picture shows the routed chip of run `release_try5` (pads, core ring,
+TopMetal2 straps and the partition), written by `make chip_image`.
 
 ## Status
 
-Not signed off, and no release exists. The RTL is frozen (see the
-specification, section "RTL freeze") and is unchanged since. The figures
-below come from commit 13ce63a and the runs named in the table: the core
-`gopak_core` was built through `make synth floorplan place cts route final
-views` (run `rtl11`, with the repair rounds of the route stage resumed from
-the stage's own saved copies, see the run record "Core with clock gates from
-synthesis"), and the chip through `make chip` on its views and GDS.
+Signed off at both levels: one clean run of the committed files (commit
+2d96a51, empty `build/`) took the core and the chip to GDS, and the
+sign-off runs on that build gave `SIGNOFF PASS gopak_core` (29 checks) and
+`SIGNOFF PASS gopak_chip` (30 checks), recorded in `runs/signoff.csv` (run
+record "Release 1.0: one clean run of both levels"). The RTL is frozen (see
+the specification, section "RTL freeze") and is unchanged since. The
+figures below come from that run (`release_try5`) unless the table names
+another.
 
-Closed since the first full pass: the listening power (clock gates inferred
-in synthesis), the clock skew (within the limit, with 14 ps of margin only),
-the flat timing check (both SPEFs joined at the core pins, every mode
-passes), the `spi_miso` pad load (board loads within the pads' tables), the
-chip's Metal2 fill, the SPI reset race (directed bench run), and the flow's
-last timing report, which equals sign-off's. The core's sign-off run
-`gopak_core` on `rtl11` ended OPEN: 27 checks passed and the open items were
-hold, 0.0009 ns short on one scan input at the fast corner, and Liberty's
-slew or capacitance limit on three pins whose drivers have no larger size.
-The chip's run `gopak_chip` on that core passed 28 checks (timing in every
-mode and corner, LVS, IR, gate-level runs, bench, DRC with no marker) and
-ended FAIL only on a stale pending row, with its levels check open on the
-core's verdict.
+That run's `make signoff` stopped at its sign-off step, because the
+sign-off command (1.6d) refuses to write the record in a run with the
+release bars. The Makefile now records without them and applies them in
+`make release-runs`; the two recording runs, the own checks and the
+hand-off were run on the same build with exactly those commands. Release
+1.0 is the commit of that Makefile change on top of 2d96a51, with this
+run's record (branch `release-1.0`). The runs with the release bars had not
+ended when this README was last written, and the tag `v1.0` waits for them.
 
-Since those runs the route stage judges the extraction of its own last
-routing and repeats its rounds until that shows no miss: drivers at their
-largest size get a buffer, hold misses that the repair misjudges on its
-placement estimates get a delay cell, and antenna repairs stop once they no
-longer help (commits 5441be3 and 344963b, run record "Route stage that
-judges its own last routing"). The fifth attempt at one clean `make
-signoff` (commit 2d96a51, run `release_try5`) built both levels to GDS, and
-its route stage was judged clean after six rounds (setup +0.289 ns, hold
-+0.053 ns at sign-off's scaling, no Liberty miss, no antenna violation). Its
-sign-off step then stopped at once, because the sign-off command (1.6d)
-refuses to write the record in a run with the release bars; `make signoff`
-now records without them, and `make release-runs` applies them afterwards.
-The sign-off runs, own checks and hand-off were started on that build with
-the fixed commands; their results are not in this README yet.
-
-Since commit 2d96a51 the clock tree's trunks run in a column of their own
-(skew after the first detailed route 0.304 ns against 0.686 ns, runs
-`skew4_route` and `release_try5`), and the route stage splits nets that
-antenna diodes take over the fanout limit (run `fantest`). Neither change
-has been through a full route stage or sign-off.
+Since commit 2d96a51 the main line has two changes that no sign-off run
+has judged: the clock tree's trunks run in a column of their own inside the
+east column (skew after the first detailed route 0.304 ns against 0.686 ns
+at the slow corner, runs `skew4_route` and `release_try5`), and the route
+stage splits nets that antenna diodes take over the fanout limit right
+after each repair (run `fantest`), so that it needs fewer than the six
+rounds that this run took.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.3 ns uncertainty | 10 ns, slack >= 0 | setup +0.281 ns; hold -0.0009 ns at the fast corner on 1 of 13,795 endpoints (miss) | `gopak_core` in `runs/signoff.csv`, `route_rtl11` |
-| Liberty slew, capacitance, fanout | within limits | 1 slew pin (2.557 ns against 2.507) and 2 capacitance pins (358 and 329 fF against 300) at the slow corner (miss) | `gopak_core` |
+| core clock, slow corner, 5% OCV, 0.3 ns uncertainty | 10 ns, slack >= 0 | setup +0.289 ns (slow corner), hold +0.053 ns (fast corner) over 58,996 endpoints in every mode | `gopak_core` in `runs/signoff.csv` |
+| Liberty slew, capacitance, fanout | within limits | every pin within its limits at every corner (28 of 28 items) | `gopak_core` |
 | size at first synthesis | about 31,000 cells, LANES 8 or 16 nearest | 47,535 logic cells at 8 lanes, 54,332 at 16, so LANES = 8 | `first_synthesis` |
 | verification time | at most 1.6 M cycles at 16 lanes | 141,826 cycles at 8 lanes (70,913 scaled to 16) | `gopak_core` (`test=workload`) |
 | dense lane occupancy | at least 15/16 (93.75%) | 99.441% | `gopak_core` (`test=workload`) |
@@ -72,11 +54,11 @@ has been through a full route stage or sign-off.
 | scan | 8 chains at 25 MHz, shift through every chain of the final netlist | 8 chains of 724 flops, 4 lockup latches; shift simulation passes on the routed netlist | `make check-scan-final` on `route_rtl11` |
 | testbench, coverage, mutants | self-checking; 90% of lines and branches | 10 runs pass on RTL and on the synthesized and routed netlists from four starts (gatesim 20 of 20); 98.26% of lines, 97.44% of branches; mutants 26 of 30 and 18 of 20 caught | `gopak_core` |
 | clock insertion, skew | 3.5 ns, 0.7 ns, flat from the `clk` pad | 3.153 ns and 0.686 ns at the slow corner, 1.572 ns and 0.412 ns at the fast corner | `make check-clock-tree` on `route_rtl11` |
-| SPI budgets, port timing | MOSI/CS 16 ns in, MISO 20 ns out | met at the chip in every mode and corner (setup +0.869 ns, hold +0.349 ns over all chip paths); MISO slack 12.92 ns at the slow corner with the pad at 9.75 pF | `gopak_chip`; `h3_timing` (`runs/pad_loads.rst`) |
+| SPI budgets, port timing | MOSI/CS 16 ns in, MISO 20 ns out | met at the chip in every mode and corner (setup +0.869 ns, hold +0.448 ns over all chip paths); MISO slack 12.92 ns at the slow corner with the pad at 9.75 pF | `gopak_chip`; `h3_timing` (`runs/pad_loads.rst`) |
 | listening / verifying power | at most 15% | 9.77% on the routed netlist, 4.33 of 44.32 mW of standard-cell power | `make check-power-ratio` on `route_rtl11` |
 | IR drop at 1.25x verification load | 2% per rail, both levels summed | 1.25 x (0.092 + 0.222) = 0.393% on VDD, 1.25 x (0.119 + 0.385) = 0.630% on VSS, at 54.71 mW | `make check-ir-sum` on `gopak_core`, `gopak_chip` |
 | spare cells, decap | 1% within 250 um; half the filler area | 1.15% in 50 clusters, farthest row point 228.5 um; decap 55.2% of the filler area | `make check-cells` on `route_rtl11` |
-| DRC, LVS | clean, no waiver | core: 0 DRC markers (862 rules), LVS 12 of 12; chip: no DRC marker outside the kit's pad cells (density included), LVS 26 of 26 | `gopak_core`, `gopak_chip` |
+| DRC, LVS | clean, no waiver | core: 0 DRC markers, LVS 12 of 12; chip: 0 DRC markers, LVS 26 of 26 | `gopak_core`, `gopak_chip` |
 | MBIST | all ten SRAMs, fails on a faulted memory | MBIST | `make check-mbist-final` |
 | no control output unknown after reset | four-state simulation | passes on the final netlists of both levels | `make check-xprop-final` |
 | flat timing across the hierarchy | every mode, slow and fast | passes in every mode: setup +0.281 ns at the slow corner, hold +0.043 ns at the fast corner | `make check-flat-timing` on `route_rtl11` and its chip |
