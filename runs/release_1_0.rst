@@ -143,16 +143,54 @@ date with their verdicts.
 Own checks
 ----------
 
-The own checks (``make -k own-checks``) had not ended when this record was
-first written; it will be brought up to date with their results.
+``make -k own-checks`` ran from 19:32 to 19:56 on the same build and
+passed every check. ``make handoff`` then gathered 3,325 files into
+``build/handoff/`` with its manifest, both sign-off runs read as PASS at
+commit 2d96a51.
+
+.. list-table:: Own checks on the build of ``release_try5``
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-flat-timing``
+     - pass in every mode: setup +0.294 ns at the slow corner, hold
+       +0.053 ns at the fast corner, both SPEFs joined at the core's pins
+   * - ``check-power-ratio``
+     - pass: 9.72% (4.3154 of 44.4186 mW of standard-cell power)
+   * - ``check-ir-sum``
+     - pass: 1.25 x (0.091 + 0.222) = 0.392% on VDD, 1.25 x (0.119 +
+       0.386) = 0.631% on VSS
+   * - ``check-floorplan-final``
+     - pass: utilization 53.78%, square core, macros, halo, pins, scan
+       chains 8 of 8 with 5,792 flops
+   * - ``check-scan-final``
+     - pass: shift through all 8 chains of 724 on the routed netlist
+   * - ``check-clock-tree``
+     - pass: insertion 3.097 ns and skew 0.621 ns at the slow corner,
+       1.526 ns and 0.360 ns at the fast corner
+   * - ``check-cells``
+     - pass: 650 spares (1.15%) in 50 clusters, farthest row point
+       228.5 um; decap 55.2% of the filler area
+   * - ``check-xprop-final``
+     - pass on the final netlists of both levels
+   * - ``check-mbist-final``
+     - pass on the kit's models and with a stuck bit in each SRAM size
+   * - ``chip_check_tm2``
+     - pass on the chip GDS
+
+The clock skew is 0.621 ns against the limit of 0.7 ns: the array branch
+spreads from 2.145 to 2.680 ns and the window branch ends latest
+(``u_feature_window.write_slot[0]`` at 2.766 ns).
 
 Open items
 ----------
 
-* The clock skew, by the own check, is within the limit but short of the
-  margin aimed at; the trunk column that takes it to about 0.3 ns after
-  the first detailed route is on the main line, not in this release
-  (run record "Clock skew probe: trunks through the east column").
+* The clock skew, by the own check, is 0.621 ns: within the limit but short
+  of the margin aimed at (about 0.6 ns). The trunk column that takes it to
+  about 0.3 ns after the first detailed route is on the main line, not in
+  this release (run record "Clock skew probe: trunks through the east
+  column").
 * The route stage needed all six of its rounds to end clean. The split of
   the fanout that antenna diodes add (run ``fantest``) is on the main line,
   not in this release.

@@ -50,19 +50,19 @@ rounds that this run took.
 | size at first synthesis | about 31,000 cells, LANES 8 or 16 nearest | 47,535 logic cells at 8 lanes, 54,332 at 16, so LANES = 8 | `first_synthesis` |
 | verification time | at most 1.6 M cycles at 16 lanes | 141,826 cycles at 8 lanes (70,913 scaled to 16) | `gopak_core` (`test=workload`) |
 | dense lane occupancy | at least 15/16 (93.75%) | 99.441% | `gopak_core` (`test=workload`) |
-| utilization, square core | 52% | 52.04% placed; rows 2354.88 x 2354.94 um in a 2377.62 um square | `place_rtl11` |
-| scan | 8 chains at 25 MHz, shift through every chain of the final netlist | 8 chains of 724 flops, 4 lockup latches; shift simulation passes on the routed netlist | `make check-scan-final` on `route_rtl11` |
+| utilization, square core | 52% | 53.78% routed (52.04% placed); rows 2354.88 x 2354.94 um in a 2377.62 um square | `make check-floorplan-final` on `release_try5` |
+| scan | 8 chains at 25 MHz, shift through every chain of the final netlist | 8 chains of 724 flops (5,792 of 5,792 scan flops), 4 lockup latches; shift simulation passes on the routed netlist | `make check-scan-final` on `release_try5` |
 | testbench, coverage, mutants | self-checking; 90% of lines and branches | 10 runs pass on RTL and on the synthesized and routed netlists from four starts (gatesim 20 of 20); 98.26% of lines, 97.44% of branches; mutants 26 of 30 and 18 of 20 caught | `gopak_core` |
-| clock insertion, skew | 3.5 ns, 0.7 ns, flat from the `clk` pad | 3.153 ns and 0.686 ns at the slow corner, 1.572 ns and 0.412 ns at the fast corner | `make check-clock-tree` on `route_rtl11` |
+| clock insertion, skew | 3.5 ns, 0.7 ns, flat from the `clk` pad | 3.097 ns and 0.621 ns at the slow corner, 1.526 ns and 0.360 ns at the fast corner | `make check-clock-tree` on `release_try5` |
 | SPI budgets, port timing | MOSI/CS 16 ns in, MISO 20 ns out | met at the chip in every mode and corner (setup +0.869 ns, hold +0.448 ns over all chip paths); MISO slack 12.92 ns at the slow corner with the pad at 9.75 pF | `gopak_chip`; `h3_timing` (`runs/pad_loads.rst`) |
-| listening / verifying power | at most 15% | 9.77% on the routed netlist, 4.33 of 44.32 mW of standard-cell power | `make check-power-ratio` on `route_rtl11` |
-| IR drop at 1.25x verification load | 2% per rail, both levels summed | 1.25 x (0.092 + 0.222) = 0.393% on VDD, 1.25 x (0.119 + 0.385) = 0.630% on VSS, at 54.71 mW | `make check-ir-sum` on `gopak_core`, `gopak_chip` |
-| spare cells, decap | 1% within 250 um; half the filler area | 1.15% in 50 clusters, farthest row point 228.5 um; decap 55.2% of the filler area | `make check-cells` on `route_rtl11` |
+| listening / verifying power | at most 15% | 9.72% on the routed netlist, 4.32 of 44.42 mW of standard-cell power | `make check-power-ratio` on `release_try5` |
+| IR drop at 1.25x verification load | 2% per rail, both levels summed | 1.25 x (0.091 + 0.222) = 0.392% on VDD, 1.25 x (0.119 + 0.386) = 0.631% on VSS, at 54.81 mW | `make check-ir-sum` on `gopak_core`, `gopak_chip` |
+| spare cells, decap | 1% within 250 um; half the filler area | 1.15% in 50 clusters, farthest row point 228.5 um; decap 55.2% of the filler area | `make check-cells` on `release_try5` |
 | DRC, LVS | clean, no waiver | core: 0 DRC markers, LVS 12 of 12; chip: 0 DRC markers, LVS 26 of 26 | `gopak_core`, `gopak_chip` |
-| MBIST | all ten SRAMs, fails on a faulted memory | MBIST | `make check-mbist-final` |
-| no control output unknown after reset | four-state simulation | passes on the final netlists of both levels | `make check-xprop-final` |
-| flat timing across the hierarchy | every mode, slow and fast | passes in every mode: setup +0.281 ns at the slow corner, hold +0.043 ns at the fast corner | `make check-flat-timing` on `route_rtl11` and its chip |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide for 50 um | passes on the chip GDS | `make chip_check_tm2` on the chip of `route_rtl11` |
+| MBIST | all ten SRAMs, fails on a faulted memory | passes on the kit's models and with a stuck bit in each SRAM size, each reported on exactly its macros | `make check-mbist-final` on `release_try5` |
+| no control output unknown after reset | four-state simulation | passes on the final netlists of both levels | `make check-xprop-final` on `release_try5` |
+| flat timing across the hierarchy | every mode, slow and fast | passes in every mode: setup +0.294 ns at the slow corner, hold +0.053 ns at the fast corner | `make check-flat-timing` on `release_try5` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide for 50 um | passes on the chip GDS | `make chip_check_tm2` on `release_try5` |
 
 CI on a clean clone (`.ci/run`) passed at commit ab9589e in 20 minutes and at 668d1ec in 22 minutes (beside a route run).
 
