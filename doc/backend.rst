@@ -279,11 +279,10 @@ abstract comes from the same session as the slow view.
 Results
 ~~~~~~~
 
-The figures are those of the core ``rtl11`` (run record "Core with clock
-gates from synthesis"), timed by sign-off (run ``gopak_core`` on ``rtl11``)
-and measured by the own scripts on the same database (run record "Own checks
-on rtl11"). The route stage has changed since (see "Repair after detailed
-routing" above); no sign-off run has judged it yet.
+The figures are those of the clean run of commit 2d96a51 (run
+``release_try5``, run record "Release 1.0: one clean run of both levels"),
+timed by sign-off (run ``gopak_core``, SIGNOFF PASS) and measured by the own
+scripts on the same database. The route stage ended clean after six rounds.
 
 .. list-table:: Routed core
    :header-rows: 1
@@ -292,16 +291,19 @@ routing" above); no sign-off run has judged it yet.
      - value
      - target
    * - setup slack, slow corner (sign-off)
-     - +0.281 ns
+     - +0.289 ns
      - at least 0
    * - hold slack, fast corner (sign-off)
-     - -0.0009 ns on one scan input
+     - +0.053 ns
      - at least 0
+   * - Liberty slew, capacitance, fanout (sign-off)
+     - every pin within its limits
+     - within limits
    * - clock insertion from the pad, slow / fast
-     - 3.153 / 1.572 ns
+     - 3.097 / 1.526 ns
      - 3.5 ns
    * - clock skew, slow / fast
-     - 0.686 / 0.412 ns
+     - 0.621 / 0.360 ns
      - 0.7 ns
    * - router violations
      - 0
@@ -316,21 +318,20 @@ routing" above); no sign-off run has judged it yet.
      - 55.2%
      - 50%
    * - standard-cell area, utilization (sign-off)
-     - 898,400 um2, 53.8%
+     - 900,349 um2, 53.8%
      -
 
-The skew passes with 14 ps to spare at the slow corner, short of the margin
-aimed at (about 0.6 ns): the always-on branch spreads from 2.299 to 2.822 ns
-and the array branch from 2.137 to 2.658 ns, and the latest sink is the first
-stage of the privacy synchronizer (own check on ``rtl11``). The trunks are
-the cause, and the trunk column described under "Clock tree" took the skew
-at the slow corner from 0.686 to 0.304 ns and the insertion from the pad
-from 3.176 to 2.925 ns, both read after the first detailed route (runs
-``skew4_route`` and ``release_try5``), where the repair rounds had not yet
-run. Its full route stage and sign-off are still to come. Liberty's limits
-were broken on three pins whose drivers have no larger size, and hold by
-0.0009 ns on one scan input; the route stage now buffers such drivers and
-delays such endpoints.
+The skew passes with 79 ps to spare at the slow corner, short of the
+margin aimed at (about 0.6 ns): the array branch spreads from 2.145 to
+2.680 ns, and the latest sink is ``u_feature_window.write_slot[0]`` at
+2.766 ns. On ``rtl11`` it was 0.686 ns, with the first stage of the
+privacy synchronizer latest. The trunks that detour round the column
+channel are the cause, and the trunk column described under "Clock tree"
+took the skew at the slow corner from 0.686 to 0.304 ns and the insertion
+from the pad from 3.176 to 2.925 ns, both read after the first detailed
+route (runs ``skew4_route`` and ``release_try5``), where the repair rounds
+had not yet run. That change came after commit 2d96a51, and its full route
+stage and sign-off are still to come.
 
 The closest setup paths meet timing, and more margin on them would take
 pipelining in the RTL rather than more repair, which the freeze admits only

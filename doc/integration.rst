@@ -310,7 +310,7 @@ their clock mux and the resets straight from ``rst_n``, and ``scan_en`` opens
 the root clock gates and the clock gates that synthesis adds on the always-on
 branch. The chains run from ``scan_in[i]`` to ``scan_out[i]``: 8 chains of
 724 flops, 5,792 scan flops in all with 4 lockup latches (run
-``route_rtl11``, ``make check-scan-final``). A tester:
+``release_try5``, ``make check-scan-final``). A tester:
 
 #. sets ``test_mode`` to 1, ``mbist_en`` to 0, ``rst_n`` to 1 and ``spi_sck``
    to 0, and runs ``clk`` at 40 ns;
@@ -323,7 +323,7 @@ branch. The chains run from ``scan_in[i]`` to ``scan_out[i]``: 8 chains of
 
 The project writes no test patterns. What has been shown is a shift through
 every chain of the final netlist, in which each ``scan_out`` repeats its
-``scan_in`` after exactly 724 cycles (run ``route_rtl11``,
+``scan_in`` after exactly 724 cycles (run ``release_try5``,
 ``make check-scan-final``).
 
 Self-test
@@ -345,8 +345,8 @@ tester:
 ``mbist_done`` and ``mbist_fail`` are levels held until ``mbist_en`` falls,
 and are timed to reach the pins within two ``clk`` cycles, so they are read as
 levels. SPI stays usable in this mode. The self-test also passes on both final
-netlists and reports exactly the macros given a stuck bit (run ``route_rtl11``
-with its chip, ``make check-mbist-final``).
+netlists and reports exactly the macros given a stuck bit (run ``release_try5``,
+``make check-mbist-final``).
 
 Power and supply drop
 ---------------------
@@ -364,20 +364,20 @@ analysed.
      - figure
      - run
    * - verifying, core
-     - 54.71 mW on ``VDD`` (about 46 mA)
-     - sign-off run ``gopak_core`` on ``route_rtl11``
+     - 54.81 mW on ``VDD`` (about 46 mA)
+     - sign-off run ``gopak_core`` on ``release_try5``
    * - verifying, chip
-     - 54.72 mW
-     - sign-off run ``gopak_chip`` on the core of ``route_rtl11``
+     - 54.82 mW
+     - sign-off run ``gopak_chip`` on ``release_try5``
    * - verifying, standard cells
-     - 44.32 mW
-     - ``make check-power-ratio`` on ``route_rtl11``, extraction of
+     - 44.42 mW
+     - ``make check-power-ratio`` on ``release_try5``, extraction of
        ``gopak_core``
    * - listening between detector runs
-     - 4.33 mW in standard cells and 0.008 mW in the SRAMs (about 3.6 mA)
+     - 4.32 mW in standard cells (about 3.6 mA)
      - as above
    * - listening against verifying
-     - 9.77% of standard-cell power, against at most 15%
+     - 9.72% of standard-cell power, against at most 15%
      - as above
 
 The supply drop is static, with ideal supplies at the pads, so package and
@@ -392,41 +392,25 @@ current is left out.
      - ``VDD`` / ``VSS``
      - run
    * - core, from its supply pins
-     - 0.092% (1.10 mV) / 0.119% (1.43 mV)
-     - sign-off run ``gopak_core`` on ``route_rtl11``
+     - 0.091% / 0.119% (1.43 mV)
+     - sign-off run ``gopak_core`` on ``release_try5``
    * - chip, pads to the core's pins
-     - 0.222% / 0.385%
-     - sign-off run ``gopak_chip`` on the core of ``route_rtl11``
+     - 0.222% / 0.386%
+     - sign-off run ``gopak_chip`` on ``release_try5``
    * - both levels at 1.25 times the load
-     - 0.393% / 0.630%, against 2%
+     - 0.392% / 0.631%, against 2%
      - ``make check-ir-sum`` on ``gopak_core`` and ``gopak_chip``
 
 Open items
 ----------
 
-The chip is not signed off. The core's last sign-off run ended OPEN on the
-items below. The route stage has been changed since to close them (buffers
-for drivers at their largest size, delay cells for hold misses, every routed
-state judged), and no sign-off run has judged that stage yet:
+Both levels are signed off: the sign-off runs on the build of the clean
+run ``release_try5`` (commit 2d96a51) ended ``SIGNOFF PASS`` at
+``gopak_core`` and ``gopak_chip``, and every own check passed (run record
+"Release 1.0: one clean run of both levels"). The clock skew is within its
+limit with 79 ps to spare (0.621 ns at the slow corner).
 
-.. list-table:: Open items
-   :header-rows: 1
-   :widths: 30 45 25
-
-   * - item
-     - figure
-     - run
-   * - core hold at the fast corner
-     - -0.0009 ns on one of 13,795 endpoints (``scan_in[0]`` to the scan
-       input of a requantizer flop)
-     - ``gopak_core`` on ``route_rtl11``
-   * - core slew and capacitance
-     - 1 pin over its slew limit (2.557 ns against 2.507 ns) and 2 pins over
-       300 fF (358.4 and 328.7 fF) at the slow corner, on drivers that have
-       no larger size
-     - ``gopak_core`` on ``route_rtl11``
-
-Besides these, the race between the release of ``rst_n`` and the first SCK
+The race between the release of ``rst_n`` and the first SCK
 edge of a frame is tested only in simulation without delays (bench run
 ``test=reset_race``), a falling-edge SPI host at
 25 MHz is outside the signed-off budget (see SPI at the pins), and the supply
