@@ -136,9 +136,18 @@ cell area grew by 0.2%.
 Release bars
 ------------
 
-The runs with the release bars (``release_core``, then ``release_chip``)
-had not ended when this record was first written; it will be brought up to
-date with their verdicts.
+``make release-runs`` applies the release bars to each level in a folder
+of its own (``build/signoff/release_core``, ``build/signoff/release_chip``),
+and compares the main figures with the record that the runs above wrote.
+The core's ran from 19:32 to 20:02, beside the own checks:
+
+.. code-block:: text
+
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS gopak_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The chip's started at 20:02 and had not ended when this record was last
+written.
 
 Own checks
 ----------
