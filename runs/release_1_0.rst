@@ -146,8 +146,15 @@ The core's ran from 19:32 to 20:02, beside the own checks:
    PASS  record       24 of 24 items passed, 0 s
    SIGNOFF PASS gopak_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The chip's started at 20:02 and had not ended when this record was last
-written.
+The chip's ran from 20:02 to 20:53:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS gopak_chip: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both levels therefore pass the release bars on the build of this run.
 
 Own checks
 ----------

@@ -42,3 +42,4 @@ skew4_route,2026-12-26,2d96a51,route,-1.940,,-0.094,0,,,,"skew4 through the firs
 release_try5,2026-12-26,2d96a51,route,0.289,0.000,0.053,0,,,,"clean make signoff from 14:03: route stage 2 h 58 min at 10 threads, judged clean after 6 rounds (electrical misses 350/19/9/10/0/1/0, setup -2.343/+0.158/+0.289/+0.289/-0.090/+0.289/+0.289 ns, hold -0.296/-0.009/+0.017/+0.053/+0.053/+0.053/+0.053 ns); record route_judged"
 fantest,2026-12-26,2d96a51,route,,,,,,,,"scratch session on release_try5's round-4 database with split_diode_fanout: 4 nets over the fanout limit split, 222 nets routed again, fanout misses 4 -> 0, antenna violations 3 -> 0 after one repair; record route_judged"
 release_try5_signoff,2026-12-26,2d96a51,signoff,0.289,0.000,0.053,0,0,900349,53.82,"sign-off runs gopak_core and gopak_chip with --record on the build of release_try5: SIGNOFF PASS at both (29 and 30 checks); chip setup +0.869 hold +0.448 ns, IR 0.119%/0.386%, DRC 0 markers, LVS 12/12 and 26/26; record release_1_0"
+release_1_0,2026-12-26,2d96a51,signoff,0.289,0.000,0.053,0,0,900349,53.82,"release bars on the build of release_try5 (make release-runs commands, own folders): SIGNOFF PASS gopak_core (30 checks) and gopak_chip (31 checks), record 24 of 24 at each; own checks all pass; make handoff 3,325 files; record release_1_0"

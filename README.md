@@ -32,8 +32,10 @@ release bars. The Makefile now records without them and applies them in
 `make release-runs`; the two recording runs, the own checks and the
 hand-off were run on the same build with exactly those commands. Release
 1.0 is the commit of that Makefile change on top of 2d96a51, with this
-run's record (branch `release-1.0`). The runs with the release bars had not
-ended when this README was last written, and the tag `v1.0` waits for them.
+run's record (branch `release-1.0`, tag `v1.0`). On the same build both
+levels also pass the release bars, each in a folder of its own:
+`SIGNOFF PASS gopak_core` (30 checks) and `SIGNOFF PASS gopak_chip` (31
+checks), with the figures within the record's bounds.
 
 Since commit 2d96a51 the main line has two changes that no sign-off run
 has judged: the clock tree's trunks run in a column of their own inside the
