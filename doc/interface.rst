@@ -541,7 +541,11 @@ take their reset values; W, A0, A1 and RB keep their contents but every valid
 count restarts at zero.
 
 While ``gpio_in`` is high the core records no audio and computes no frames,
-and so runs no detector. When it falls, the filterbank state is cleared, the
+and so runs no detector. A frame that has not begun its write to F when
+``STATUS.privacy`` rises is dropped without being counted, whether it is
+still in the filterbank or held while the sequencer runs. A frame write
+already under way finishes and is counted, but requests no detector run.
+When ``gpio_in`` falls, the filterbank state is cleared, the
 valid frame count and ``REWIND_VALID`` restart at zero, and the smoother's
 history is emptied. A frozen rewind buffer keeps ``REWIND_VALID`` through
 privacy until ``release``.

@@ -191,7 +191,7 @@ frame that completes while another still waits replaces it, sets
 ``STATUS.frame_dropped`` and restarts the count at zero before it is counted.
 
 After a frame is written, the detector is requested when ``CTRL.detect`` is
-set and the valid count is at least ``DET_FRAMES``.
+set, privacy is off and the valid count is at least ``DET_FRAMES``.
 
 Clearing
 ~~~~~~~~

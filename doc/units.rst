@@ -121,7 +121,8 @@ Units
        ``feature[7:0]``, ``frame_done``
    * - ``feature_window``
      - in ``feature_valid``, ``feature_band[4:0]``, ``feature[7:0]``,
-       ``frame_done``, ``newest_slot[6:0]``, ``seq_busy``, ``f_rd_en``,
+       ``frame_done``, ``newest_slot[6:0]``, ``privacy`` (drops a frame
+       not yet being written), ``seq_busy``, ``f_rd_en``,
        ``f_rd_addr[8:0]``; out ``f_rd_data[63:0]`` (two cycles after
        ``f_rd_en``, held), ``frame_written`` (pulse, slot = newest + 1),
        ``frame_dropped`` (pulse), ``busy``, ``init_busy``

@@ -45,6 +45,7 @@ module csr #(
   input  logic        sample_pending,
   input  logic        sample_overrun,
   output logic        listen,
+  output logic        privacy,
   output logic        restart_req,
   input  logic        restart_ack,
   input  logic        filterbank_busy,
@@ -172,7 +173,6 @@ module csr #(
   logic        verifier_running;
 
   // privacy
-  logic privacy;
   logic privacy_last;
   logic privacy_end;
 
@@ -374,7 +374,9 @@ module csr #(
   end
 
   // job requests
-  assign detect_after_frame = frame_written & ctrl[1] & (frames_valid_next >= det_frames);
+  // A write that was under way when privacy began still counts its frame,
+  // but no frame requests the detector while privacy is on.
+  assign detect_after_frame = frame_written & ~privacy & ctrl[1] & (frames_valid_next >= det_frames);
   assign trigger_start = trigger & ctrl[2] & ~ver_req & ~verifier_running;
   assign job_end = job_done | job_error;
 
