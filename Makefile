@@ -149,12 +149,19 @@ SIGNOFF_THREADS ?= 8
 # The chip's run reached 45 GB at three cores (DRC of the merged GDS).
 CHIP_SIGNOFF_THREADS ?= 3
 
-.PHONY: ci model_test vectors function early signoff signoff-runs release-runs
+.PHONY: ci model_test vectors function early tools signoff signoff-runs release-runs
+
+# Tools, kit and Python modules of make signoff, installed where a registry
+# serves them and checked before the first stage
+tools:
+	python3 -m pip install --quiet --disable-pip-version-check pytest
+	python3 $(PROJECT)/scripts/check_tools.py --python python3 --klayout-python $(or $(PYTHON_EXE),python3)
 
 # Every level from the committed files to GDS, both levels' sign-off runs
 # with their figures recorded in runs/signoff.csv, then the own checks.
 # Every step runs; the target fails if any did.
 signoff:
+	$(MAKE) tools
 	$(MAKE) core
 	$(MAKE) chip
 	$(MAKE) signoff-runs

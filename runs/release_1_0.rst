@@ -14,9 +14,11 @@ The Makefile now records without the bars (``make signoff``) and applies
 them in runs of their own (``make release-runs``). On the same build, the
 two recording runs, the own checks and the hand-off were run with exactly
 those commands, and then both levels with the release bars, each in its own
-folder. Release 1.0 is tag ``v1.0``: commit 2d96a51 with that Makefile
-change and this run's record (``runs/signoff.csv``). Its build inputs (RTL,
-constraints, flow scripts and settings) are those of 2d96a51.
+folder. The build inputs of these figures (RTL, constraints, flow scripts
+and settings) are those of 2d96a51. The tag and branch that were to mark
+this release were never part of the main line, so main holds no release
+from this run; the next release is a commit on main whose own clean
+``make signoff`` gives its figures.
 
 Stages
 ------

@@ -17,33 +17,14 @@ TopMetal2 straps and the partition), written by `make chip_image`.
 
 ## Status
 
-Signed off at both levels: one clean run of the committed files (commit
-2d96a51, empty `build/`) took the core and the chip to GDS, and the
-sign-off runs on that build gave `SIGNOFF PASS gopak_core` (29 checks) and
-`SIGNOFF PASS gopak_chip` (30 checks), recorded in `runs/signoff.csv` (run
-record "Release 1.0: one clean run of both levels"). The RTL is frozen (see
-the specification, section "RTL freeze") and is unchanged since. The
-figures below come from that run (`release_try5`) unless the table names
-another.
-
-That run's `make signoff` stopped at its sign-off step, because the
-sign-off command (1.6d) refuses to write the record in a run with the
-release bars. The Makefile now records without them and applies them in
-`make release-runs`; the two recording runs, the own checks and the
-hand-off were run on the same build with exactly those commands. Release
-1.0 is the commit of that Makefile change on top of 2d96a51, with this
-run's record (branch `release-1.0`, tag `v1.0`). On the same build both
-levels also pass the release bars, each in a folder of its own:
-`SIGNOFF PASS gopak_core` (30 checks) and `SIGNOFF PASS gopak_chip` (31
-checks), with the figures within the record's bounds.
-
-Since commit 2d96a51 the main line has two changes that no sign-off run
-has judged: the clock tree's trunks run in a column of their own inside the
-east column (skew after the first detailed route 0.304 ns against 0.686 ns
-at the slow corner, runs `skew4_route` and `release_try5`), and the route
-stage splits nets that antenna diodes take over the fanout limit right
-after each repair (run `fantest`), so that it needs fewer than the six
-rounds that this run took.
+Not signed off at this commit. The RTL changed after the last signed-off
+build: a frame that has not begun its write to F when privacy starts is now
+dropped, and no frame requests the detector while privacy is on (interface,
+section "Resets and privacy"). The next clean `make signoff` of the main
+line builds both levels anew and gives the sign-off figures; until then the
+table below gives the figures of run `release_try5` (commit 2d96a51), whose
+build inputs differ from this commit's in the privacy logic, the clock
+tree's trunk column and the route stage's split of diode fanout.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -112,12 +93,18 @@ bars on the same build (about two hours), and the hand-off:
     make release-runs
     make handoff
 
+`make signoff` first runs `make tools`, which installs pytest and then
+checks every command, Python module and kit or flow path that the release
+uses (`scripts/check_tools.py`), so that a missing one stops it before the
+first stage.
+
 Stages: `make synth`, `floorplan`, `place`, `cts`, `route`, `final` and
 `views` build the core in `build/gopak_core/` (`make core` runs them in
 order, each from the database of the one before). `make eco` runs the ECO
-stage on the final core (flow/eco.tcl); it is not part of `make core`, since
-its last run missed hold after routing (run record "Core with clock gates
-from synthesis"). `make chip` builds the chip
+stage on the final core (flow/eco.tcl). It is outside `make core`, `make
+signoff` and CI, since the layout needs no ECO; it last ran at commit
+13ce63a (run `eco_rtl11`, which missed hold after routing, run record "Core
+with clock gates from synthesis"). `make chip` builds the chip
 in `build/gopak_chip/` on the core's views and GDS. The hand-off views are
 `build/gopak_core/final.{odb,gds,v,spef,sdc}`, the Liberty and LEF views in
 `build/gopak_core/views/`, and `build/gopak_chip/final.gds`. The own checks
