@@ -368,9 +368,11 @@ flow's cell Liberty, as sign-off reads it. What was run:
        estimates, but this is the kind of tree that detoured over the
        macros before the region buffers
      - minor
-     - the split stops only when a group holds at most eight flops and lies
-       within one clock region and the tree builder's cluster diameter
-     - ``make check-clock-tree`` after global routing (not yet run)
+     - accepted. The split stops on the flop count alone, with no test of
+       clock region or cluster diameter, and the routed core meets the skew
+       limit of 0.7 ns with 0.621 ns at the slow corner (run
+       ``release_try5``)
+     - ``make check-clock-tree`` on the routed core
    * - R3-7
      - a chain step from an ungated always-on flop to a flop behind an
        inferred gate captures later by the gate and its subtree, and
@@ -407,9 +409,9 @@ flow's cell Liberty, as sign-off reads it. What was run:
        with any change of the netlist, so no exception or pending row can
        name one
      - minor
-     - the documents describe the inferred gates and why they are not in
-       the RTL behind ``clock_gate``, and synthesis names each gate after
-       its unit
+     - accepted. The documents describe the inferred gates and why they are
+       not in the RTL behind ``clock_gate``. The gates keep the names that
+       synthesis gives them, and no exception or pending row names one
      - nothing
 
 We looked for a flop that needs an edge while its inferred enable is low, and

@@ -142,7 +142,7 @@ the chip pins in ``func`` and ``mbist``, and sign-off met them at every corner
    * - pin
      - requirement
    * - ``spi_sck``
-     - period at least 40 ns
+     - period at least 40 ns, high and low for at least 20 ns each
    * - ``spi_mosi``, ``spi_cs_n``
      - launched by the host from the rising edge one SCK cycle before the edge
        that samples them, valid at most 16 ns after the launching edge and held

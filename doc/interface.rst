@@ -192,8 +192,10 @@ first request leaves at the edge that completes the address, and each further
 request leaves when the previous byte is loaded into the shift register, so
 the core has about eight SCK cycles (320 ns at 25 MHz) for each byte. The core
 answers a byte within 16 core cycles. A read frame therefore also asks for
-the byte after the last one the host takes, and if that byte is refused,
-``STATUS.conflict`` is set although the host never receives it.
+the two bytes after the last one the host takes, and if either is refused,
+``STATUS.conflict`` is set although the host never receives it. For example,
+a one-byte read at ``0xFFFFFE`` during a run sets ``conflict`` through the W
+byte at ``0x000000``.
 
 ``spi_cs_n`` may rise one SCK cycle after the last rising edge of a frame.
 Between frames it must stay high for at least one SCK cycle (40 ns). The
@@ -299,8 +301,8 @@ Registers
 
 Registers are 32 bits wide at ``0x020000`` + offset, little-endian, and can be
 accessed a byte at a time. Reserved bits read as zero. A register write takes
-effect in the cycle after its byte arrives. ``RW`` registers reset to the
-value given; read-only registers and counters reset to zero.
+effect in the cycle after its byte arrives. Registers reset to the value
+given, and read-only registers and counters without one reset to zero.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -371,8 +373,9 @@ value given; read-only registers and counters reset to zero.
      - ``FRAMES``
      - RW
      - ``0x0``
-     - bits 7:0, valid frames (0 to 128); bits 14:8, newest frame slot; a
-       write sets both, so that a window loaded over SPI can be used
+     - bits 7:0, valid frames (0 to 128, a larger value must not be
+       written); bits 14:8, newest frame slot; a write sets both, so that a
+       window loaded over SPI can be used
    * - ``0x28``
      - ``REWIND_PTR``
      - RO
@@ -384,7 +387,8 @@ value given; read-only registers and counters reset to zero.
      -
      - bits 13:0, samples recorded since recording last resumed (at most
        8,192); recording resumes at ``release``, at the end of privacy and
-       when ``CTRL.record`` is set again
+       when ``CTRL.record`` is set again, but a frozen buffer keeps its count
+       until ``release``
    * - ``0x30``
      - ``TRIGGER_POS``
      - RO
@@ -395,7 +399,8 @@ value given; read-only registers and counters reset to zero.
      - ``VERIFY_CYCLES``
      - RO
      -
-     - core cycles of the last verification, from its start to its decision
+     - core cycles of the last verification, from the cycle the sequencer
+       takes the job to the cycle the job ends
    * - ``0x38``
      - ``DENSE_BUSY``
      - RO
@@ -415,7 +420,7 @@ value given; read-only registers and counters reset to zero.
    * - ``0x44``
      - ``RESULT``
      - RO
-     -
+     - ``0x0000_000E``
      - bit 0 accept; bits 3:1 index of the first accepted voiceprint (7 if
        none); bits 11:8 number of voiceprints compared; bits 23:16 the last
        posterior; bits 31:24 bits 10:3 of the last smoothed sum (the sum
@@ -441,7 +446,8 @@ value given; read-only registers and counters reset to zero.
      - RO
      -
      - bits 15:0, every trigger since reset; bits 31:16, the triggers that
-       came while a verification was running and were ignored
+       came while a verification was running and were ignored; both halves
+       count modulo 65,536
    * - ``0x64``
      - ``MBIST``
      - RO
@@ -464,6 +470,9 @@ other than 32 input channels; 6, zero time steps, taps or stride; 7, a
 depthwise layer with stride other than 1 or input and output channels that
 differ; 8, a destination address that is not a multiple of 4, or a depthwise
 source in A0 or A1 whose address is not a multiple of 8. A descriptor that breaks several rules reports the lowest code.
+A ``POOL`` descriptor is checked for codes 3, 4 and 6 only. Code 4 also
+applies when h or the scores name F (bank code 0), and code 6 only to zero
+time steps. Its taps, stride and address alignment are not checked.
 Addresses past the end of a bank wrap within the bank, and are not errors.
 
 Where requests meet

@@ -52,57 +52,8 @@ Chains
 
 A chain holds either the floor or the ceiling of N/8 flops, where N is the
 number of scan flops in the netlist, so the lengths differ by at most one.
-The stitching of the current netlist (N = 6,846, recorded in the scan record
-of the runs) gave:
-
-.. list-table:: Chains after global placement
-   :header-rows: 1
-
-   * - chain
-     - length
-     - branches, in order
-     - lockup latches
-     - flop to flop (mm)
-   * - 0
-     - 856
-     - ``clk_array``
-     - 0
-     - 19.3
-   * - 1
-     - 856
-     - ``clk_array``
-     - 0
-     - 20.8
-   * - 2
-     - 856
-     - ``clk_array``
-     - 0
-     - 17.5
-   * - 3
-     - 856
-     - ``clk_array``
-     - 0
-     - 19.5
-   * - 4
-     - 856
-     - ``clk_array``, ``clk_verifier``
-     - 1
-     - 22.0
-   * - 5
-     - 856
-     - ``clk_verifier``, ``clk``
-     - 1
-     - 28.2
-   * - 6
-     - 855
-     - ``clk``, ``clk_spi``, ``clk_window``
-     - 2
-     - 28.9
-   * - 7
-     - 855
-     - ``clk_window``
-     - 0
-     - 20.9
+The routed netlist has N = 5,792 in 8 chains of 724 flops each, with 4
+lockup latches (run ``release_try5``, ``make check-scan-final``).
 
 Order
 -----
@@ -116,7 +67,7 @@ alike. The branches are taken from south to north by the mean height of their
 flops (array, verifier, ``clk``, SPI, window), and every second branch is
 walked in reverse, so each starts near where the one before ended. The
 sequence is then cut into the eight chains in order, so each chain covers a
-few neighbouring stripes. The step between consecutive flops averaged 26 um.
+few neighbouring stripes.
 
 The script writes the order of every chain, with the branch of each flop, to
 ``scan_chains.rpt`` in the flow's report folder.

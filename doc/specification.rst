@@ -208,13 +208,14 @@ Rewind buffer
 
 While ``CTRL.record`` is set, privacy is off and the buffer is not frozen,
 each sample is written at ``REWIND_PTR``, which then advances modulo 8,192,
-and ``REWIND_VALID`` grows to at most 8,192. A trigger copies ``REWIND_PTR``
-into ``TRIGGER_POS`` unless the buffer is frozen. An accepted verification
-freezes the buffer. ``COMMAND.release`` unfreezes it and restarts
-``REWIND_VALID`` at zero, so the host never sees audio spliced across a
-freeze. The count also restarts when privacy ends and when ``CTRL.record`` is
-set again, for the same reason. An acceptance and a release in the same cycle
-leave the buffer frozen. After a wake the host reads ``REWIND_VALID`` samples ending just
+and ``REWIND_VALID`` grows to at most 8,192. A trigger that starts a
+verification copies ``REWIND_PTR`` into ``TRIGGER_POS`` unless the buffer is
+frozen. An accepted verification freezes the buffer. ``COMMAND.release``
+unfreezes it and restarts ``REWIND_VALID`` at zero, so the host never sees
+audio spliced across a freeze. The count also restarts when privacy ends and
+when ``CTRL.record`` is set again, for the same reason, except that a frozen
+buffer keeps its count in both cases until ``release``. An acceptance and a
+release in the same cycle leave the buffer frozen. After a wake the host reads ``REWIND_VALID`` samples ending just
 before ``REWIND_PTR``; the trigger lies at ``TRIGGER_POS``. Recording goes on
 during the verification, so the samples before the trigger are at most the
 8,192 samples less those recorded during the verification (23 with the
@@ -229,8 +230,8 @@ Layer descriptors
 
 A schedule is a list of descriptors, one W line each, at consecutive line
 addresses from ``DET_SCHEDULE`` or ``VER_SCHEDULE``, ended by an ``END``
-descriptor. Fields are bit ranges of the 128-bit line (byte *i* is bits
-8\ *i* + 7 to 8\ *i*).
+descriptor. Line addresses wrap from 2,047 to 0. Fields are bit ranges of the
+128-bit line (byte *i* is bits 8\ *i* + 7 to 8\ *i*).
 
 .. list-table:: Descriptor fields
    :header-rows: 1
@@ -253,7 +254,8 @@ descriptor. Fields are bit ranges of the 128-bit line (byte *i* is bits
      - negative sums become zero before scaling
    * - 9
      - ``posterior``
-     - channel 0 of the last time step is the detector's posterior
+     - channel 0 of the last time step is the detector's posterior (with
+       several such layers in a job, the last one gives it)
    * - 19:10
      - ``cin``
      - input channels (``POOL``: channels)
@@ -382,8 +384,8 @@ Jobs
 ~~~~
 
 The sequencer runs one job at a time: a detector run or a verifier run. It
-stays busy until the job's last output is written, which for a verifier job is
-the end of the pooling and scoring. ``COMMAND.run_detector`` and
+stays busy until the job's ``END`` descriptor has been read, which for a
+verifier job is a few cycles after the pooling and scoring. ``COMMAND.run_detector`` and
 ``COMMAND.run_verifier`` start a job whatever the valid frame count, so frames
 beyond it hold older or cleared data; they serve enrollment and test. A
 detector request comes after a frame is written (see Frames) or from
@@ -391,8 +393,15 @@ detector request comes after a frame is written (see Frames) or from
 ``CTRL.verify`` is set, or from ``COMMAND.run_verifier``. Each request waits in
 one pending flag until the sequencer is free and no frame write is in
 progress, so a job never reads a frame slot while it is being written, and
-the verifier goes first. A
-trigger during a verifier run is ignored and counted.
+the verifier goes first.
+
+The smoother triggers a few cycles after the detector job has ended, so a
+request that was already pending starts first, unless a frame write or a host
+access to W, A0, A1 or F delays its start past the trigger. A trigger that meets
+a running verification is ignored and counted in ``TRIGGERS`` bits 31:16. One
+that meets a verifier request still waiting adds nothing to it and is counted
+in bits 15:0 only. A verifier schedule without ``POOL`` ends without a
+decision, and ``RESULT``, ``STATUS.accept`` and ``wake`` keep their values.
 
 A descriptor that breaks a rule (see the error codes in the interface
 document; a descriptor that breaks several reports the lowest code) ends the
@@ -402,12 +411,14 @@ job at once: no output of that layer is written,
 Smoother
 ~~~~~~~~
 
-The ``posterior`` output of each detector run enters a history of the last M
-posteriors (``SMOOTH``; a window of 0 counts as 1 and one above 8 as 8). The
-sum reported in ``RESULT`` is that of the entries held, also before the
-history is full. When the history holds M entries and their sum is at
-least the threshold, the smoother triggers and empties the history, so one
-keyword gives one trigger.
+The ``posterior`` output of each detector run enters a history of the last
+eight posteriors, and the sum takes the newest M of them (``SMOOTH``; a window
+of 0 counts as 1 and one above 8 as 8). A new window therefore applies, from
+the next posterior on, to the posteriors already held. The sum reported in
+``RESULT`` is that of the newest M, also while the history holds fewer. When
+the history holds at least M entries and their sum is at least the threshold,
+the smoother triggers and empties the history, so one keyword gives one
+trigger.
 
 Pooling and scoring
 ~~~~~~~~~~~~~~~~~~~
@@ -444,7 +455,9 @@ The verification is accepted if any voiceprint is accepted. ``RESULT`` gives
 the first accepted index, ``DOT0`` to ``DOT3`` and ``EMB_NORM`` the sums. An
 accepted verification raises ``wake`` and freezes the rewind buffer.
 ``VERIFY_CYCLES`` counts from the cycle the sequencer takes the verifier job
-to the cycle of the decision.
+to the cycle the job ends. The job ends once the ``END`` descriptor after
+``POOL`` has been read, a few cycles after the decision (and after ``wake``
+rises on an acceptance).
 
 Reference schedules
 -------------------
