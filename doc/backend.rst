@@ -261,8 +261,9 @@ written from the ``func`` constraints with ``set_driving_cell`` ignored,
 because ``write_timing_model`` counts an input's driving cell into every arc,
 which the chip's pad then counts again. The model includes the core's clock
 latency. The ``shift`` constraints give a second set of views, which the
-chip's ``shift`` mode needs (see "Partition views at the chip"). The LEF
-abstract comes from the same session as the slow view.
+chip's sign-off run reads in its ``shift`` mode (Constraints and budgets,
+section "Partition views at the chip"). The LEF abstract comes from the same
+session as the slow view.
 
 .. list-table:: Views in ``build/gopak_core/views``
    :header-rows: 1

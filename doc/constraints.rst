@@ -494,10 +494,35 @@ entry goes once the chains are stitched.
 Partition views at the chip
 ---------------------------
 
-The chip times the core through its Liberty view. A view written with the
-functional constraints serves ``func`` and ``mbist`` exactly. In ``shift`` the
-SPI pins belong to ``clk``, which such a view does not show, so the chip's
-``shift`` mode needs a view written with the ``shift`` constraints. A view
-from the flow file carries arcs from ``clk`` to ``spi_miso`` that are false
-in the functional modes. Each view is written in a session of its own, one
-corner and one mode at a time.
+The chip times the core through its Liberty views, each written in a session
+of its own, one corner and one mode at a time. The views written with the
+``func`` constraints serve ``func`` and ``mbist`` exactly. In ``shift`` the
+SPI pins belong to ``clk`` and ``scan_en`` is free, whereas the functional
+views give the SPI pins arcs only against ``spi_sck`` and hold ``scan_en`` at
+0. The chip's ``shift`` mode therefore reads the views written with the
+``shift`` constraints. A view from the flow file would carry arcs from
+``clk`` to ``spi_miso`` that are false in the functional modes, so no mode
+uses one.
+
+Sign-off takes a macro's Liberty by corner and not by mode. The chip's
+sign-off configuration therefore times ``shift`` at three corners of its own,
+which copy the locked corners (same cells, pads and RC) and whose names end
+in ``_shift``. ``func`` and ``mbist`` are timed at the locked corners.
+
+.. list-table:: Core views in the chip's sign-off run
+   :header-rows: 1
+
+   * - modes
+     - corners
+     - core views
+   * - ``func``, ``mbist``
+     - ``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``
+     - ``gopak_core_slow.lib``, ``_typ.lib``, ``_fast.lib``
+   * - ``shift``
+     - ``slow_1p08V_125C_shift``, ``typ_1p20V_25C_shift``,
+       ``fast_1p32V_m40C_shift``
+     - ``gopak_core_shift_slow.lib``, ``_typ.lib``, ``_fast.lib``
+
+A result of the chip in ``shift`` names its corner with the suffix, for
+example the slack item ``setup/shift/slow_1p08V_125C_shift``. Power and the
+supply drop are taken at ``typ_1p20V_25C`` in ``func``.

@@ -92,7 +92,10 @@ class Handoff:
                 name = f"gopak_core_{corner}.lib" if mode == "func" else f"gopak_core_{mode}_{corner}.lib"
                 self.add(f"lib/{name}", f"build/gopak_core/views/{name}", "views")
         for level in LEVELS:
+            # the chip's shift corners repeat the locked corners' extraction
             for corner in configs[level].get("corner", []):
+                if corner["name"].endswith("_shift"):
+                    continue
                 self.add(f"spef/{level}.{corner['name']}.spef",
                          f"build/signoff/{level}/parasitics/{corner['name']}.spef", SIGNOFF_STAGE, level=level)
             sdc_files = []

@@ -19,24 +19,36 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# Core partition, func views at the locked corners and shift views at the
+# shift mode's corners
 [[macro]]
 name = "gopak_core"
 lef = "$core_views/gopak_core.lef"
 gds = "build/gopak_core/final.gds"
-lib = { slow = "$core_views/gopak_core_slow.lib", typical = "$core_views/gopak_core_typ.lib", fast = "$core_views/gopak_core_fast.lib" }
 report = "build/signoff/gopak_core/report.json"
+
+[macro.lib]
+slow_1p08V_125C = "$core_views/gopak_core_slow.lib"
+typ_1p20V_25C = "$core_views/gopak_core_typ.lib"
+fast_1p32V_m40C = "$core_views/gopak_core_fast.lib"
+slow_1p08V_125C_shift = "$core_views/gopak_core_shift_slow.lib"
+typ_1p20V_25C_shift = "$core_views/gopak_core_shift_typ.lib"
+fast_1p32V_m40C_shift = "$core_views/gopak_core_shift_fast.lib"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/gopak_chip.func.sdc"]
+corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/gopak_chip.shift.sdc"]
+corners = ["slow_1p08V_125C_shift", "typ_1p20V_25C_shift", "fast_1p32V_m40C_shift"]
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/gopak_chip.mbist.sdc"]
+corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -59,6 +71,31 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 
 [[corner]]
 name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Corners of the shift mode
+# Sign-off takes a macro's Liberty by corner and never by mode, so the shift
+# mode runs at copies of the locked corners (same cells, pads and RC) under
+# which the core is read through the views of its shift constraints.
+[[corner]]
+name = "slow_1p08V_125C_shift"
+role = "slow"
+rc = "max"
+lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C_shift"
+role = "typical"
+rc = "nom"
+lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C_shift"
+role = "fast"
+rc = "min"
+lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 [[timing.clock]]
