@@ -554,9 +554,14 @@ and so runs no detector. A frame that has not begun its write to F when
 ``STATUS.privacy`` rises is dropped without being counted, whether it is
 still in the filterbank or held while the sequencer runs. A frame write
 already under way finishes and is counted, but requests no detector run.
-When ``gpio_in`` falls, the filterbank state is cleared, the
-valid frame count and ``REWIND_VALID`` restart at zero, and the smoother's
-history is emptied. A frozen rewind buffer keeps ``REWIND_VALID`` through
+A detector request still waiting when privacy begins is withdrawn, and a
+job that is already running finishes, but its trigger starts no
+verification while privacy is on. ``COMMAND.run_detector`` and
+``COMMAND.run_verifier`` still start jobs during privacy.
+
+When ``gpio_in`` falls, the filterbank state is cleared, the valid frame
+count and ``REWIND_VALID`` restart at zero, and the smoother's history is
+emptied. A frozen rewind buffer keeps ``REWIND_VALID`` through
 privacy until ``release``.
 
 Self-test

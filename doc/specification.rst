@@ -390,7 +390,7 @@ verifier job is a few cycles after the pooling and scoring. ``COMMAND.run_detect
 beyond it hold older or cleared data; they serve enrollment and test. A
 detector request comes after a frame is written (see Frames) or from
 ``COMMAND.run_detector``; a verifier request comes from a trigger while
-``CTRL.verify`` is set, or from ``COMMAND.run_verifier``. Each request waits in
+``CTRL.verify`` is set and privacy is off, or from ``COMMAND.run_verifier``. Each request waits in
 one pending flag until the sequencer is free and no frame write is in
 progress, so a job never reads a frame slot while it is being written, and
 the verifier goes first.

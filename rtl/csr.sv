@@ -174,6 +174,7 @@ module csr #(
 
   // privacy
   logic privacy_last;
+  logic privacy_start;
   logic privacy_end;
 
   // register writes
@@ -316,6 +317,7 @@ module csr #(
     end
   end
 
+  assign privacy_start = privacy & ~privacy_last;
   assign privacy_end = privacy_last & ~privacy;
   assign listen = ctrl[0] & ~privacy;
   assign record = ctrl[3] & ~privacy;
@@ -375,9 +377,11 @@ module csr #(
 
   // job requests
   // A write that was under way when privacy began still counts its frame,
-  // but no frame requests the detector while privacy is on.
+  // but no frame requests the detector while privacy is on. A detector
+  // request still waiting when privacy begins is withdrawn, and a trigger
+  // from a run that ends during privacy starts no verification.
   assign detect_after_frame = frame_written & ~privacy & ctrl[1] & (frames_valid_next >= det_frames);
-  assign trigger_start = trigger & ctrl[2] & ~ver_req & ~verifier_running;
+  assign trigger_start = trigger & ctrl[2] & ~privacy & ~ver_req & ~verifier_running;
   assign job_end = job_done | job_error;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -388,7 +392,7 @@ module csr #(
     end else begin
       if (detect_after_frame || run_detector) begin
         det_req <= 1'b1;
-      end else if (det_start) begin
+      end else if (det_start || privacy_start) begin
         det_req <= 1'b0;
       end
 
