@@ -404,11 +404,12 @@ current is left out.
 Open items
 ----------
 
-Both levels are signed off: the sign-off runs on the build of the clean
-run ``release_try5`` (commit 2d96a51) ended ``SIGNOFF PASS`` at
-``gopak_core`` and ``gopak_chip``, and every own check passed (run record
-"Release 1.0: one clean run of both levels"). The clock skew is within its
-limit with 79 ps to spare (0.621 ns at the slow corner).
+The figures above come from the clean run ``release_try5`` of commit
+2d96a51, on whose build both levels ended ``SIGNOFF PASS`` and every own
+check passed (run record "Release 1.0: one clean run of both levels"). The
+main line has changed since in the privacy logic, the clock tree's trunk
+column and the route stage, so it is not signed off until its own clean
+``make signoff`` has run.
 
 The race between the release of ``rst_n`` and the first SCK
 edge of a frame is tested only in simulation without delays (bench run
