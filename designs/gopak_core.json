@@ -75,6 +75,7 @@
       "+test=rarity +seed=2",
       "+test=mbist",
       "+test=privacy",
+      "+test=privacy_frames",
       "+test=review"
     ],
     "timescale": "1ns/1ps",

@@ -37,9 +37,9 @@ entry of the bench's plusargs in ``designs/gopak_chip.json``:
    signoff run signoff/gopak_chip.toml --only design,bench
 
 The core partition's sign-off (``signoff/gopak_core.toml``) runs the same
-bench, with the core inside the pad ring. The ten runs together take 27 to
-32 s in Verilator, depending on the machine's load (run record "Pad reset
-released at the start of a frame"). The workload streams audio at 16 kHz with 32-bit slots, so a
+bench, with the core inside the pad ring. The eleven runs together took 46
+to 59 s in Verilator on a loaded machine, over the 40 s that sign-off's
+bench note asks for, so its gate-level runs and mutants take longer. The workload streams audio at 16 kHz with 32-bit slots, so a
 sample takes 6,250 cycles as in use. The other runs that
 need frames use the fastest I2S timing the interface allows, a 4 MHz bit clock
 with 16-bit slots (800 core cycles a sample), so that a frame takes 1.28 ms.
@@ -173,6 +173,28 @@ Test plan
        sample, all performed
      - Resets and privacy, Frames and log energy, Biquads, Clearing,
        Address map (FB), Where requests meet (second frame end); DR-8
+   * - ``+test=privacy_frames``
+     - ``gpio_in`` raised 300 to 2,660 ns after the I2S edge of a frame's
+       160th sample, with ``DET_FRAMES`` at 1 and a detector that triggers
+       on every run, leaves ``FRAMES``, ``DET_RUNS``, ``TRIGGERS`` and the
+       next F slot unchanged, and at 2,720 ns the frame may be counted but
+       runs no detector. A frame held by a verifier run and caught by
+       privacy is not counted when the run ends, and no detector run,
+       trigger or verification follows with ``CTRL.verify`` set. A frame
+       held by one ``run_verifier`` job is written when it ends and its
+       detector request waits behind a second queued job. Privacy during
+       that job withdraws the request, so no detector runs afterwards, and
+       the frame stays counted with the first frame's features. During privacy ``run_detector`` runs the
+       detector once and its trigger is counted, but no verification starts
+       although ``CTRL.verify`` is set and the verifier schedule is a
+       ``POOL`` that accepts (``VERIFY_CYCLES``, ``TRIGGER_POS`` and
+       ``wake`` unchanged). ``run_verifier`` then starts that schedule and
+       ``wake`` rises. After each pulse the valid count and
+       ``REWIND_VALID`` restart at zero and the next frame goes to the slot
+       after the newest.
+     - Resets and privacy, Frames and log energy, Jobs, Pooling and
+       scoring, Where requests meet (frame end while the sequencer runs,
+       detector and verifier requested together)
    * - ``+test=review``
      - the model's one-input schedule (a layer with no output channels, a
        ``CONV`` with one input per output and stride 3, a one-tap

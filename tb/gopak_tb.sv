@@ -2351,6 +2351,280 @@ module gopak_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Frames and jobs caught by privacy
+
+  localparam int          PRIVACY_DETECTOR_LINE = 1200;
+  localparam int          PRIVACY_VERIFIER_LINE = 1202;
+  localparam int          PRIVACY_POOL_LINE = 1204;
+  localparam int          PRIVACY_VOICEPRINT_LINE = 1208;
+  localparam logic [11:0] PRIVACY_H_ADDRESS = 12'h000;
+  localparam logic [11:0] PRIVACY_EMBEDDING_ADDRESS = 12'h040;
+
+  // A frame from cleared filter state, written to slot and followed by its
+  // detector run
+  task automatic privacy_counted_frame(input int slot, input logic [31:0] runs, input string what);
+    i2s_play_audio(0, 160);
+    #(30000.0);
+    reg_expect(REG_FRAMES, {17'd0, 7'(slot), 8'd1}, {what, ": FRAMES"});
+    reg_expect(REG_DET_RUNS, runs, {what, ": DET_RUNS"});
+    check_frame_slot(slot, what);
+  endtask
+
+  // Slots that no frame reached since reset still hold the clear
+  task automatic check_slot_cleared(input int slot, input string what);
+    spi_read(F_BASE + 24'(32 * slot), 32);
+    for (int c = 0; c < 32; c++) begin
+      if (spi_rx[c] !== 8'h00) begin
+        fail($sformatf("%s: F slot %0d band %0d is 0x%02h, expected the clear", what, slot, c, spi_rx[c]));
+        return;
+      end
+    end
+  endtask
+
+  // A written frame differs from the clear in some band
+  task automatic check_slot_written(input int slot, input string what);
+    spi_read(F_BASE + 24'(32 * slot), 32);
+    for (int c = 0; c < 32; c++) begin
+      if (spi_rx[c] !== 8'h00) begin
+        return;
+      end
+    end
+    fail($sformatf("%s: F slot %0d still holds the clear after its frame was counted", what, slot));
+  endtask
+
+  // Starts a frame in the background; first is the index of its first sample
+  task automatic frame_start(output int first);
+    first = i2s_sent;
+    fork
+      i2s_play_audio(0, 160);
+    join_none
+  endtask
+
+  // gpio_in rises at a falling clk edge, so that RTL and netlist runs
+  // synchronize it in the same cycle
+  task automatic privacy_on();
+    @(negedge clk);
+    gpio_in = 1'b1;
+  endtask
+
+  // Plays a frame and raises gpio_in delay_ns after the I2S edge of its
+  // 160th sample
+  task automatic privacy_at_frame_end(input real delay_ns);
+    int first;
+    frame_start(first);
+    wait (i2s_sent == first + 160);
+    #(delay_ns);
+    privacy_on();
+  endtask
+
+  task automatic wait_frames(input logic [31:0] expected, input real timeout_ns, input string what);
+    logic [31:0] frames;
+    realtime     limit;
+    limit = $realtime + timeout_ns;
+    reg_read(REG_FRAMES, frames);
+    while (frames !== expected && $realtime < limit) begin
+      reg_read(REG_FRAMES, frames);
+    end
+    expect_equal({what, ": FRAMES"}, frames, expected);
+  endtask
+
+  // A POOL over one step returns h itself as the embedding, so h and the
+  // voiceprint of all 16s give a positive dot product and an acceptance at
+  // any THETA.
+  task automatic load_accepting_pool();
+    logic [127:0] line;
+    line = descriptor(3, 2, 1, 0, 0, 64, 0, 0, 0, 1, PRIVACY_H_ADDRESS, 0, PRIVACY_VOICEPRINT_LINE, 0);
+    line[90:79] = PRIVACY_EMBEDDING_ADDRESS;
+    line[94:91] = 4'd1;
+    w_line_write(PRIVACY_POOL_LINE, line);
+    w_line_write(PRIVACY_POOL_LINE + 1, 128'h0);
+    for (int q = 0; q < 4; q++) begin
+      w_line_write(PRIVACY_VOICEPRINT_LINE + q, {16{8'h10}});
+    end
+    for (int c = 0; c < 64; c++) begin
+      spi_tx[c] = 8'h10;
+    end
+    spi_write(A1_BASE + 24'(PRIVACY_H_ADDRESS), 64);
+  endtask
+
+  task automatic test_privacy_frames();
+    logic [31:0] lanes;
+    logic [31:0] status;
+    logic [31:0] frames;
+    logic [31:0] runs;
+    logic [31:0] triggers;
+    logic [31:0] cycles;
+    logic [31:0] position;
+    logic [31:0] pointer;
+    logic [31:0] value;
+    real         delays [0:5];
+    int          first;
+    int          slot;
+    int          valid;
+    int          rises;
+    string       what;
+
+    load_vectors();
+    wait_init();
+    load_fb_coefficients();
+
+    // detector of one tap over the newest frame, and a verifier run of two
+    // groups of 480 inputs over 20 steps (about 19,200 cycles)
+    reg_read(REG_LANES, lanes);
+    w_line_write(PRIVACY_DETECTOR_LINE, descriptor(1, 0, 1, 0, 1, 32, lanes, 1, 1, 1, 0, 0, 0, 1008));
+    w_line_write(PRIVACY_DETECTOR_LINE + 1, 128'h0);
+    w_line_write(PRIVACY_VERIFIER_LINE, descriptor(1, 0, 1, 0, 0, 32, 2 * lanes, 15, 1, 20, 0, 0, 0, 1008));
+    w_line_write(PRIVACY_VERIFIER_LINE + 1, 128'h0);
+    load_accepting_pool();
+    reg_write(REG_DET_SCHEDULE, PRIVACY_DETECTOR_LINE);
+    reg_write(REG_VER_SCHEDULE, PRIVACY_VERIFIER_LINE);
+    reg_write(REG_DET_FRAMES, 32'd1);
+
+    // A window of one and the lowest threshold make every detector run
+    // trigger, so a frame that reached the detector would also start a
+    // verification once CTRL.verify is set.
+    reg_write(REG_SMOOTH, 32'h0800_0001);
+    reg_write(REG_CTRL, CTRL_LISTEN | CTRL_DETECT | CTRL_RECORD);
+    i2s_rate(I2S_FASTEST);
+
+    privacy_counted_frame(1, 1, "first frame");
+    reg_expect(REG_TRIGGERS, 32'd1, "TRIGGERS after the first frame");
+
+    // Privacy over the end of a frame, sequencer idle. From 300 to 2,500 ns
+    // the last sample is still filtered and its features formed, and at
+    // 2,660 ns the frame is a few cycles from its write. At 2,720 ns the
+    // write is under way in RTL runs. The ports do not show where a write
+    // starts, so the frame may be dropped or counted there, but it must not
+    // run the detector.
+    slot = 1;
+    valid = 1;
+    delays = '{300.0, 1000.0, 1800.0, 2500.0, 2660.0, 2720.0};
+    foreach (delays[i]) begin
+      what = $sformatf("gpio_in %0.0f ns after the 160th sample", delays[i]);
+      privacy_at_frame_end(delays[i]);
+      #(30000.0);
+      status_read(status);
+      expect_equal({what, ": STATUS"}, status & (ST_PRIVACY | ST_BUSY), ST_PRIVACY);
+      reg_read(REG_FRAMES, frames);
+      if (i == $high(delays) && frames == {17'd0, 7'(slot + 1), 8'(valid + 1)}) begin
+        $display("NOTE %s: the frame was counted", what);
+        check_slot_written(slot + 1, what);
+        slot++;
+      end else begin
+        expect_equal({what, ": FRAMES"}, frames, {17'd0, 7'(slot), 8'(valid)});
+        check_slot_cleared(slot + 1, what);
+      end
+      reg_expect(REG_DET_RUNS, 32'd1, {what, ": DET_RUNS"});
+      reg_expect(REG_TRIGGERS, 32'd1, {what, ": TRIGGERS"});
+
+      gpio_in = 1'b0;
+      #(200.0);
+      reg_expect(REG_FRAMES, {17'd0, 7'(slot), 8'd0}, {what, ": FRAMES after privacy"});
+      reg_expect(REG_REWIND_VALID, 32'd0, {what, ": REWIND_VALID after privacy"});
+      valid = 0;
+    end
+    slot++;
+    privacy_counted_frame(slot, 2, "first frame after privacy");
+    reg_expect(REG_TRIGGERS, 32'd2, "TRIGGERS after the first frame after privacy");
+
+    // privacy over a frame held during a verifier run
+    what = "frame held during a verifier run";
+    reg_write(REG_CTRL, CTRL_LISTEN | CTRL_DETECT | CTRL_VERIFY | CTRL_RECORD);
+    frame_start(first);
+    wait (i2s_sent == first + 150);
+    command(CMD_RUN_VERIFIER);
+    wait (i2s_sent == first + 160);
+    #(20000.0);
+    privacy_on();
+    status_read(status);
+    expect_equal({what, ": STATUS as privacy begins"}, status & (ST_PRIVACY | ST_SEQ_BUSY), ST_PRIVACY | ST_SEQ_BUSY);
+    reg_expect(REG_FRAMES, {17'd0, 7'(slot), 8'd1}, {what, ": FRAMES as privacy begins"});
+    wait_idle(1.0e6, what);
+    #(20000.0);
+    status_read(status);
+    expect_equal({what, ": STATUS after the run"}, status & (ST_PRIVACY | ST_BUSY | ST_WAKE), ST_PRIVACY);
+    reg_expect(REG_FRAMES, {17'd0, 7'(slot), 8'd1}, {what, ": FRAMES after the run"});
+    reg_expect(REG_DET_RUNS, 32'd2, {what, ": DET_RUNS after the run"});
+    reg_expect(REG_TRIGGERS, 32'd2, {what, ": TRIGGERS after the run"});
+    check_slot_cleared(slot + 1, what);
+
+    gpio_in = 1'b0;
+    #(200.0);
+    reg_expect(REG_FRAMES, {17'd0, 7'(slot), 8'd0}, {what, ": FRAMES after privacy"});
+    reg_expect(REG_REWIND_VALID, 32'd0, {what, ": REWIND_VALID after privacy"});
+
+    // A frame held by one verifier run is written when it ends, and its
+    // detector request then waits behind a second run that the host queued,
+    // because the verifier goes first. gpio_in rises during the second run.
+    what = "detector request waiting as privacy begins";
+    reg_write(REG_CTRL, CTRL_LISTEN | CTRL_DETECT | CTRL_RECORD);
+    reg_read(REG_DET_RUNS, runs);
+    reg_read(REG_TRIGGERS, triggers);
+    frame_start(first);
+    wait (i2s_sent == first + 150);
+    command(CMD_RUN_VERIFIER);
+    command(CMD_RUN_VERIFIER);
+    wait_frames({17'd0, 7'(slot + 1), 8'd1}, 400000.0, {what, ": frame written after the first run"});
+    privacy_on();
+    status_read(status);
+    expect_equal({what, ": STATUS as privacy begins"}, status & (ST_PRIVACY | ST_SEQ_BUSY), ST_PRIVACY | ST_SEQ_BUSY);
+    reg_expect(REG_DET_RUNS, runs, {what, ": DET_RUNS as privacy begins"});
+    wait_idle(1.0e6, what);
+    #(20000.0);
+    status_read(status);
+    expect_equal({what, ": STATUS after the run"}, status & (ST_PRIVACY | ST_BUSY), ST_PRIVACY);
+    reg_expect(REG_DET_RUNS, runs, {what, ": DET_RUNS after the run"});
+    reg_expect(REG_TRIGGERS, triggers, {what, ": TRIGGERS after the run"});
+    reg_expect(REG_FRAMES, {17'd0, 7'(slot + 1), 8'd1}, {what, ": FRAMES after the run"});
+    check_frame_slot(slot + 1, what);
+    slot++;
+
+    // Host commands during privacy. The detector run triggers, and a
+    // verification of the POOL schedule would accept.
+    what = "detector run commanded during privacy";
+    reg_write(REG_VER_SCHEDULE, PRIVACY_POOL_LINE);
+    reg_write(REG_CTRL, CTRL_LISTEN | CTRL_DETECT | CTRL_VERIFY | CTRL_RECORD);
+    reg_read(REG_DET_RUNS, runs);
+    reg_read(REG_TRIGGERS, triggers);
+    reg_read(REG_VERIFY_CYCLES, cycles);
+    reg_read(REG_TRIGGER_POS, position);
+    reg_read(REG_REWIND_PTR, pointer);
+    expect_true(position != pointer, $sformatf("%s: TRIGGER_POS already equals REWIND_PTR (%0d)", what, pointer));
+    rises = wake_rises;
+    command(CMD_RUN_DETECTOR);
+    wait_idle(1.0e6, what);
+    #(20000.0);
+    status_read(status);
+    expect_equal({what, ": STATUS"}, status & (ST_PRIVACY | ST_BUSY | ST_WAKE | ST_FROZEN | ST_ACCEPT), ST_PRIVACY);
+    reg_expect(REG_DET_RUNS, runs + 32'd1, {what, ": DET_RUNS"});
+    reg_expect(REG_TRIGGERS, triggers + 32'd1, {what, ": TRIGGERS"});
+    reg_expect(REG_VERIFY_CYCLES, cycles, {what, ": VERIFY_CYCLES"});
+    reg_expect(REG_TRIGGER_POS, position, {what, ": TRIGGER_POS"});
+    expect_equal({what, ": wake rises"}, wake_rises, rises);
+
+    // the same verifier schedule started by the host accepts
+    what = "verifier run commanded during privacy";
+    command(CMD_RUN_VERIFIER);
+    wait_wake(1'b1, 100000.0, what);
+    wait_idle(1.0e6, what);
+    status_read(status);
+    expect_equal({what, ": STATUS"}, status & (ST_PRIVACY | ST_BUSY | ST_WAKE | ST_FROZEN | ST_ACCEPT),
+                 ST_PRIVACY | ST_WAKE | ST_FROZEN | ST_ACCEPT);
+    reg_read(REG_VERIFY_CYCLES, value);
+    expect_true(value != cycles, $sformatf("%s: VERIFY_CYCLES is %0d as after the CONV runs", what, value));
+    expect_equal({what, ": wake rises"}, wake_rises, rises + 1);
+    command(CMD_RELEASE);
+    #(30.0 * period_ns);
+    expect_equal({what, ": wake after release"}, wake, 1'b0);
+
+    gpio_in = 1'b0;
+    #(200.0);
+    reg_expect(REG_FRAMES, {17'd0, 7'(slot), 8'd0}, "FRAMES after the last privacy");
+    reg_expect(REG_REWIND_VALID, 32'd0, "REWIND_VALID after the last privacy");
+    expect_equal("wake rises", wake_rises, 1);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Design-review cases
 
   task automatic run_error_case(input int line, input logic [127:0] descriptor_line, input int code,
@@ -3437,6 +3711,14 @@ module gopak_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "privacy_frames") begin
+      test_privacy_frames();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "review") begin
       test_review();
       test_finished = 1'b1;
@@ -3479,6 +3761,7 @@ module gopak_tb;
       "rarity": watchdog_ns = 60.0e6;
       "review": watchdog_ns = 30.0e6;
       "privacy": watchdog_ns = 20.0e6;
+      "privacy_frames": watchdog_ns = 25.0e6;
       "reset_race": watchdog_ns = 15.0e6;
       default: watchdog_ns = 10.0e6;
     endcase
@@ -3498,7 +3781,7 @@ module gopak_tb;
     end
 
     case (test_name)
-      "workload", "spi", "resets", "reset_race", "rarity", "mbist", "privacy", "review": begin
+      "workload", "spi", "resets", "reset_race", "rarity", "mbist", "privacy", "privacy_frames", "review": begin
         test_started = 1'b1;
         wait (test_finished);
       end
