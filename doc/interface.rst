@@ -573,4 +573,7 @@ for each word, with all-zero and all-one data) over all ten memories together,
 about 10,300 cycles. It then returns the memories to their functional ports,
 sets ``mbist_done`` and sets ``mbist_fail`` if any read differed. Both stay
 until ``mbist_en`` falls; the per-memory result and the fail bit stay in
-the ``MBIST`` register until the next self-test or reset.
+the ``MBIST`` register until the next self-test or reset. ``mbist_en`` must
+stay high until ``mbist_done`` rises. If it falls earlier, even for one
+cycle, the march is cut short and its result is not valid (``mbist_fail``
+can be set with every memory good).

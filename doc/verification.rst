@@ -161,18 +161,23 @@ Test plan
        first frame's (filter state cleared), and the rewind readback holds
        only audio sent after privacy; after another privacy pulse a quiet
        frame, whose band energies fall through every exponent from 12 to 0
-       and to zero, against the model; then a job of more than 150,000
-       multiply cycles across two frame ends: the first frame is held, the
-       second replaces it, ``frame_dropped`` is set, ``FRAMES`` holds one
-       valid frame in the next slot, and F holds the quiet frame and the
-       replacing frame; FB reads while samples are processed, each either
+       and to zero, against the model; then a verifier job of over 300,000
+       multiply cycles across two frame ends, whose ``VERIFY_CYCLES`` must
+       equal the length planned from runs of one and two steps: the first
+       frame is held and the second replaces it and sets
+       ``frame_dropped``; FB reads while samples are processed, each either
        the coefficient byte or zero with ``STATUS.conflict``, and both seen;
-       a full-scale square wave at 1 kHz whose frame saturates the band
-       outputs at both ends, against the model; with ``CTRL.listen`` clear,
+       the job is commanded so that the next frame, a full-scale square wave
+       at 1 kHz that saturates the band outputs at both ends, completes in
+       the third of the five cycles that write the replacing frame (a
+       placement taken from RTL runs), and it must still be counted:
+       ``FRAMES`` holds two valid frames, and F the quiet, replacing and
+       square-wave frames against the model; with ``CTRL.listen`` clear,
        50 FB reads whose requests step by 10 ns across the arrival of a
        sample, all performed
      - Resets and privacy, Frames and log energy, Biquads, Clearing,
-       Address map (FB), Where requests meet (second frame end); DR-8
+       Address map (FB), Where requests meet (frame end while the sequencer
+       runs, second frame end); DR-8
    * - ``+test=privacy_frames``
      - ``gpio_in`` raised 300 to 2,660 ns after the I2S edge of a frame's
        160th sample, with ``DET_FRAMES`` at 1 and a detector that triggers
@@ -351,7 +356,8 @@ test reaches them.
      - reason
    * - ``mbist_fail`` cleared while ``mbist_en`` is still high
      - shows only after a failing memory; the kit's models never fail, and
-       no access from the ports can disturb the march
+       no access that the interface allows can disturb the march (a
+       low pulse of ``mbist_en`` during the march can, see below)
    * - BIST write enable stuck at 1 (FB, A1), BIST read of A0 stuck at 0
      - a read of the march writes the value that it expects, and the model
        writes through, so these change only what a faulty macro would report
@@ -373,10 +379,15 @@ test reaches them.
        eighth edge, so nothing changes
    * - bit 0 of the step of the requantizer's quad address inverted
      - the write uses the word address and bit 2 only
-   * - ``copy_wait`` of the feature window held at 0
-     - needs a frame end within the four cycles of the previous frame's write
-       after a job, which a port-level test cannot place without the job's
-       length and the filterbank's latency to the cycle
    * - ``host_issue`` inverted for the F operation address
      - the address register already holds the host address from the cycle
        before, since every case that loads another address refuses the host
+
+One weakness of the design was found while looking for a way to reach the
+BIST survivors. A low pulse of ``mbist_en`` during the march (one cycle,
+about 9,200 cycles after it rose, in an RTL run) ends the self-test early,
+and ``mbist_done`` rises with ``mbist_fail`` set although no memory is
+faulty. The root clock gates follow the pin two cycles before the self-test
+sees it, so the gated memories miss the last write of the cut march. The
+interface therefore requires ``mbist_en`` to stay high until
+``mbist_done`` rises; the bench does not drive such a pulse.

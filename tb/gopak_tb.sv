@@ -2214,11 +2214,44 @@ module gopak_tb;
     end
   endtask
 
-  // Quiet frame, then a held frame replaced by the next
+  // Quiet frame, then a held frame replaced by the next, and a frame that
+  // completes while the replacing frame is written
+  localparam int LONG_RUN_LINE = 1100;
+  localparam int LONG_RUN_STEPS = 216;
+
+  // The held frame is written in five cycles right after the job ends, and
+  // no latency around that write is specified to the cycle, so the command
+  // is placed from RTL runs. It goes out the job's length less 1,030 ns
+  // before the I2S edge of the loud frame's 160th sample, and the loud frame
+  // then completes in the third cycle of the write. From 1,020 to 1,050 ns
+  // it completes with a write cycle still to go. At 1,010 ns and below it
+  // completes in the write's last cycle or after it, which the run cannot
+  // tell from a hit, and at 1,060 ns it replaces the held frame and the run
+  // fails.
+  localparam real LONG_RUN_END_NS = 1030.0;
+
+  // CONV from F, 480 inputs per output, three groups of LANES channels
+  task automatic long_run_line(input int steps, input logic [31:0] lanes);
+    w_line_write(LONG_RUN_LINE, descriptor(1, 0, 1, 0, 0, 32, 3 * int'(lanes), 15, 1, steps, 0, 0, 0, 1008));
+  endtask
+
+  task automatic long_run_cycles(input int steps, input logic [31:0] lanes, output logic [31:0] cycles);
+    long_run_line(steps, lanes);
+    command(CMD_RUN_VERIFIER);
+    wait_idle(100000.0, $sformatf("verifier run of %0d steps", steps));
+    reg_read(REG_VERIFY_CYCLES, cycles);
+  endtask
+
   task automatic quiet_and_dropped_frames();
     logic [31:0] status;
     logic [31:0] frames;
     logic [31:0] lanes;
+    logic [31:0] cycles_one;
+    logic [31:0] cycles_two;
+    logic [31:0] planned;
+    realtime     sample_ns;
+    realtime     start;
+    realtime     latest;
     int          slot;
     int          first;
 
@@ -2231,50 +2264,65 @@ module gopak_tb;
     expect_equal("FRAMES valid count after privacy", frames[7:0], 8'd0);
     slot = frames[14:8];
 
-    // over 150,000 multiply cycles at either lane count
+    // The long job runs as a verifier schedule without POOL, so that
+    // VERIFY_CYCLES gives its length. Runs of one and two steps give the
+    // cycles of the long one.
     reg_read(REG_LANES, lanes);
-    w_line_write(1100, descriptor(1, 0, 1, 0, 0, 32, 2 * int'(lanes), 15, 1, 170, 0, 0, 0, 1008));
-    w_line_write(1101, 128'h0);
-    reg_write(REG_DET_SCHEDULE, 1100);
+    w_line_write(LONG_RUN_LINE + 1, 128'h0);
+    reg_write(REG_VER_SCHEDULE, LONG_RUN_LINE);
+    long_run_cycles(1, lanes, cycles_one);
+    long_run_cycles(2, lanes, cycles_two);
+    planned = cycles_one + (LONG_RUN_STEPS - 1) * (cycles_two - cycles_one);
+    long_run_line(LONG_RUN_STEPS, lanes);
 
     for (int n = 0; n < 160; n++) begin
       play_buffer[n] = stream_audio[n];
       play_buffer[160 + n] = audio[n];
       play_buffer[320 + n] = audio[n];
+      play_buffer[480 + n] = stream_audio[160 + n];
     end
+
+    // I2S and SCK edges fall 1 ns after a clk edge, so that RTL and netlist
+    // runs synchronize them in the same cycle
+    @(negedge clk);
+    #(1.0);
     first = i2s_sent;
     fork
-      i2s_play_buffer(480);
+      i2s_play_buffer(640);
     join_none
 
-    // the quiet frame is written by now, and the next one ends 20 samples on
-    wait (i2s_sent >= first + 300);
-    command(CMD_RUN_DETECTOR);
+    // The quiet frame is written by now. The job holds the next frame, which
+    // the one after replaces, and ends as the loud frame completes.
+    wait (i2s_sent >= first + 200);
+    sample_ns = 2.0 * real'(i2s_slot_bits) * i2s_bit_ns;
+    start = i2s_time[first + 199] + 440.0 * sample_ns - real'(planned) * period_ns + LONG_RUN_END_NS;
+    latest = i2s_time[first + 199] + 100.0 * sample_ns;
+    expect_true(start > $realtime && start < latest,
+                $sformatf("a job of %0d cycles cannot start between the second and third frame ends", planned));
+    if (start > $realtime) begin
+      #(start - $realtime);
+    end
+    command(CMD_RUN_VERIFIER);
     status_read(status);
     expect_equal("seq_busy across two frame ends", status & ST_SEQ_BUSY, ST_SEQ_BUSY);
     fb_reads_while_listening();
-    wait (!i2s_busy);
+    wait (i2s_sent >= first + 482);
     status_read(status);
     expect_equal("seq_busy after the second frame end", status & ST_SEQ_BUSY, ST_SEQ_BUSY);
-    wait_idle(4.0e6, "long job across two frame ends");
+    wait (!i2s_busy);
+    wait_idle(1.0e6, "long job across two frame ends");
     #(2000.0);
 
+    reg_expect(REG_VERIFY_CYCLES, planned, "VERIFY_CYCLES of the long job, planned from one and two steps");
     status_read(status);
     expect_equal("STATUS.frame_dropped after a held frame was replaced", status & ST_FRAME_DROPPED, ST_FRAME_DROPPED);
-    reg_expect(REG_FRAMES, {17'd0, 7'(slot + 2), 8'd1}, "FRAMES after a held frame was replaced");
+    reg_expect(REG_FRAMES, {17'd0, 7'(slot + 3), 8'd2}, "FRAMES after the replacing frame and the loud frame");
     check_stream_slot((slot + 1) % 128, 0, "quiet frame");
     check_stream_slot((slot + 2) % 128, 2, "frame that replaced a held frame");
+    check_stream_slot((slot + 3) % 128, 3, "loud frame, complete while the frame before was written");
     clear_errors();
     status_read(status);
     expect_equal("STATUS.frame_dropped after clear_errors", status & ST_FRAME_DROPPED, 32'h0);
-
-    // loud frame
-    for (int n = 0; n < 160; n++) begin
-      play_buffer[n] = stream_audio[160 + n];
-    end
-    i2s_play_buffer(160);
-    wait_frames_valid(2, "loud frame");
-    check_stream_slot((slot + 3) % 128, 3, "loud frame");
 
     fb_reads_not_listening();
   endtask
