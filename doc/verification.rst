@@ -383,6 +383,14 @@ test reaches them.
      - the address register already holds the host address from the cycle
        before, since every case that loads another address refuses the host
 
+The bench catches ``copy_wait`` held at 0 only because its square-wave
+frame ends inside the five-cycle write of the frame before. That placement
+rests on the filterbank's latency and the job's start as measured in RTL
+runs at 8 lanes: with the job commanded 20 ns earlier the case passes
+without testing anything, and ``VERIFY_CYCLES`` guards only the job's
+length. A change of either latency by two cycles would leave the case
+untested without a failure.
+
 One weakness of the design was found while looking for a way to reach the
 BIST survivors. A low pulse of ``mbist_en`` during the march (one cycle,
 about 9,200 cycles after it rose, in an RTL run) ends the self-test early,
