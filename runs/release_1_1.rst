@@ -1,0 +1,210 @@
+Release 1.1: one clean make signoff of the main line
+====================================================
+
+Commit 136326d was cloned into an empty folder and built by one
+invocation of ``make signoff``, started at 11:04 UTC on 27 December (run
+``release_1_1``). The commit holds the privacy fixes (interface, section
+"Resets and privacy"), the clock tree's trunk column, the route stage's
+split of diode fanout, the check of tools and modules before the first
+stage, and the chip's sign-off of the shift mode through the core's shift
+views. Nothing was started by hand on the build: ``make tools``, ``make
+core``, ``make chip`` and ``make signoff-runs`` ran in that order, as the
+Makefile of that commit runs them.
+
+Stages
+------
+
+.. list-table:: Time of each stage (UTC, 27 December)
+   :header-rows: 1
+
+   * - stage
+     - from
+     - to
+     - minutes
+   * - tools check, synthesis
+     - 11:04
+     - 11:06
+     - 2
+   * - floorplan
+     - 11:06
+     - 11:08
+     - 2
+   * - placement and its floorplan check
+     - 11:08
+     - 11:17
+     - 9
+   * - clock tree
+     - 11:17
+     - 11:21
+     - 4
+   * - global route, antennas, decap
+     - 11:21
+     - 11:30
+     - 9
+   * - stock detailed route and its antenna repair
+     - 11:30
+     - 12:21
+     - 51
+   * - four judged repair rounds
+     - 12:21
+     - 15:12
+     - 171
+   * - fill, final report, GDS
+     - 15:12
+     - 15:20
+     - 8
+   * - core views (three corners, two modes, LEF)
+     - 15:20
+     - 15:22
+     - 2
+   * - chip synthesis, floorplan, route
+     - 15:22
+     - 15:22
+     - 1
+   * - chip GDS with seal ring and fill, TopMetal2 check
+     - 15:22
+     - 15:41
+     - 19
+   * - sign-off run ``gopak_core`` (record)
+     - 15:41
+     - 16:22
+     - 41
+   * - sign-off run ``gopak_chip`` (record)
+     - 16:22
+     - 17:17
+     - 55
+
+The route stage ran at ten threads, the core's sign-off at eight cores and
+the chip's at three. Other work shared the machine during the route stage
+(a clean-clone CI run and testbench runs of up to six threads), so its
+times are longer than on an idle machine.
+
+Route stage
+-----------
+
+The stage judged four rounds and ended clean:
+
+.. code-block:: text
+
+   [INFO FLW-0953] Judged routing before round 5: 0 electrical misses, 0 antenna violations, setup 0.280 ns, hold 0.052 ns.
+   [INFO FLW-0954] Routing judged clean after 4 rounds.
+
+.. list-table:: Judgements (extraction at sign-off's scaling)
+   :header-rows: 1
+
+   * - before round
+     - electrical misses
+     - setup (ns)
+     - hold (ns)
+     - nets routed again
+   * - 1
+     - 326
+     - -1.878
+     - -0.158
+     - 3,172
+   * - 2
+     - 9
+     - +0.243
+     - -0.030
+     - 701
+   * - 3
+     - 1
+     - +0.099
+     - +0.052
+     - 469
+   * - 4
+     - 5
+     - +0.280
+     - +0.052
+     - 229
+   * - 5
+     - 0
+     - +0.280
+     - +0.052
+     - (clean, stage ends)
+
+Against attempt 5 of the last release (run ``release_try5``, six rounds),
+the split of diode fanout after each antenna repair left no fanout miss
+at any judgement, and the stage needed four rounds. The misses after round
+2 were all on the wire buffers of the A1 macro's BIST address bus, whose
+slew the flow holds to the fast corner's 0.38 ns, and on one driver at 0.30
+pF. No antenna violation was left at any judgement. The flow's final
+report at sign-off's scaling:
+
+.. code-block:: text
+
+   slow  setup WNS   0.280 ns TNS     0.000 ns  hold WNS   0.109 ns TNS     0.000 ns
+   fast  setup WNS   0.874 ns TNS     0.000 ns  hold WNS   0.052 ns TNS     0.000 ns
+   slew misses 0, capacitance misses 0, fanout misses 0
+
+The worst setup path is the recovery check of the core reset synchronizer
+at the sequencer's read pointer.
+
+Verdicts
+--------
+
+.. code-block:: text
+
+   SIGNOFF PASS gopak_core: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS gopak_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table:: Main figures of the recording runs
+   :header-rows: 1
+
+   * - figure
+     - ``gopak_core``
+     - ``gopak_chip``
+   * - setup slack, worst mode and corner
+     - +0.280 ns (shift, slow); +0.337 ns in ``func``
+     - +0.824 ns
+   * - hold slack, worst mode and corner
+     - +0.052 ns (fast)
+     - +0.460 ns
+   * - Liberty slew, capacitance, fanout
+     - 28 of 28 items pass
+     - 28 of 28 items pass
+   * - timing items (modes by corners)
+     - 57 of 57
+     - 36 of 36, ``shift`` at its own three corners through the core's
+       shift views
+   * - DRC, LVS
+     - 0 markers; 12 of 12
+     - 0 markers; 26 of 26
+   * - IR drop (static)
+     - 0.119%
+     - 0.391%
+   * - power in the bench's verification window
+     - 55.52 mW
+     - 55.54 mW
+   * - standard-cell area, utilization
+     - 901,526 um2, 53.8%
+     -
+   * - wire length, vias, router violations
+     - 3.373 m, 393,021, 0
+     - 12.0 mm
+   * - gate-level runs
+     - 22 of 22
+     - 22 of 22
+   * - lines, branches, mutants (all, control)
+     - 98.26%, 97.44%, 27 of 30, 19 of 20
+     - 98.26%, 97.44%, 26 of 30, 17 of 20
+
+The recording runs wrote ``runs/signoff.csv``. Against the record of
+``release_try5``, core setup moved from +0.289 to +0.280 ns, core hold from
++0.053 to +0.052 ns, chip setup from +0.869 to +0.824 ns and chip hold from
++0.448 to +0.460 ns; the core's cell area grew by 0.1% and its power from
+54.81 to 55.52 mW. The chip now times two more endpoints in ``shift``
+(92 against 90), since the shift views give ``scan_en``, ``spi_mosi`` and
+``spi_cs_n`` arcs against ``clk``.
+
+The two levels draw their mutants apart. The chip's draw left seven
+survivors, among them ``copy_wait`` of the feature window held at 0, which
+the bench of this commit does not reach; the core's draw left four. Each
+survivor and its reason is in the verification plan (section "Mutants").
+
+Not run
+-------
+
+The release bars (``make release-runs``) were not applied to this build,
+so the release has no run that compares its figures with the record. The
+hand-off (``make handoff``) was not gathered from it.

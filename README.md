@@ -12,32 +12,34 @@ ring of 52 pads.
 
 ![routed chip](runs/gopak_chip_route.png)
 
-The picture shows the routed chip of run `release_try5` (pads, core ring,
+The picture shows the routed chip of run `release_1_1` (pads, core ring,
 TopMetal2 straps and the partition), written by `make chip_image`.
 
 ## Status
 
-Not signed off at this commit. The RTL changed after the last signed-off
-build: a frame that has not begun its write to F when privacy starts is now
-dropped, and no frame requests the detector while privacy is on (interface,
-section "Resets and privacy"). The next clean `make signoff` of the main
-line builds both levels anew and gives the sign-off figures; until then the
-table below gives the figures of run `release_try5` (commit 2d96a51), whose
-build inputs differ from this commit's in the privacy logic, the clock
-tree's trunk column and the route stage's split of diode fanout.
+Release 1.1 is commit 136326d. One `make signoff` of that commit, on a
+clean clone with an empty `build/` (run `release_1_1`, run record "Release
+1.1: one clean make signoff of the main line"), built both levels to GDS
+and gave `SIGNOFF PASS gopak_core` (29 checks) and `SIGNOFF PASS
+gopak_chip` (30 checks), recorded in `runs/signoff.csv`. The table gives
+that run's figures. The release bars (`make release-runs`) were not applied
+to this build. Commits after 136326d change the testbench and documents
+only, not the layout's inputs. Rows that name `release_try5` still give
+the own checks of the previous build; this run's own checks were still
+running at this commit.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.3 ns uncertainty | 10 ns, slack >= 0 | setup +0.289 ns (slow corner), hold +0.053 ns (fast corner) over 58,996 endpoints in every mode | `gopak_core` in `runs/signoff.csv` |
-| Liberty slew, capacitance, fanout | within limits | every pin within its limits at every corner (28 of 28 items) | `gopak_core` |
+| core clock, slow corner, 5% OCV, 0.3 ns uncertainty | 10 ns, slack >= 0 | setup +0.280 ns (slow corner, `shift`; +0.337 ns in `func`), hold +0.052 ns (fast corner) over 58,996 endpoints in every mode | `gopak_core` in `runs/signoff.csv` |
+| Liberty slew, capacitance, fanout | within limits | every pin within its limits at every corner (28 of 28 items at each level) | `gopak_core`, `gopak_chip` |
 | size at first synthesis | about 31,000 cells, LANES 8 or 16 nearest | 47,535 logic cells at 8 lanes, 54,332 at 16, so LANES = 8 | `first_synthesis` |
 | verification time | at most 1.6 M cycles at 16 lanes | 141,826 cycles at 8 lanes (70,913 scaled to 16) | `gopak_core` (`test=workload`) |
 | dense lane occupancy | at least 15/16 (93.75%) | 99.441% | `gopak_core` (`test=workload`) |
 | utilization, square core | 52% | 53.78% routed (52.04% placed); rows 2354.88 x 2354.94 um in a 2377.62 um square | `make check-floorplan-final` on `release_try5` |
 | scan | 8 chains at 25 MHz, shift through every chain of the final netlist | 8 chains of 724 flops (5,792 of 5,792 scan flops), 4 lockup latches; shift simulation passes on the routed netlist | `make check-scan-final` on `release_try5` |
-| testbench, coverage, mutants | self-checking; 90% of lines and branches | 10 runs pass on RTL and on the synthesized and routed netlists from four starts (gatesim 20 of 20); 98.26% of lines, 97.44% of branches; mutants 26 of 30 and 18 of 20 caught | `gopak_core` |
+| testbench, coverage, mutants | self-checking; 90% of lines and branches | 11 runs pass on RTL and on the synthesized and routed netlists from four starts (gatesim 22 of 22); 98.26% of lines, 97.44% of branches; mutants 27 of 30 and 19 of 20 caught in the core's draw, 26 of 30 and 17 of 20 in the chip's | `gopak_core`, `gopak_chip` |
 | clock insertion, skew | 3.5 ns, 0.7 ns, flat from the `clk` pad | 3.097 ns and 0.621 ns at the slow corner, 1.526 ns and 0.360 ns at the fast corner | `make check-clock-tree` on `release_try5` |
-| SPI budgets, port timing | MOSI/CS 16 ns in, MISO 20 ns out | met at the chip in every mode and corner (setup +0.869 ns, hold +0.448 ns over all chip paths); MISO slack 12.92 ns at the slow corner with the pad at 9.75 pF | `gopak_chip`; `h3_timing` (`runs/pad_loads.rst`) |
+| SPI budgets, port timing | MOSI/CS 16 ns in, MISO 20 ns out | met at the chip in every mode and corner (setup +0.824 ns, hold +0.460 ns over all chip paths); `shift` is timed through the core's shift views at the chip's own shift corners; MISO slack 12.92 ns at the slow corner with the pad at 9.75 pF | `gopak_chip`; `h3_timing` (`runs/pad_loads.rst`) |
 | listening / verifying power | at most 15% | 9.72% on the routed netlist, 4.32 of 44.42 mW of standard-cell power | `make check-power-ratio` on `release_try5` |
 | IR drop at 1.25x verification load | 2% per rail, both levels summed | 1.25 x (0.091 + 0.222) = 0.392% on VDD, 1.25 x (0.119 + 0.386) = 0.631% on VSS, at 54.81 mW | `make check-ir-sum` on `gopak_core`, `gopak_chip` |
 | spare cells, decap | 1% within 250 um; half the filler area | 1.15% in 50 clusters, farthest row point 228.5 um; decap 55.2% of the filler area | `make check-cells` on `release_try5` |
@@ -45,9 +47,9 @@ tree's trunk column and the route stage's split of diode fanout.
 | MBIST | all ten SRAMs, fails on a faulted memory | passes on the kit's models and with a stuck bit in each SRAM size, each reported on exactly its macros | `make check-mbist-final` on `release_try5` |
 | no control output unknown after reset | four-state simulation | passes on the final netlists of both levels | `make check-xprop-final` on `release_try5` |
 | flat timing across the hierarchy | every mode, slow and fast | passes in every mode: setup +0.294 ns at the slow corner, hold +0.053 ns at the fast corner | `make check-flat-timing` on `release_try5` |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide for 50 um | passes on the chip GDS | `make chip_check_tm2` on `release_try5` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide for 50 um | passes on the chip GDS (closest pair 5.000 um apart over 1003.4 um) | `make chip_check_tm2` on `release_1_1` |
 
-CI on a clean clone (`.ci/run`) passed at commit ab9589e in 20 minutes and at 668d1ec in 22 minutes (beside a route run).
+CI on a clean clone (`.ci/run`) passed at commit aa12387 in 23 minutes, beside testbench runs.
 
 ## Layout of the repository
 
