@@ -202,6 +202,68 @@ survivors, among them ``copy_wait`` of the feature window held at 0, which
 the bench of this commit does not reach; the core's draw left four. Each
 survivor and its reason is in the verification plan (section "Mutants").
 
+Own checks
+----------
+
+``make -k own-checks`` ran from 17:17 to 17:38 as the last step of ``make
+signoff``. Every check passed except the self-test on the routed netlists,
+so ``make signoff`` ended with an error (``make signoff exit 2``).
+
+.. list-table:: Own checks on the build of ``release_1_1``
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-flat-timing``
+     - pass in every mode: setup +0.337 ns at the slow corner, hold
+       +0.052 ns at the fast corner; the worst ``shift`` setup is
+       ``spi_cs_n`` to ``spi_miso`` with +0.729 ns
+   * - ``check-power-ratio``
+     - pass: 9.62% (4.3428 of 45.1286 mW of standard-cell power)
+   * - ``check-ir-sum``
+     - pass: 1.25 x (0.119 + 0.220) = 0.424% on VDD, 1.25 x (0.096 +
+       0.391) = 0.608% on VSS
+   * - ``check-floorplan-final``
+     - pass: utilization 53.80%, square core, macros, halo, pins, scan
+       chains 8 of 8 with 5,792 flops
+   * - ``check-scan-final``
+     - pass: shift through all 8 chains of 724 on the routed netlist
+   * - ``check-clock-tree``
+     - pass: insertion 2.978 ns and skew 0.366 ns at the slow corner,
+       1.391 ns and 0.146 ns at the fast corner
+   * - ``check-cells``
+     - pass: 663 spares (1.17%) in 51 clusters, farthest row point
+       228.5 um; decap 55.2% of the filler area
+   * - ``check-xprop-final``
+     - pass on the final netlists of both levels
+   * - ``check-mbist-final``
+     - **fail**: RB0 and RB1 report a failure on the kit's fault-free
+       models; the 64x64 and 512x64 stuck-bit cases report them beside the
+       faulted macros, the 1024x64 case (which includes RB0 and RB1) passes
+   * - ``chip_check_tm2``
+     - pass on the chip GDS (closest pair 5.000 um apart over 1003.4 um)
+
+.. code-block:: text
+
+   kit models: 10251 cycles, FAILED
+     FAIL mbist_fail is 1, expected 0
+     FAIL MBIST register 00030300 during the self-test, expected 00010000
+     FAIL MBIST register 00000300 in functional mode, expected 00000000
+
+The self-test itself passes on the same routed netlists in sign-off's
+gate-level runs (Verilator, ``test=mbist`` among the 22 runs at each
+level). The Icarus check runs the kit's flop models without delay, while
+the scan check gives their Q a small delay because a flop that clocks a
+delta later can take its neighbour's new value. RB0 and RB1 are clocked
+from the always-on branch, whose tree the trunk column made longer, so a
+zero-delay race in this check is the likely cause. It is not yet
+confirmed, and the check was not changed or run again; the miss stands in
+``signoff/pending``.
+
+Clock skew at the slow corner fell from 0.621 ns (``release_try5``) to
+0.366 ns and insertion from the pad from 3.097 to 2.978 ns with the trunk
+column.
+
 Not run
 -------
 

@@ -22,11 +22,13 @@ clean clone with an empty `build/` (run `release_1_1`, run record "Release
 1.1: one clean make signoff of the main line"), built both levels to GDS
 and gave `SIGNOFF PASS gopak_core` (29 checks) and `SIGNOFF PASS
 gopak_chip` (30 checks), recorded in `runs/signoff.csv`. The table gives
-that run's figures. The release bars (`make release-runs`) were not applied
-to this build. Commits after 136326d change the testbench and documents
-only, not the layout's inputs. Rows that name `release_try5` still give
-the own checks of the previous build; this run's own checks were still
-running at this commit.
+that run's figures. Every own check passed but one: the self-test check on
+the routed netlists in Icarus (`make check-mbist-final`) reports RB0 and
+RB1 as failing on the kit's fault-free models, so `make signoff` ended with
+an error and the design is not signed off. The miss stands in
+`signoff/pending`; its cause is not yet read. The release bars (`make
+release-runs`) were not applied to this build. Commits after 136326d change
+the testbench and documents only, not the layout's inputs.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -35,18 +37,18 @@ running at this commit.
 | size at first synthesis | about 31,000 cells, LANES 8 or 16 nearest | 47,535 logic cells at 8 lanes, 54,332 at 16, so LANES = 8 | `first_synthesis` |
 | verification time | at most 1.6 M cycles at 16 lanes | 141,826 cycles at 8 lanes (70,913 scaled to 16) | `gopak_core` (`test=workload`) |
 | dense lane occupancy | at least 15/16 (93.75%) | 99.441% | `gopak_core` (`test=workload`) |
-| utilization, square core | 52% | 53.78% routed (52.04% placed); rows 2354.88 x 2354.94 um in a 2377.62 um square | `make check-floorplan-final` on `release_try5` |
-| scan | 8 chains at 25 MHz, shift through every chain of the final netlist | 8 chains of 724 flops (5,792 of 5,792 scan flops), 4 lockup latches; shift simulation passes on the routed netlist | `make check-scan-final` on `release_try5` |
+| utilization, square core | 52% | 53.80% routed; rows 2354.88 x 2354.94 um in a 2377.62 um square | `make check-floorplan-final` on `release_1_1` |
+| scan | 8 chains at 25 MHz, shift through every chain of the final netlist | 8 chains of 724 flops (5,792 of 5,792 scan flops), 4 lockup latches; shift simulation passes through every chain of the routed netlist (1,512 cycles at 40 ns) | `make check-scan-final` on `release_1_1` |
 | testbench, coverage, mutants | self-checking; 90% of lines and branches | 11 runs pass on RTL and on the synthesized and routed netlists from four starts (gatesim 22 of 22); 98.26% of lines, 97.44% of branches; mutants 27 of 30 and 19 of 20 caught in the core's draw, 26 of 30 and 17 of 20 in the chip's | `gopak_core`, `gopak_chip` |
-| clock insertion, skew | 3.5 ns, 0.7 ns, flat from the `clk` pad | 3.097 ns and 0.621 ns at the slow corner, 1.526 ns and 0.360 ns at the fast corner | `make check-clock-tree` on `release_try5` |
+| clock insertion, skew | 3.5 ns, 0.7 ns, flat from the `clk` pad | 2.978 ns and 0.366 ns at the slow corner, 1.391 ns and 0.146 ns at the fast corner | `make check-clock-tree` on `release_1_1` |
 | SPI budgets, port timing | MOSI/CS 16 ns in, MISO 20 ns out | met at the chip in every mode and corner (setup +0.824 ns, hold +0.460 ns over all chip paths); `shift` is timed through the core's shift views at the chip's own shift corners; MISO slack 12.92 ns at the slow corner with the pad at 9.75 pF | `gopak_chip`; `h3_timing` (`runs/pad_loads.rst`) |
-| listening / verifying power | at most 15% | 9.72% on the routed netlist, 4.32 of 44.42 mW of standard-cell power | `make check-power-ratio` on `release_try5` |
-| IR drop at 1.25x verification load | 2% per rail, both levels summed | 1.25 x (0.091 + 0.222) = 0.392% on VDD, 1.25 x (0.119 + 0.386) = 0.631% on VSS, at 54.81 mW | `make check-ir-sum` on `gopak_core`, `gopak_chip` |
-| spare cells, decap | 1% within 250 um; half the filler area | 1.15% in 50 clusters, farthest row point 228.5 um; decap 55.2% of the filler area | `make check-cells` on `release_try5` |
+| listening / verifying power | at most 15% | 9.62% on the routed netlist, 4.34 of 45.13 mW of standard-cell power | `make check-power-ratio` on `release_1_1` |
+| IR drop at 1.25x verification load | 2% per rail, both levels summed | 1.25 x (0.119 + 0.220) = 0.424% on VDD, 1.25 x (0.096 + 0.391) = 0.608% on VSS, at 55.52 mW | `make check-ir-sum` on `gopak_core`, `gopak_chip` of `release_1_1` |
+| spare cells, decap | 1% within 250 um; half the filler area | 1.17% in 51 clusters, farthest row point 228.5 um; decap 55.2% of the filler area | `make check-cells` on `release_1_1` |
 | DRC, LVS | clean, no waiver | core: 0 DRC markers, LVS 12 of 12; chip: 0 DRC markers, LVS 26 of 26 | `gopak_core`, `gopak_chip` |
-| MBIST | all ten SRAMs, fails on a faulted memory | passes on the kit's models and with a stuck bit in each SRAM size, each reported on exactly its macros | `make check-mbist-final` on `release_try5` |
-| no control output unknown after reset | four-state simulation | passes on the final netlists of both levels | `make check-xprop-final` on `release_try5` |
-| flat timing across the hierarchy | every mode, slow and fast | passes in every mode: setup +0.294 ns at the slow corner, hold +0.053 ns at the fast corner | `make check-flat-timing` on `release_try5` |
+| MBIST | all ten SRAMs, fails on a faulted memory | **miss**: on the routed netlists in Icarus, RB0 and RB1 report a failure on the kit's fault-free models (listed in `signoff/pending`); the bench's self-test run passes on the same netlists in sign-off's gate-level runs | `make check-mbist-final` on `release_1_1`; `gopak_core`, `gopak_chip` (gatesim) |
+| no control output unknown after reset | four-state simulation | passes on the final netlists of both levels | `make check-xprop-final` on `release_1_1` |
+| flat timing across the hierarchy | every mode, slow and fast | passes in every mode: setup +0.337 ns at the slow corner, hold +0.052 ns at the fast corner | `make check-flat-timing` on `release_1_1` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for 50 um | passes on the chip GDS (closest pair 5.000 um apart over 1003.4 um) | `make chip_check_tm2` on `release_1_1` |
 
 CI on a clean clone (`.ci/run`) passed at commit aa12387 in 23 minutes, beside testbench runs.
