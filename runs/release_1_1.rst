@@ -252,13 +252,27 @@ so ``make signoff`` ended with an error (``make signoff exit 2``).
 
 The self-test itself passes on the same routed netlists in sign-off's
 gate-level runs (Verilator, ``test=mbist`` among the 22 runs at each
-level). The Icarus check runs the kit's flop models without delay, while
-the scan check gives their Q a small delay because a flop that clocks a
-delta later can take its neighbour's new value. RB0 and RB1 are clocked
-from the always-on branch, whose tree the trunk column made longer, so a
-zero-delay race in this check is the likely cause. It is not yet
-confirmed, and the check was not changed or run again; the miss stands in
-``signoff/pending``.
+level). The Icarus check ran the kit's flop models without delay, while
+the scan check gave their Q a delay of 0.1 ns, because behind a clock tree
+of zero-delay buffers a flop that clocks a delta later can take its
+neighbour's new value. RB0 and RB1 are clocked from the always-on branch,
+whose tree the trunk column made longer, so they took inputs of the next
+cycle. The delayed models now live in ``scripts/icarus.py`` and serve both
+checks. Run ``recheck_mbist`` ran the corrected check on this build's
+netlists:
+
+.. code-block:: text
+
+   kit models: 10251 cycles, passed
+   64x64 bit 37 of word 45 stuck at 1: 10251 cycles, memories 0010000000 expected, passed
+   512x64 bit 0 of word 300 stuck at 0: 10251 cycles, memories 0001110000 expected, passed
+   1024x64 bit 63 of word 1000 stuck at 1: 10251 cycles, memories 1100001111 expected, passed
+   self-test check passed in 118 s
+
+The scan check, whose models moved, passed again on the same netlist
+(``scan shift passed: 1512 cycles at 40 ns``). ``make signoff`` of
+136326d as a whole still ended with the error above; no later run of the
+whole target was made.
 
 Clock skew at the slow corner fell from 0.621 ns (``release_try5``) to
 0.366 ns and insertion from the pad from 3.097 to 2.978 ns with the trunk

@@ -96,7 +96,7 @@ def main():
 
     # kit models
     image = work / "kit.vvp"
-    icarus.build("mbist_tb", design + icarus.kit_models() + BENCH, image)
+    icarus.build("mbist_tb", design + icarus.delayed_cell_models(work, icarus.kit_models()) + BENCH, image)
     failures, cycles = self_test(image, work / "kit.log", 0)
     print(f"kit models: {cycles} cycles, {'FAILED' if failures else 'passed'}")
     for line in failures:
@@ -106,7 +106,7 @@ def main():
     # one stuck-at bit in every macro of one type
     image = work / "stuck.vvp"
     core = faulted_sram_core(work / "sram_core_stuck.v")
-    icarus.build("mbist_tb", design + icarus.kit_models(core) + BENCH, image)
+    icarus.build("mbist_tb", design + icarus.delayed_cell_models(work, icarus.kit_models(core)) + BENCH, image)
     for name in faults:
         fault = FAULTS[name]
         plusargs = [f"+stuck_{key}={fault[key]}" for key in ("depth", "address", "bit", "value")]

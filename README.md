@@ -21,14 +21,16 @@ Release 1.1 is commit 136326d. One `make signoff` of that commit, on a
 clean clone with an empty `build/` (run `release_1_1`, run record "Release
 1.1: one clean make signoff of the main line"), built both levels to GDS
 and gave `SIGNOFF PASS gopak_core` (29 checks) and `SIGNOFF PASS
-gopak_chip` (30 checks), recorded in `runs/signoff.csv`. The table gives
-that run's figures. Every own check passed but one: the self-test check on
-the routed netlists in Icarus (`make check-mbist-final`) reports RB0 and
-RB1 as failing on the kit's fault-free models, so `make signoff` ended with
-an error and the design is not signed off. The miss stands in
-`signoff/pending`; its cause is not yet read. The release bars (`make
-release-runs`) were not applied to this build. Commits after 136326d change
-the testbench and documents only, not the layout's inputs.
+gopak_chip` (30 checks), recorded in `runs/signoff.csv`. Every own check
+passed in that run except the self-test check on the routed netlists in
+Icarus (`make check-mbist-final`), so that `make signoff` ended with an
+error. The check itself was at fault: it ran the kit's flops with no delay,
+and behind the longer always-on clock tree RB0 and RB1 took inputs of the
+next cycle. With the Q delay that the scan check already used, it passes on
+the same build (run `recheck_mbist`). The table gives the figures of
+`release_1_1`. The release bars (`make release-runs`) were not applied to
+this build. Commits after 136326d change the testbench, the documents and
+the self-test check, not the layout's inputs.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -46,7 +48,7 @@ the testbench and documents only, not the layout's inputs.
 | IR drop at 1.25x verification load | 2% per rail, both levels summed | 1.25 x (0.119 + 0.220) = 0.424% on VDD, 1.25 x (0.096 + 0.391) = 0.608% on VSS, at 55.52 mW | `make check-ir-sum` on `gopak_core`, `gopak_chip` of `release_1_1` |
 | spare cells, decap | 1% within 250 um; half the filler area | 1.17% in 51 clusters, farthest row point 228.5 um; decap 55.2% of the filler area | `make check-cells` on `release_1_1` |
 | DRC, LVS | clean, no waiver | core: 0 DRC markers, LVS 12 of 12; chip: 0 DRC markers, LVS 26 of 26 | `gopak_core`, `gopak_chip` |
-| MBIST | all ten SRAMs, fails on a faulted memory | **miss**: on the routed netlists in Icarus, RB0 and RB1 report a failure on the kit's fault-free models (listed in `signoff/pending`); the bench's self-test run passes on the same netlists in sign-off's gate-level runs | `make check-mbist-final` on `release_1_1`; `gopak_core`, `gopak_chip` (gatesim) |
+| MBIST | all ten SRAMs, fails on a faulted memory | passes on the kit's models and with a stuck bit in each SRAM size, each reported on exactly its macros (with flop outputs delayed 0.1 ns; without, RB0 and RB1 failed in `release_1_1`) | `make check-mbist-final` on `release_1_1` (run `recheck_mbist`) |
 | no control output unknown after reset | four-state simulation | passes on the final netlists of both levels | `make check-xprop-final` on `release_1_1` |
 | flat timing across the hierarchy | every mode, slow and fast | passes in every mode: setup +0.337 ns at the slow corner, hold +0.052 ns at the fast corner | `make check-flat-timing` on `release_1_1` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for 50 um | passes on the chip GDS (closest pair 5.000 um apart over 1003.4 um) | `make chip_check_tm2` on `release_1_1` |
