@@ -44,4 +44,4 @@ fantest,2026-12-26,2d96a51,route,,,,,,,,"scratch session on release_try5's round
 release_try5_signoff,2026-12-26,2d96a51,signoff,0.289,0.000,0.053,0,0,900349,53.82,"sign-off runs gopak_core and gopak_chip with --record on the build of release_try5: SIGNOFF PASS at both (29 and 30 checks); chip setup +0.869 hold +0.448 ns, IR 0.119%/0.386%, DRC 0 markers, LVS 12/12 and 26/26; record release_1_0"
 release_1_0,2026-12-26,2d96a51,signoff,0.289,0.000,0.053,0,0,900349,53.82,"release bars on the build of release_try5 (make release-runs commands, own folders): SIGNOFF PASS gopak_core (30 checks) and gopak_chip (31 checks), record 24 of 24 at each; own checks all pass; make handoff 3,325 files; record release_1_0"
 release_1_1,2026-12-27,136326d,signoff,0.280,0.000,0.052,0,0,901526,53.84,"one make signoff of 136326d on a clean clone with an empty build: route stage judged clean after 4 rounds (setup +0.280, hold +0.052 ns at sign-off's scaling); SIGNOFF PASS gopak_core (29 checks) and gopak_chip (30 checks, shift through the core's shift views); own checks pass but check-mbist-final (RB0 and RB1 fail on fault-free models in Icarus; in signoff/pending); record release_1_1"
-recheck_mbist,2026-12-27,a9f5e50,check,,,,,,,,"make check-mbist-final with the flops' Q delayed 0.1 ns (scripts/icarus.py, as the scan check) on the netlists of release_1_1: kit models pass, each stuck bit reported on exactly its macros; scan shift passes again; record release_1_1"
+recheck_mbist,2026-12-27,60ffa89,check,,,,,,,,"make check-mbist-final with the flops' Q delayed 0.1 ns (scripts/icarus.py, as the scan check) on the netlists of release_1_1: kit models pass, each stuck bit reported on exactly its macros; scan shift passes again; record release_1_1"
