@@ -280,10 +280,11 @@ session as the slow view.
 Results
 ~~~~~~~
 
-The figures are those of the clean run of commit 2d96a51 (run
-``release_try5``, run record "Release 1.0: one clean run of both levels"),
-timed by sign-off (run ``gopak_core``, SIGNOFF PASS) and measured by the own
-scripts on the same database. The route stage ended clean after six rounds.
+The figures are those of the clean run of commit 136326d (run
+``release_1_1``, run record "Release 1.1: one clean make signoff of the main
+line"), timed by sign-off (run ``gopak_core``, SIGNOFF PASS) and measured by
+the own scripts on the same database. The route stage ended clean after
+four rounds.
 
 .. list-table:: Routed core
    :header-rows: 1
@@ -292,25 +293,25 @@ scripts on the same database. The route stage ended clean after six rounds.
      - value
      - target
    * - setup slack, slow corner (sign-off)
-     - +0.289 ns
+     - +0.280 ns
      - at least 0
    * - hold slack, fast corner (sign-off)
-     - +0.053 ns
+     - +0.052 ns
      - at least 0
    * - Liberty slew, capacitance, fanout (sign-off)
      - every pin within its limits
      - within limits
    * - clock insertion from the pad, slow / fast
-     - 3.097 / 1.526 ns
+     - 2.978 / 1.391 ns
      - 3.5 ns
    * - clock skew, slow / fast
-     - 0.621 / 0.360 ns
+     - 0.366 / 0.146 ns
      - 0.7 ns
    * - router violations
      - 0
      - 0
    * - spare cells
-     - 650 in 50 clusters, 1.15% of the instances
+     - 663 in 51 clusters, 1.17% of the instances
      - 1%
    * - farthest row point from a spare cell
      - 228.5 um
@@ -319,20 +320,14 @@ scripts on the same database. The route stage ended clean after six rounds.
      - 55.2%
      - 50%
    * - standard-cell area, utilization (sign-off)
-     - 900,349 um2, 53.8%
+     - 901,526 um2, 53.8%
      -
 
-The skew passes with 79 ps to spare at the slow corner, short of the
-margin aimed at (about 0.6 ns): the array branch spreads from 2.145 to
-2.680 ns, and the latest sink is ``u_feature_window.write_slot[0]`` at
-2.766 ns. On ``rtl11`` it was 0.686 ns, with the first stage of the
-privacy synchronizer latest. The trunks that detour round the column
-channel are the cause, and the trunk column described under "Clock tree"
-took the skew at the slow corner from 0.686 to 0.304 ns and the insertion
-from the pad from 3.176 to 2.925 ns, both read after the first detailed
-route (runs ``skew4_route`` and ``release_try5``), where the repair rounds
-had not yet run. That change came after commit 2d96a51, and its full route
-stage and sign-off are still to come.
+The skew passes with 334 ps to spare at the slow corner. The array branch
+spreads from 2.281 to 2.559 ns and the window branch ends latest
+(``u_feature_window.frame_dropped`` at 2.648 ns in the core). Before the
+trunk column the trunks detoured round the crowded column channel, and the
+skew was 0.621 ns (run ``release_try5``).
 
 The closest setup paths meet timing, and more margin on them would take
 pipelining in the RTL rather than more repair, which the freeze admits only

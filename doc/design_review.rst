@@ -370,8 +370,8 @@ flow's cell Liberty, as sign-off reads it. What was run:
      - minor
      - accepted. The split stops on the flop count alone, with no test of
        clock region or cluster diameter, and the routed core meets the skew
-       limit of 0.7 ns with 0.621 ns at the slow corner (run
-       ``release_try5``)
+       limit of 0.7 ns with 0.366 ns at the slow corner (run
+       ``release_1_1``)
      - ``make check-clock-tree`` on the routed core
    * - R3-7
      - a chain step from an ungated always-on flop to a flop behind an
