@@ -27,8 +27,11 @@ Icarus (`make check-mbist-final`), so that `make signoff` ended with an
 error. The check itself was at fault: it ran the kit's flops with no delay,
 and behind the longer always-on clock tree RB0 and RB1 took inputs of the
 next cycle. With the Q delay that the scan check already used, it passes on
-the same build (run `recheck_mbist`). The table gives the figures of
-`release_1_1`. The release bars (`make release-runs`) were not applied to
+the same build (run `recheck_mbist`). Both levels are therefore signed
+off by the sign-off command, and every own check passes on that build, but
+no single `make signoff` has yet passed end to end; the next clean run of
+the main line runs the corrected check inside it. The table gives the
+figures of `release_1_1`. The release bars (`make release-runs`) were not applied to
 this build. Commits after 136326d change the testbench, the documents and
 the self-test check, not the layout's inputs.
 
