@@ -56,7 +56,7 @@ the self-test check, not the layout's inputs.
 | flat timing across the hierarchy | every mode, slow and fast | passes in every mode: setup +0.337 ns at the slow corner, hold +0.052 ns at the fast corner | `make check-flat-timing` on `release_1_1` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for 50 um | passes on the chip GDS (closest pair 5.000 um apart over 1003.4 um) | `make chip_check_tm2` on `release_1_1` |
 
-CI on a clean clone (`.ci/run`) passed at commit aa12387 in 23 minutes, beside testbench runs.
+CI on a clean clone (`.ci/run`) passed at commit cd2a26c in 16 minutes (chip mutants 26 of 30 and 18 of 20 caught).
 
 ## Layout of the repository
 
