@@ -6,7 +6,7 @@ BUILD    := $(PROJECT)/build/gopak_core
 RESULTS  := $(BUILD)/results/ihp-sg13g2/gopak_core/base
 THREADS  ?= 8
 # The back end's results repeat exactly only at a fixed thread count
-ROUTE_THREADS ?= 10
+ROUTE_THREADS ?= 12
 
 ORFS = nice -n 10 $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(BUILD) \
@@ -170,7 +170,7 @@ signoff-runs:
 	status=0; \
 	signoff run $(PROJECT)/signoff/gopak_core.toml -j $(SIGNOFF_THREADS) --record || status=1; \
 	signoff run $(PROJECT)/signoff/gopak_chip.toml -j $(CHIP_SIGNOFF_THREADS) --record || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k -j3 --output-sync=target own-checks || status=1; \
 	exit $$status
 
 # The release bars on the same build, once the record from make signoff is

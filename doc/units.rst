@@ -121,8 +121,8 @@ Units
        ``feature[7:0]``, ``frame_done``
    * - ``feature_window``
      - in ``feature_valid``, ``feature_band[4:0]``, ``feature[7:0]``,
-       ``frame_done``, ``newest_slot[6:0]``, ``privacy`` (drops a frame
-       not yet being written), ``seq_busy``, ``f_rd_en``,
+       ``frame_done``, ``newest_slot[6:0]``, ``frame_block`` (drops a
+       frame not yet being written), ``seq_busy``, ``f_rd_en``,
        ``f_rd_addr[8:0]``; out ``f_rd_data[63:0]`` (two cycles after
        ``f_rd_en``, held), ``frame_written`` (pulse, slot = newest + 1),
        ``frame_dropped`` (pulse), ``busy``, ``init_busy``
@@ -158,8 +158,10 @@ Units
        (pulse), ``hb_we``, ``hb_addr[23:0]``, ``hb_wdata[7:0]``
    * - ``csr``
      - the host bus from ``spi_target``, a host port to each memory owner,
-       the registers, counters and job requests, ``wake``, and the branch
-       enables ``array_en``, ``window_en``, ``verifier_en``
+       the registers, counters and job requests, ``wake``, the branch
+       enables ``array_en``, ``window_en``, ``verifier_en``, and
+       ``frame_block``, high while privacy is on and after it until the
+       filterbank's restart has finished
    * - ``mbist``
      - in ``mbist_en``, ``bist_fail`` from each wrapper; out the self-test
        bus, ``mbist_done``, ``mbist_fail``, ``mbist_status[9:0]``

@@ -183,7 +183,12 @@ Test plan
        160th sample, with ``DET_FRAMES`` at 1 and a detector that triggers
        on every run, leaves ``FRAMES``, ``DET_RUNS``, ``TRIGGERS`` and the
        next F slot unchanged, and at 2,720 ns the frame may be counted but
-       runs no detector. A frame held by a verifier run and caught by
+       runs no detector. Six pulses of ``gpio_in`` that rise 200 to
+       1,000 ns after that edge and fall 100 to 1,000 ns later, while the
+       filterbank still works on the 160th sample, leave the valid count at
+       zero, ``DET_RUNS``, ``TRIGGERS`` and the next F slot unchanged,
+       although the frame reaches the feature window after privacy has
+       ended. A frame held by a verifier run and caught by
        privacy is not counted when the run ends, and no detector run,
        trigger or verification follows with ``CTRL.verify`` set. A frame
        held by one ``run_verifier`` job is written when it ends and its
@@ -399,3 +404,11 @@ faulty. The root clock gates follow the pin two cycles before the self-test
 sees it, so the gated memories miss the last write of the cut march. The
 interface therefore requires ``mbist_en`` to stay high until
 ``mbist_done`` rises; the bench does not drive such a pulse.
+
+The bench does not reach one case of the privacy rule. A frame write that
+is under way when privacy begins and ends only after ``gpio_in`` has
+fallen, before the filterbank's restart has finished, is left out of the
+restarted valid count. That needs a write held by sequencer reads for
+longer than the whole privacy pulse, which no run of this bench arranges,
+so the gate on the count (``frame_counts`` in ``csr``) has no test of its
+own.

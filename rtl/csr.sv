@@ -45,7 +45,7 @@ module csr #(
   input  logic        sample_pending,
   input  logic        sample_overrun,
   output logic        listen,
-  output logic        privacy,
+  output logic        frame_block,
   output logic        restart_req,
   input  logic        restart_ack,
   input  logic        filterbank_busy,
@@ -173,9 +173,12 @@ module csr #(
   logic        verifier_running;
 
   // privacy
+  logic privacy;
   logic privacy_last;
   logic privacy_start;
   logic privacy_end;
+  logic privacy_after;
+  logic frame_counts;
 
   // register writes
   logic [5:0] register_word;
@@ -322,6 +325,21 @@ module csr #(
   assign listen = ctrl[0] & ~privacy;
   assign record = ctrl[3] & ~privacy;
 
+  // Until the filterbank has finished the restart that the end of privacy
+  // requests, a frame that reaches the window was begun before privacy: the
+  // window drops it, and a frame write that ends then is not counted.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      privacy_after <= 1'b0;
+    end else if (privacy_end) begin
+      privacy_after <= 1'b1;
+    end else if (restart_ack) begin
+      privacy_after <= 1'b0;
+    end
+  end
+
+  assign frame_block = privacy | privacy_last | privacy_after;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restart_req <= 1'b0;
@@ -345,6 +363,7 @@ module csr #(
   end
 
   // frame count and newest slot
+  assign frame_counts = frame_written & ~privacy_after;
   assign frames_valid_increment = (frames_valid >= 8'd128) ? 8'd128 : frames_valid + 8'd1;
 
   always_comb begin
@@ -353,8 +372,8 @@ module csr #(
     end else if (frames_write && byte_select[0]) begin
       frames_valid_next = hb_wdata;
     end else if (frame_dropped) begin
-      frames_valid_next = {7'd0, frame_written};
-    end else if (frame_written) begin
+      frames_valid_next = {7'd0, frame_counts};
+    end else if (frame_counts) begin
       frames_valid_next = frames_valid_increment;
     end else begin
       frames_valid_next = frames_valid;
@@ -376,11 +395,12 @@ module csr #(
   end
 
   // job requests
-  // A write that was under way when privacy began still counts its frame,
-  // but no frame requests the detector while privacy is on. A detector
-  // request still waiting when privacy begins is withdrawn, and a trigger
-  // from a run that ends during privacy starts no verification.
-  assign detect_after_frame = frame_written & ~privacy & ctrl[1] & (frames_valid_next >= det_frames);
+  // A write that was under way when privacy began still finishes, but no
+  // frame requests the detector from then until the filterbank's restart
+  // has finished. A detector request still waiting when privacy begins is
+  // withdrawn, and a trigger from a run that ends during privacy starts no
+  // verification.
+  assign detect_after_frame = frame_written & ~frame_block & ctrl[1] & (frames_valid_next >= det_frames);
   assign trigger_start = trigger & ctrl[2] & ~privacy & ~ver_req & ~verifier_running;
   assign job_end = job_done | job_error;
 

@@ -3,7 +3,8 @@
 // written as four words to slot newest + 1 once the sequencer is idle. The
 // sequencer's reads go straight to the macro and win the port, so our own
 // clear and frame writes are issued again when a read displaces them.
-// While privacy is on, a frame that has not started its write is dropped.
+// While frame_block is high (privacy, and after it until the filterbank has
+// restarted), a frame that has not started its write is dropped.
 module feature_window (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,7 +14,7 @@ module feature_window (
   input  logic [7:0]  feature,
   input  logic        frame_done,
   input  logic [6:0]  newest_slot,
-  input  logic        privacy,
+  input  logic        frame_block,
   input  logic        seq_busy,
   input  logic        f_rd_en,
   input  logic [8:0]  f_rd_addr,
@@ -96,7 +97,7 @@ module feature_window (
 
   // A frame that completes during a frame write waits for the write to end,
   // because the hold buffer is still being read.
-  assign copy_go = (frame_done | copy_wait) & ~writing & ~privacy;
+  assign copy_go = (frame_done | copy_wait) & ~writing & ~frame_block;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -104,7 +105,7 @@ module feature_window (
       copy_wait <= 1'b0;
       frame_dropped <= 1'b0;
     end else begin
-      copy_wait <= (frame_done | copy_wait) & writing & ~privacy;
+      copy_wait <= (frame_done | copy_wait) & writing & ~frame_block;
       frame_dropped <= copy_go & held;
       if (copy_go) begin
         hold <= gather;
@@ -120,7 +121,7 @@ module feature_window (
   assign clear_issue = init_busy & ~clear_addr[9];
 
   // frame write
-  assign write_start = held & ~privacy & ~writing & ~seq_busy & ~init_busy & ~host_active & ~frame_written & ~frame_done & ~copy_wait;
+  assign write_start = held & ~frame_block & ~writing & ~seq_busy & ~init_busy & ~host_active & ~frame_written & ~frame_done & ~copy_wait;
   assign write_issue = writing & ~write_word[2];
   assign write_finish = writing & write_word[2] & op_free;
 
@@ -158,7 +159,7 @@ module feature_window (
 
       if (copy_go) begin
         held <= 1'b1;
-      end else if (write_finish | (privacy & ~writing)) begin
+      end else if (write_finish | (frame_block & ~writing)) begin
         held <= 1'b0;
       end
     end

@@ -43,7 +43,7 @@ module gopak_core #(
 
   // filterbank and features
   logic        listen;
-  logic        privacy;
+  logic        frame_block;
   logic        restart_req;
   logic        restart_ack;
   logic        energy_valid;
@@ -302,7 +302,7 @@ module gopak_core #(
     .feature       (feature),
     .frame_done    (frame_done),
     .newest_slot   (newest_slot),
-    .privacy       (privacy),
+    .frame_block   (frame_block),
     .seq_busy      (seq_busy),
     .f_rd_en       (f_rd_en),
     .f_rd_addr     (f_rd_addr),
@@ -514,7 +514,7 @@ module gopak_core #(
     .sample_pending       (sample_pending),
     .sample_overrun       (sample_overrun),
     .listen               (listen),
-    .privacy              (privacy),
+    .frame_block          (frame_block),
     .restart_req          (restart_req),
     .restart_ack          (restart_ack),
     .filterbank_busy      (filterbank_busy),

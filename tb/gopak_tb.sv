@@ -2506,6 +2506,7 @@ module gopak_tb;
     logic [31:0] pointer;
     logic [31:0] value;
     real         delays [0:5];
+    real         pulses [0:5][0:1];
     int          first;
     int          slot;
     int          valid;
@@ -2570,6 +2571,27 @@ module gopak_tb;
       reg_expect(REG_FRAMES, {17'd0, 7'(slot), 8'd0}, {what, ": FRAMES after privacy"});
       reg_expect(REG_REWIND_VALID, 32'd0, {what, ": REWIND_VALID after privacy"});
       valid = 0;
+    end
+    // Privacy pulses inside a frame's last sample: gpio_in rises 200 to
+    // 1,000 ns after the I2S edge of the 160th sample and falls 100 to
+    // 1,000 ns later, while the filterbank still works on that sample. The
+    // frame reaches the feature window after privacy has ended and must
+    // still be dropped: the count stays at zero and no detector runs.
+    pulses = '{'{200.0, 100.0}, '{350.0, 1000.0}, '{500.0, 250.0}, '{650.0, 700.0}, '{800.0, 150.0},
+               '{1000.0, 500.0}};
+    foreach (pulses[i]) begin
+      what = $sformatf("privacy pulse of %0.0f ns, %0.0f ns after the 160th sample", pulses[i][1], pulses[i][0]);
+      privacy_at_frame_end(pulses[i][0]);
+      #(pulses[i][1]);
+      @(negedge clk);
+      gpio_in = 1'b0;
+      #(30000.0);
+      status_read(status);
+      expect_equal({what, ": STATUS"}, status & (ST_PRIVACY | ST_BUSY), 32'h0);
+      reg_expect(REG_FRAMES, {17'd0, 7'(slot), 8'd0}, {what, ": FRAMES"});
+      reg_expect(REG_DET_RUNS, 32'd1, {what, ": DET_RUNS"});
+      reg_expect(REG_TRIGGERS, 32'd1, {what, ": TRIGGERS"});
+      check_slot_cleared(slot + 1, what);
     end
     slot++;
     privacy_counted_frame(slot, 2, "first frame after privacy");

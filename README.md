@@ -32,8 +32,14 @@ off by the sign-off command, and every own check passes on that build, but
 no single `make signoff` has yet passed end to end; the next clean run of
 the main line runs the corrected check inside it. The table gives the
 figures of `release_1_1`. The release bars (`make release-runs`) were not applied to
-this build. Commits after 136326d change the testbench, the documents and
-the self-test check, not the layout's inputs.
+this build.
+
+The RTL of the main line has changed since release 1.1: a frame that is
+still in the filterbank when privacy begins is now dropped even when it
+reaches the feature window after privacy has ended (interface, Resets and
+privacy), and the bench checks it at both lane counts. Release 1.1's layout
+predates that change, and no layout of the current RTL has been signed off
+yet.
 
 | target | requirement | measured | run |
 |---|---|---|---|
