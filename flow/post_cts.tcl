@@ -7,6 +7,9 @@ set ::clock_tree_built 1
 source $::env(GOPAK_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 report_worst_slack -max
 report_worst_slack -min
 
