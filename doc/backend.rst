@@ -89,6 +89,22 @@ route on Metal4 and Metal5, whose resistance is a quarter of Metal2's, and
 the tree is built with their wire model so that it stays balanced once
 routed.
 
+The builder does not balance every branch. In run ``release_1_2`` no window
+sink lay in the root gates' region, the window gate's root net drove only
+trunk buffers, and the builder put no delay buffer below that gate (skew
+0.890 ns after routing). ``flow/clock_balance.tcl`` therefore runs first in
+``flow/post_cts.tcl``: it walks every net below the root gates from the top,
+through buffers and clock gates, and where a load's subtree ends more than
+0.3 ns before the latest subtree on the same net, it puts a chain of
+``sg13g2_buf_2`` in front of that load until the gap is under 0.1 ns, at
+the slow corner on placement estimates. A tree that the builder balanced
+lies within 0.3 ns and is left alone; the SPI clock mux and the builder's
+dummy loads take no part. On the placement of ``release_1_2`` it put five
+buffers ahead of the channel trunk and five ahead of the F and FB macro
+subtree, and the window branch's spread on placement estimates fell from
+1.000 to 0.366 ns (run ``cts_balance``). No routed layout has this step
+yet.
+
 Insertion budget
 ~~~~~~~~~~~~~~~~
 
@@ -280,11 +296,10 @@ session as the slow view.
 Results
 ~~~~~~~
 
-The figures are those of the clean run of commit 136326d (run
-``release_1_1``, run record "Release 1.1: one clean make signoff of the main
-line"), timed by sign-off (run ``gopak_core``, SIGNOFF PASS) and measured by
-the own scripts on the same database. The route stage ended clean after
-four rounds.
+The figures are those of the run of commit 99c8c8d (run ``release_1_2``,
+run record "Release 1.2: one make signoff of the privacy fix"), timed by
+sign-off (run ``gopak_core``, SIGNOFF PASS) and measured by the own scripts
+on the same database. The route stage ended clean after three rounds.
 
 .. list-table:: Routed core
    :header-rows: 1
@@ -293,41 +308,46 @@ four rounds.
      - value
      - target
    * - setup slack, slow corner (sign-off)
-     - +0.280 ns
+     - +0.243 ns
      - at least 0
    * - hold slack, fast corner (sign-off)
-     - +0.052 ns
+     - +0.055 ns
      - at least 0
    * - Liberty slew, capacitance, fanout (sign-off)
      - every pin within its limits
      - within limits
    * - clock insertion from the pad, slow / fast
-     - 2.978 / 1.391 ns
+     - 2.997 / 1.427 ns
      - 3.5 ns
    * - clock skew, slow / fast
-     - 0.366 / 0.146 ns
+     - **0.890** / 0.423 ns
      - 0.7 ns
    * - router violations
      - 0
      - 0
    * - spare cells
-     - 663 in 51 clusters, 1.17% of the instances
+     - 689 in 53 clusters, 1.22% of the instances
      - 1%
    * - farthest row point from a spare cell
-     - 228.5 um
+     - 221.8 um
      - 250 um
    * - decap share of the filler area
      - 55.2%
      - 50%
    * - standard-cell area, utilization (sign-off)
-     - 901,526 um2, 53.8%
+     - 896,288 um2, 53.7%
      -
 
-The skew passes with 334 ps to spare at the slow corner. The array branch
-spreads from 2.281 to 2.559 ns and the window branch ends latest
-(``u_feature_window.frame_dropped`` at 2.648 ns in the core). Before the
-trunk column the trunks detoured round the crowded column channel, and the
-skew was 0.621 ns (run ``release_try5``).
+The skew misses its limit at the slow corner. The always-on, array and
+verifier branches spread by 0.18 to 0.24 ns each and end between 2.50 and
+2.53 ns, but the window branch runs from 1.776 to 2.667 ns. Its earliest
+sinks are ten flops of the feature window in the column channel and the F
+and FB macros. On this placement no window sink lay in the root gates' own
+clock region, so the window gate's root net drove only the two trunk
+buffers of ``flow/cts.tcl``, and the tree builder put no delay buffer
+anywhere in that branch, while it balanced the other three as before. In
+run ``release_1_1`` the same branch had a region buffer beside the gates
+and four delay buffers, and the skew was 0.366 ns.
 
 The closest setup paths meet timing, and more margin on them would take
 pipelining in the RTL rather than more repair, which the freeze admits only

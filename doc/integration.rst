@@ -310,7 +310,7 @@ their clock mux and the resets straight from ``rst_n``, and ``scan_en`` opens
 the root clock gates and the clock gates that synthesis adds on the always-on
 branch. The chains run from ``scan_in[i]`` to ``scan_out[i]``: 8 chains of
 724 flops, 5,792 scan flops in all with 4 lockup latches (run
-``release_1_1``, ``make check-scan-final``). A tester:
+``release_1_2``, ``make check-scan-final``). A tester:
 
 #. sets ``test_mode`` to 1, ``mbist_en`` to 0, ``rst_n`` to 1 and ``spi_sck``
    to 0, and runs ``clk`` at 40 ns;
@@ -323,7 +323,7 @@ branch. The chains run from ``scan_in[i]`` to ``scan_out[i]``: 8 chains of
 
 The project writes no test patterns. What has been shown is a shift through
 every chain of the final netlist, in which each ``scan_out`` repeats its
-``scan_in`` after exactly 724 cycles (run ``release_1_1``,
+``scan_in`` after exactly 724 cycles (run ``release_1_2``,
 ``make check-scan-final``).
 
 Self-test
@@ -345,8 +345,8 @@ tester:
 ``mbist_done`` and ``mbist_fail`` are levels held until ``mbist_en`` falls,
 and are timed to reach the pins within two ``clk`` cycles, so they are read as
 levels. SPI stays usable in this mode. The self-test also passes on both final
-netlists and reports exactly the macros given a stuck bit (build of
-``release_1_1``, run ``recheck_mbist``, ``make check-mbist-final``).
+netlists and reports exactly the macros given a stuck bit (run
+``release_1_2``, ``make check-mbist-final``).
 
 Power and supply drop
 ---------------------
@@ -364,20 +364,20 @@ analysed.
      - figure
      - run
    * - verifying, core
-     - 55.52 mW on ``VDD`` (about 46 mA)
-     - sign-off run ``gopak_core`` on ``release_1_1``
+     - 54.89 mW on ``VDD`` (about 46 mA)
+     - sign-off run ``gopak_core`` on ``release_1_2``
    * - verifying, chip
-     - 55.54 mW
-     - sign-off run ``gopak_chip`` on ``release_1_1``
+     - 54.90 mW
+     - sign-off run ``gopak_chip`` on ``release_1_2``
    * - verifying, standard cells
-     - 45.13 mW
-     - ``make check-power-ratio`` on ``release_1_1``, extraction of
+     - 44.49 mW
+     - ``make check-power-ratio`` on ``release_1_2``, extraction of
        ``gopak_core``
    * - listening between detector runs
-     - 4.34 mW in standard cells (about 3.6 mA)
+     - 4.43 mW in standard cells (about 3.7 mA)
      - as above
    * - listening against verifying
-     - 9.62% of standard-cell power, against at most 15%
+     - 9.97% of standard-cell power, against at most 15%
      - as above
 
 The supply drop is static, with ideal supplies at the pads, so package and
@@ -392,24 +392,24 @@ current is left out.
      - ``VDD`` / ``VSS``
      - run
    * - core, from its supply pins
-     - 0.119% / 0.096% (1.43 mV)
-     - sign-off run ``gopak_core`` on ``release_1_1``
+     - 0.108% / 0.119% (1.43 mV)
+     - sign-off run ``gopak_core`` on ``release_1_2``
    * - chip, pads to the core's pins
-     - 0.220% / 0.391%
-     - sign-off run ``gopak_chip`` on ``release_1_1``
+     - 0.220% / 0.386%
+     - sign-off run ``gopak_chip`` on ``release_1_2``
    * - both levels at 1.25 times the load
-     - 0.424% / 0.608%, against 2%
+     - 0.410% / 0.631%, against 2%
      - ``make check-ir-sum`` on ``gopak_core`` and ``gopak_chip``
 
 Open items
 ----------
 
-The figures above come from the clean run ``release_1_1`` of commit
-136326d (run record "Release 1.1: one clean make signoff of the main
-line"), on whose build both levels ended ``SIGNOFF PASS`` and every own
-check passes. That run's ``make signoff`` itself ended with an error in
-the self-test check, which ran the kit's flops without delay; the
-corrected check passes on the same build.
+The figures above come from run ``release_1_2`` of commit 99c8c8d (run
+record "Release 1.2: one make signoff of the privacy fix"), on whose build
+both levels ended ``SIGNOFF PASS``. That run's ``make signoff`` ended with
+an error: the core's clock skew from the ``clk`` pad is 0.890 ns at the slow
+corner, over the 0.7 ns of the requirements. Sign-off times the tree as
+built, so the timing figures include that skew.
 
 The race between the release of ``rst_n`` and the first SCK
 edge of a frame is tested only in simulation without delays (bench run

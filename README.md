@@ -12,57 +12,56 @@ ring of 52 pads.
 
 ![routed chip](runs/gopak_chip_route.png)
 
-The picture shows the routed chip of run `release_1_1` (pads, core ring,
+The picture shows the routed chip of run `release_1_2` (pads, core ring,
 TopMetal2 straps and the partition), written by `make chip_image`.
 
 ## Status
 
-Release 1.1 is commit 136326d. One `make signoff` of that commit, on a
-clean clone with an empty `build/` (run `release_1_1`, run record "Release
-1.1: one clean make signoff of the main line"), built both levels to GDS
-and gave `SIGNOFF PASS gopak_core` (29 checks) and `SIGNOFF PASS
-gopak_chip` (30 checks), recorded in `runs/signoff.csv`. Every own check
-passed in that run except the self-test check on the routed netlists in
-Icarus (`make check-mbist-final`), so that `make signoff` ended with an
-error. The check itself was at fault: it ran the kit's flops with no delay,
-and behind the longer always-on clock tree RB0 and RB1 took inputs of the
-next cycle. With the Q delay that the scan check already used, it passes on
-the same build (run `recheck_mbist`). Both levels are therefore signed
-off by the sign-off command, and every own check passes on that build, but
-no single `make signoff` has yet passed end to end; the next clean run of
-the main line runs the corrected check inside it. The table gives the
-figures of `release_1_1`. The release bars (`make release-runs`) were not applied to
-this build.
+Release 1.2 is commit 99c8c8d. One `make signoff` of that commit, on a
+clean clone with an empty `build/` (run `release_1_2`, run record "Release
+1.2: one make signoff of the privacy fix"), built both levels to GDS and
+gave `SIGNOFF PASS gopak_core` (29 checks) and `SIGNOFF PASS gopak_chip`
+(30 checks), recorded in `runs/signoff.csv`. It ran the corrected
+self-test check inside it, which passed. One own check failed, so that
+`make signoff` ended with an error and has still not passed end to end:
+**the clock skew from the `clk` pad is 0.890 ns at the slow corner,
+against the requirement's 0.7 ns**. The miss lies in the window branch
+alone, whose tree got no delay buffer on this placement (run record,
+section "Own checks"); sign-off times the tree as built, so the slack
+figures include it. Every other own check passed, and `make handoff`
+gathered the hand-off from that build (3,401 files). The release bars
+(`make release-runs`) were not applied to it. The table gives the figures
+of `release_1_2`.
 
-The RTL of the main line has changed since release 1.1: a frame that is
-still in the filterbank when privacy begins is now dropped even when it
-reaches the feature window after privacy has ended (interface, Resets and
-privacy), and the bench checks it at both lane counts. Release 1.1's layout
-predates that change, and no layout of the current RTL has been signed off
-yet.
+The flow has changed since release 1.2 to mend that skew: after the tree,
+`flow/clock_balance.tcl` puts buffer chains ahead of any subtree that ends
+more than 0.3 ns before the latest one on the same net (back-end notes,
+Clock tree). It has been run only through the clock-tree stage, on the
+placement of `release_1_2`, where it balanced the window branch (run
+`cts_balance`); no routed layout and no sign-off run has it yet.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.3 ns uncertainty | 10 ns, slack >= 0 | setup +0.280 ns (slow corner, `shift`; +0.337 ns in `func`), hold +0.052 ns (fast corner) over 58,996 endpoints in every mode | `gopak_core` in `runs/signoff.csv` |
+| core clock, slow corner, 5% OCV, 0.3 ns uncertainty | 10 ns, slack >= 0 | setup +0.243 ns (slow corner, `func` and `mbist`; +0.273 ns in `shift`), hold +0.055 ns (fast corner) over 58,996 endpoints in every mode | `gopak_core` in `runs/signoff.csv` |
 | Liberty slew, capacitance, fanout | within limits | every pin within its limits at every corner (28 of 28 items at each level) | `gopak_core`, `gopak_chip` |
 | size at first synthesis | about 31,000 cells, LANES 8 or 16 nearest | 47,535 logic cells at 8 lanes, 54,332 at 16, so LANES = 8 | `first_synthesis` |
 | verification time | at most 1.6 M cycles at 16 lanes | 141,826 cycles at 8 lanes (70,913 scaled to 16) | `gopak_core` (`test=workload`) |
 | dense lane occupancy | at least 15/16 (93.75%) | 99.441% | `gopak_core` (`test=workload`) |
-| utilization, square core | 52% | 53.80% routed; rows 2354.88 x 2354.94 um in a 2377.62 um square | `make check-floorplan-final` on `release_1_1` |
-| scan | 8 chains at 25 MHz, shift through every chain of the final netlist | 8 chains of 724 flops (5,792 of 5,792 scan flops), 4 lockup latches; shift simulation passes through every chain of the routed netlist (1,512 cycles at 40 ns) | `make check-scan-final` on `release_1_1` |
-| testbench, coverage, mutants | self-checking; 90% of lines and branches | 11 runs pass on RTL and on the synthesized and routed netlists from four starts (gatesim 22 of 22); 98.26% of lines, 97.44% of branches; mutants 27 of 30 and 19 of 20 caught in the core's draw, 26 of 30 and 17 of 20 in the chip's | `gopak_core`, `gopak_chip` |
-| clock insertion, skew | 3.5 ns, 0.7 ns, flat from the `clk` pad | 2.978 ns and 0.366 ns at the slow corner, 1.391 ns and 0.146 ns at the fast corner | `make check-clock-tree` on `release_1_1` |
-| SPI budgets, port timing | MOSI/CS 16 ns in, MISO 20 ns out | met at the chip in every mode and corner (setup +0.824 ns, hold +0.460 ns over all chip paths); `shift` is timed through the core's shift views at the chip's own shift corners; MISO slack 12.92 ns at the slow corner with the pad at 9.75 pF | `gopak_chip`; `h3_timing` (`runs/pad_loads.rst`) |
-| listening / verifying power | at most 15% | 9.62% on the routed netlist, 4.34 of 45.13 mW of standard-cell power | `make check-power-ratio` on `release_1_1` |
-| IR drop at 1.25x verification load | 2% per rail, both levels summed | 1.25 x (0.119 + 0.220) = 0.424% on VDD, 1.25 x (0.096 + 0.391) = 0.608% on VSS, at 55.52 mW | `make check-ir-sum` on `gopak_core`, `gopak_chip` of `release_1_1` |
-| spare cells, decap | 1% within 250 um; half the filler area | 1.17% in 51 clusters, farthest row point 228.5 um; decap 55.2% of the filler area | `make check-cells` on `release_1_1` |
+| utilization, square core | 52% | 53.72% routed; rows 2354.88 x 2354.94 um in a 2377.62 um square | `make check-floorplan-final` on `release_1_2` |
+| scan | 8 chains at 25 MHz, shift through every chain of the final netlist | 8 chains of 724 flops (5,792 of 5,792 scan flops), 4 lockup latches; shift simulation passes through every chain of the routed netlist (1,512 cycles at 40 ns) | `make check-scan-final` on `release_1_2` |
+| testbench, coverage, mutants | self-checking; 90% of lines and branches | 11 runs pass on RTL and on the synthesized and routed netlists from four starts (gatesim 22 of 22); 98.27% of lines, 97.45% of branches; mutants 26 of 30 and 18 of 20 caught in the core's draw and in the chip's | `gopak_core`, `gopak_chip` |
+| clock insertion, skew | 3.5 ns, 0.7 ns, flat from the `clk` pad | **skew missed**: 2.997 ns and 0.890 ns at the slow corner (window branch 1.776 to 2.667 ns), 1.427 ns and 0.423 ns at the fast corner | `make check-clock-tree` on `release_1_2` |
+| SPI budgets, port timing | MOSI/CS 16 ns in, MISO 20 ns out | met at the chip in every mode and corner (setup +0.842 ns, hold +0.470 ns over all chip paths); `shift` is timed through the core's shift views at the chip's own shift corners; MISO slack 12.92 ns at the slow corner with the pad at 9.75 pF | `gopak_chip`; `h3_timing` (`runs/pad_loads.rst`) |
+| listening / verifying power | at most 15% | 9.97% on the routed netlist, 4.43 of 44.49 mW of standard-cell power | `make check-power-ratio` on `release_1_2` |
+| IR drop at 1.25x verification load | 2% per rail, both levels summed | 1.25 x (0.108 + 0.220) = 0.410% on VDD, 1.25 x (0.119 + 0.386) = 0.631% on VSS, at 54.89 mW | `make check-ir-sum` on `gopak_core`, `gopak_chip` of `release_1_2` |
+| spare cells, decap | 1% within 250 um; half the filler area | 1.22% in 53 clusters, farthest row point 221.8 um; decap 55.2% of the filler area | `make check-cells` on `release_1_2` |
 | DRC, LVS | clean, no waiver | core: 0 DRC markers, LVS 12 of 12; chip: 0 DRC markers, LVS 26 of 26 | `gopak_core`, `gopak_chip` |
-| MBIST | all ten SRAMs, fails on a faulted memory | passes on the kit's models and with a stuck bit in each SRAM size, each reported on exactly its macros (with flop outputs delayed 0.1 ns; without, RB0 and RB1 failed in `release_1_1`) | `make check-mbist-final` on `release_1_1` (run `recheck_mbist`) |
-| no control output unknown after reset | four-state simulation | passes on the final netlists of both levels | `make check-xprop-final` on `release_1_1` |
-| flat timing across the hierarchy | every mode, slow and fast | passes in every mode: setup +0.337 ns at the slow corner, hold +0.052 ns at the fast corner | `make check-flat-timing` on `release_1_1` |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide for 50 um | passes on the chip GDS (closest pair 5.000 um apart over 1003.4 um) | `make chip_check_tm2` on `release_1_1` |
+| MBIST | all ten SRAMs, fails on a faulted memory | passes on the kit's models and with a stuck bit in each SRAM size, each reported on exactly its macros | `make check-mbist-final` on `release_1_2` |
+| no control output unknown after reset | four-state simulation | passes on the final netlists of both levels | `make check-xprop-final` on `release_1_2` |
+| flat timing across the hierarchy | every mode, slow and fast | passes in every mode: setup +0.243 ns at the slow corner, hold +0.055 ns at the fast corner | `make check-flat-timing` on `release_1_2` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide for 50 um | passes on the chip GDS (closest pair 5.000 um apart over 1005.4 um) | `make chip_check_tm2` on `release_1_2` |
 
-CI on a clean clone (`.ci/run`) passed at commit cd2a26c in 16 minutes (chip mutants 26 of 30 and 18 of 20 caught).
+CI on a clean clone (`.ci/run`) passed at commit 99c8c8d in 20 minutes (chip mutants 26 of 30 and 18 of 20 caught).
 
 ## Layout of the repository
 
@@ -100,8 +99,8 @@ the core flow through detailed placement with its floorplan check, the chip's
 synthesis, and the early sign-off of both levels.
 
 Release (every level from the committed files to GDS, both sign-off runs
-recorded in `runs/signoff.csv`, then the project's own checks; about five
-hours here), then, with that record committed, both levels with the release
+recorded in `runs/signoff.csv`, then the project's own checks; five hours
+and twenty minutes in run `release_1_2`), then, with that record committed, both levels with the release
 bars on the same build (about two hours), and the hand-off:
 
     make signoff
