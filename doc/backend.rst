@@ -102,8 +102,10 @@ lies within 0.3 ns and is left alone; the SPI clock mux and the builder's
 dummy loads take no part. On the placement of ``release_1_2`` it put five
 buffers ahead of the channel trunk and five ahead of the F and FB macro
 subtree, and the window branch's spread on placement estimates fell from
-1.000 to 0.366 ns (run ``cts_balance``). No routed layout has this step
-yet.
+1.000 to 0.366 ns (run ``cts_balance``). After global routing, on its
+parasitics, the skew over all sinks was 0.281 ns at the slow corner,
+against 0.708 ns for the tree as built in ``release_1_2`` read the same way
+(run ``grt_balance``). No detailed-routed layout has this step yet.
 
 Insertion budget
 ~~~~~~~~~~~~~~~~

@@ -275,8 +275,27 @@ On placement estimates at the slow corner the window branch then runs
 from 2.858 to 3.224 ns instead of 2.261 to 3.261 ns, and the skew over all
 sinks falls from 1.000 to 0.643 ns. These estimates read insertion 0.6 ns
 longer than the routed tree does (3.592 ns here against 2.997 ns routed),
-so they show the change, not the routed figure. The step has not been
-through routing or sign-off.
+so they show the change, not the routed figure.
+
+Global routing of that tree (run ``grt_balance``, no overflow) was then
+measured with global-route parasitics, as was this build's own global
+route:
+
+.. list-table:: Clock skew from the pad on global-route parasitics
+   :header-rows: 1
+
+   * - tree
+     - window branch, slow (ns)
+     - skew, slow / fast (ns)
+   * - ``release_1_2`` as built
+     - 1.780 to 2.472
+     - 0.708 / not measured
+   * - with ``flow/clock_balance.tcl``
+     - 2.292 to 2.471
+     - 0.281 / 0.166
+
+The tree as built read 0.708 ns there and 0.890 ns once routed. The step
+has not been through detailed routing or sign-off.
 
 Hand-off and picture
 --------------------

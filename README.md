@@ -36,9 +36,10 @@ of `release_1_2`.
 The flow has changed since release 1.2 to mend that skew: after the tree,
 `flow/clock_balance.tcl` puts buffer chains ahead of any subtree that ends
 more than 0.3 ns before the latest one on the same net (back-end notes,
-Clock tree). It has been run only through the clock-tree stage, on the
-placement of `release_1_2`, where it balanced the window branch (run
-`cts_balance`); no routed layout and no sign-off run has it yet.
+Clock tree). It has been run on the placement of `release_1_2` through
+the clock tree and global route, where the skew on global-route parasitics
+fell from 0.708 to 0.281 ns at the slow corner (runs `cts_balance` and
+`grt_balance`); no detailed-routed layout and no sign-off run has it yet.
 
 | target | requirement | measured | run |
 |---|---|---|---|
