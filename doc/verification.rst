@@ -188,7 +188,9 @@ Test plan
        filterbank still works on the 160th sample, leave the valid count at
        zero, ``DET_RUNS``, ``TRIGGERS`` and the next F slot unchanged,
        although the frame reaches the feature window after privacy has
-       ended. A frame held by a verifier run and caught by
+       ended. A one-cycle pulse as the frame's write begins leaves the
+       frame in F and moves the newest slot, but the restarted count
+       stays at zero and no detector runs. A frame held by a verifier run and caught by
        privacy is not counted when the run ends, and no detector run,
        trigger or verification follows with ``CTRL.verify`` set. A frame
        held by one ``run_verifier`` job is written when it ends and its
@@ -405,10 +407,12 @@ sees it, so the gated memories miss the last write of the cut march. The
 interface therefore requires ``mbist_en`` to stay high until
 ``mbist_done`` rises; the bench does not drive such a pulse.
 
-The bench does not reach one case of the privacy rule. A frame write that
-is under way when privacy begins and ends only after ``gpio_in`` has
-fallen, before the filterbank's restart has finished, is left out of the
-restarted valid count. That needs a write held by sequencer reads for
-longer than the whole privacy pulse, which no run of this bench arranges,
-so the gate on the count (``frame_counts`` in ``csr``) has no test of its
-own.
+The bench reaches the gate on the restarted count (``frame_counts`` in
+``csr``) only through one placement: a one-cycle pulse of ``gpio_in``
+2,698 ns after the 160th sample starts in the first cycle of the frame's
+write, so that the write ends after privacy. That placement rests on the
+filterbank's latency as measured in RTL runs at 8 and 16 lanes (at 2,694 ns
+the frame is dropped, and a write that ends during the pulse is counted and
+then cleared either way). With the gate removed the run fails with
+``FRAMES`` 0x301 for 0x300 at both lane counts; a change of that latency by
+a cycle would leave the case untested without a failure.

@@ -2593,6 +2593,23 @@ module gopak_tb;
       reg_expect(REG_TRIGGERS, 32'd1, {what, ": TRIGGERS"});
       check_slot_cleared(slot + 1, what);
     end
+
+    // A one-cycle pulse of gpio_in 2,698 ns after the 160th sample catches
+    // the frame's write in its first cycle (in RTL runs; at 2,694 ns the
+    // frame is dropped). The write ends after privacy has ended but before
+    // the filterbank's restart has finished: the frame is in F and newest
+    // moves, but the restarted count leaves it out and no detector runs.
+    what = "one-cycle privacy pulse as a frame write begins";
+    privacy_at_frame_end(2698.0);
+    @(negedge clk);
+    gpio_in = 1'b0;
+    #(30000.0);
+    reg_expect(REG_FRAMES, {17'd0, 7'(slot + 1), 8'd0}, {what, ": FRAMES"});
+    reg_expect(REG_DET_RUNS, 32'd1, {what, ": DET_RUNS"});
+    reg_expect(REG_TRIGGERS, 32'd1, {what, ": TRIGGERS"});
+    check_slot_written(slot + 1, what);
+    slot++;
+
     slot++;
     privacy_counted_frame(slot, 2, "first frame after privacy");
     reg_expect(REG_TRIGGERS, 32'd2, "TRIGGERS after the first frame after privacy");
@@ -3831,7 +3848,7 @@ module gopak_tb;
       "rarity": watchdog_ns = 60.0e6;
       "review": watchdog_ns = 30.0e6;
       "privacy": watchdog_ns = 20.0e6;
-      "privacy_frames": watchdog_ns = 25.0e6;
+      "privacy_frames": watchdog_ns = 30.0e6;
       "reset_race": watchdog_ns = 15.0e6;
       default: watchdog_ns = 10.0e6;
     endcase

@@ -40,6 +40,10 @@ Clock tree). It has been run on the placement of `release_1_2` through
 the clock tree and global route, where the skew on global-route parasitics
 fell from 0.708 to 0.281 ns at the slow corner (runs `cts_balance` and
 `grt_balance`); no detailed-routed layout and no sign-off run has it yet.
+The bench has also gained a case since release 1.2 (a one-cycle privacy
+pulse as a frame write begins, verification plan, `test=privacy_frames`);
+it passes on the RTL at both lane counts (run `bench_write_pulse`) and has
+not been run on the release's netlists.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -62,7 +66,7 @@ fell from 0.708 to 0.281 ns at the slow corner (runs `cts_balance` and
 | flat timing across the hierarchy | every mode, slow and fast | passes in every mode: setup +0.243 ns at the slow corner, hold +0.055 ns at the fast corner | `make check-flat-timing` on `release_1_2` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for 50 um | passes on the chip GDS (closest pair 5.000 um apart over 1005.4 um) | `make chip_check_tm2` on `release_1_2` |
 
-CI on a clean clone (`.ci/run`) passed at commit 99c8c8d in 20 minutes (chip mutants 26 of 30 and 18 of 20 caught).
+CI on a clean clone (`.ci/run`) passed at commit 99c8c8d in 20 minutes and at 05adc1c in 25 minutes, beside a global-route run (chip mutants 26 of 30 and 18 of 20 caught in both).
 
 ## Layout of the repository
 
