@@ -552,11 +552,9 @@ count restarts at zero.
 While ``gpio_in`` is high the core records no audio and computes no frames,
 and so runs no detector. A frame that has not begun its write to F when
 ``STATUS.privacy`` rises is dropped without being counted, whether it is
-still in the filterbank or held while the sequencer runs, and also when it
-reaches the feature window only after ``STATUS.privacy`` has fallen. A
-frame write already under way finishes, but requests no detector run, and
-the valid count that restarts when privacy ends does not include it.
-A detector request still waiting when privacy begins is withdrawn, and a
+still in the filterbank or held while the sequencer runs. A frame write
+already under way finishes, but requests no detector run, and the valid
+count that restarts when privacy ends does not include it. A detector request still waiting when privacy begins is withdrawn, and a
 job that is already running finishes, but its trigger starts no
 verification while privacy is on. ``COMMAND.run_detector`` and
 ``COMMAND.run_verifier`` still start jobs during privacy.
