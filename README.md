@@ -66,7 +66,7 @@ not been run on the release's netlists.
 | flat timing across the hierarchy | every mode, slow and fast | passes in every mode: setup +0.243 ns at the slow corner, hold +0.055 ns at the fast corner | `make check-flat-timing` on `release_1_2` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for 50 um | passes on the chip GDS (closest pair 5.000 um apart over 1005.4 um) | `make chip_check_tm2` on `release_1_2` |
 
-CI on a clean clone (`.ci/run`) passed at commit 99c8c8d in 20 minutes and at 05adc1c in 25 minutes, beside a global-route run (chip mutants 26 of 30 and 18 of 20 caught in both).
+CI on a clean clone (`.ci/run`) passed at commit 99c8c8d in 20 minutes, at 05adc1c in 25 minutes beside a global-route run, and at 7aaa1fe (with the new bench case) in 22 minutes; chip mutants 26 of 30 and 18 of 20 were caught in each. Later commits change only documents.
 
 ## Layout of the repository
 
