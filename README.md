@@ -27,7 +27,8 @@ self-test check inside it, which passed. One own check failed, so that
 **the clock skew from the `clk` pad is 0.890 ns at the slow corner,
 against the requirement's 0.7 ns**. The miss lies in the window branch
 alone, whose tree got no delay buffer on this placement (run record,
-section "Own checks"); sign-off times the tree as built, so the slack
+section "Own checks"), and it stands in `signoff/pending` under
+`check-clock-tree`; sign-off times the tree as built, so the slack
 figures include it. Every other own check passed, and `make handoff`
 gathered the hand-off from that build (3,401 files). The release bars
 (`make release-runs`) were not applied to it. The table gives the figures
