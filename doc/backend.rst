@@ -105,7 +105,11 @@ subtree, and the window branch's spread on placement estimates fell from
 1.000 to 0.366 ns (run ``cts_balance``). After global routing, on its
 parasitics, the skew over all sinks was 0.281 ns at the slow corner,
 against 0.708 ns for the tree as built in ``release_1_2`` read the same way
-(run ``grt_balance``). No detailed-routed layout has this step yet.
+(run ``grt_balance``). Routed in run ``release_1_3``, on the route stage's
+extraction at sign-off's scaling, the window branch spreads from 2.361 to
+2.641 ns and the skew over all sinks is 0.351 ns at the slow corner (run
+record "Release 1.3 attempt: one make signoff of the balanced clock
+tree").
 
 Insertion budget
 ~~~~~~~~~~~~~~~~

@@ -37,10 +37,14 @@ of `release_1_2`.
 The flow has changed since release 1.2 to mend that skew: after the tree,
 `flow/clock_balance.tcl` puts buffer chains ahead of any subtree that ends
 more than 0.3 ns before the latest one on the same net (back-end notes,
-Clock tree). It has been run on the placement of `release_1_2` through
-the clock tree and global route, where the skew on global-route parasitics
-fell from 0.708 to 0.281 ns at the slow corner (runs `cts_balance` and
-`grt_balance`); no detailed-routed layout and no sign-off run has it yet.
+Clock tree). One `make signoff` of commit f672f47, which has the step, has
+routed the core with it (run `release_1_3`, run record "Release 1.3
+attempt: one make signoff of the balanced clock tree"): the route stage
+ended clean after five rounds, and on that stage's extraction at sign-off's
+scaling the skew from the pad is 0.351 ns at the slow corner and 0.193 ns
+at the fast one. No sign-off verdict of that run is recorded here (run
+record, section "Where the run stood").
+
 The bench has also gained a case since release 1.2 (a one-cycle privacy
 pulse as a frame write begins, verification plan, `test=privacy_frames`);
 it passes on the RTL at both lane counts (run `bench_write_pulse`) and has
