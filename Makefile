@@ -25,10 +25,16 @@ SRAM_LIBS := $(foreach m,1024x64 512x64 64x64,$(foreach c,slow_1p08V_125C fast_1
 
 # SRAM Liberty with A_DOUT's max_capacitance in the library's own unit (pF).
 # The SRAMs' input slew limit falls from 0.5952 ns at the slow corner to
-# 0.476 ns at typical and 0.38 ns at fast, while a slew shrinks less than
-# that toward the fast corner. The flow repairs slew at the slow corner, so
-# its slow copy holds every such input to the fast corner's 0.38 ns.
-SRAM_SLOW_SLEW = $(if $(findstring slow,$*),-e 's/max_transition\( *\): *"0.5952"/max_transition\1: "0.38"/')
+# 0.476 ns at typical and 0.38 ns at fast. The flow repairs and judges slew
+# at the slow corner only, so its slow copy holds every such input to the
+# slow slew that can still give 0.38 ns at the fast corner. Sign-off's
+# extraction has one resistance and scales the capacitance by 1.12 (slow)
+# and 0.88 (fast); a wire's own slew therefore shrinks by at most
+# 0.88/1.12 = 0.786 from slow to fast, and a driver's slew by more, so
+# 0.46 ns at slow gives at most 0.362 ns at fast and 0.411 ns at typical.
+# On the final core of run release_1_3 the 217 SRAM inputs with 0.25 ns or
+# more at slow had 0.35 to 0.65 times that at fast.
+SRAM_SLOW_SLEW = $(if $(findstring slow,$*),-e 's/max_transition\( *\): *"0.5952"/max_transition\1: "0.46"/')
 $(BUILD)/views/%.lib: $(KIT_LIB)/%.lib $(PROJECT)/Makefile
 	mkdir -p $(dir $@)
 	sed -e 's/max_capacitance  *: *"6.4e-14"/max_capacitance : 0.064/' $(SRAM_SLOW_SLEW) $< > $@
@@ -149,7 +155,7 @@ SIGNOFF_THREADS ?= 8
 # The chip's run reached 45 GB at three cores (DRC of the merged GDS).
 CHIP_SIGNOFF_THREADS ?= 3
 
-.PHONY: ci model_test vectors function early tools signoff signoff-runs release-runs
+.PHONY: ci model_test vectors function early tools signoff signoff-runs signoff-core release-runs
 
 # Tools, kit and Python modules of make signoff, installed where a registry
 # serves them and checked before the first stage
@@ -163,15 +169,28 @@ tools:
 signoff:
 	$(MAKE) tools
 	$(MAKE) core
-	$(MAKE) chip
 	$(MAKE) signoff-runs
 
+# The core's sign-off run (eight cores, its log shown when it ends) goes
+# beside the chip's build and the own checks that read only the final
+# databases. The checks on the core's sign-off run follow it, and the chip's
+# sign-off run goes alone after them, since it reached 45 GB. The checks on
+# both levels' sign-off runs come last.
 signoff-runs:
 	status=0; \
-	signoff run $(PROJECT)/signoff/gopak_core.toml -j $(SIGNOFF_THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory signoff-core > $(PROJECT)/build/signoff_core.log 2>&1 & core=$$!; \
+	$(MAKE) chip || status=1; \
+	$(MAKE) -k -j2 --output-sync=target check-floorplan-final check-scan-final check-cells \
+	  check-xprop-final check-mbist-final || status=1; \
+	wait $$core || status=1; \
+	cat $(PROJECT)/build/signoff_core.log; \
+	$(MAKE) -k -j2 --output-sync=target check-clock-tree check-power-ratio || status=1; \
 	signoff run $(PROJECT)/signoff/gopak_chip.toml -j $(CHIP_SIGNOFF_THREADS) --record || status=1; \
-	$(MAKE) -k -j3 --output-sync=target own-checks || status=1; \
+	$(MAKE) -k -j2 --output-sync=target check-flat-timing check-ir-sum || status=1; \
 	exit $$status
+
+signoff-core:
+	signoff run $(PROJECT)/signoff/gopak_core.toml -j $(SIGNOFF_THREADS) --record
 
 # The release bars on the same build, once the record from make signoff is
 # committed: the sign-off command compares a release run's figures with the

@@ -109,9 +109,9 @@ the core flow through detailed placement with its floorplan check, the chip's
 synthesis, and the early sign-off of both levels.
 
 Release (every level from the committed files to GDS, both sign-off runs
-recorded in `runs/signoff.csv`, then the project's own checks; five hours
-and twenty minutes in run `release_1_2`), then, with that record committed, both levels with the release
-bars on the same build (about two hours), and the hand-off:
+recorded in `runs/signoff.csv`, and the project's own checks), then, with
+that record committed, both levels with the release bars on the same build
+(about two hours), and the hand-off:
 
     make signoff
     make release-runs
@@ -120,7 +120,12 @@ bars on the same build (about two hours), and the hand-off:
 `make signoff` first runs `make tools`, which installs pytest and then
 checks every command, Python module and kit or flow path that the release
 uses (`scripts/check_tools.py`), so that a missing one stops it before the
-first stage.
+first stage. After `make core`, the core's sign-off run goes beside the
+chip's build and the own checks that read only the final databases; the
+chip's sign-off run, which reached 45 GB, goes alone after the checks on
+the core's run, and the checks on both runs come last. It took five hours
+and twenty minutes in run `release_1_2`, whose route stage took 124
+minutes; in run `release_1_3` the route stage alone took 276.
 
 Stages: `make synth`, `floorplan`, `place`, `cts`, `route`, `final` and
 `views` build the core in `build/gopak_core/` (`make core` runs them in
