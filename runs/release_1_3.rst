@@ -63,6 +63,10 @@ Stages
      - 28
    * - sign-off run ``gopak_core`` (record)
      - 08:01
+     - 09:05
+     - 64
+   * - sign-off run ``gopak_chip`` (record)
+     - 09:05
      - 
      - 
 
@@ -176,6 +180,40 @@ The window branch now spreads from 2.361 to 2.641 ns, against 1.776 to
 slow corner, against 0.890 ns there. The own check inside ``make signoff``
 reads sign-off's extraction of the final database, not this one.
 
+Core sign-off
+-------------
+
+.. code-block:: text
+
+   SIGNOFF PASS gopak_core: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table:: Main figures of the core's recording run
+   :header-rows: 1
+
+   * - figure
+     - ``gopak_core``
+   * - setup slack, worst mode and corner
+     - +0.249 ns (slow corner)
+   * - hold slack, worst mode and corner
+     - +0.061 ns (fast)
+   * - DRC, LVS
+     - 0 markers; 12 of 12
+   * - IR drop (static), worst rail
+     - 0.113% (1.355 mV)
+   * - power in the bench's verification window
+     - 54.99 mW
+   * - standard-cell area, utilization
+     - 901,530 um2, 53.84%
+   * - wire length
+     - 3.337 m
+   * - gate-level runs
+     - 22 of 22
+   * - lines, branches, mutants (all, control)
+     - 98.27%, 97.45%, 26 of 30, 18 of 20
+
+The run took 64 minutes, against 55 in ``release_1_2``; the by-hand reads
+below shared the machine with it.
+
 Reads beside the run
 --------------------
 
@@ -212,14 +250,23 @@ own-checks`` gives them. All five passed:
      - pass: kit models, and each stuck bit reported on exactly its
        macros (64x64, 512x64, 1024x64)
 
+Once the core's sign-off run had written its extraction, the own clock
+script was run by hand on the final database with it, in every mode, as
+``make check-clock-tree`` runs it. It passed: skew from the pad 0.351 ns at
+the slow corner and 0.193 ns at the fast one in all three modes (window
+branch 2.361 to 2.641 ns at slow), insertion 2.971 ns and 1.414 ns. The own
+power-ratio script, run by hand on the same extraction beside the core's
+sign-off run, had not ended when its 1,800 s limit stopped it, so it gave
+no figure.
+
 The chip's own build step ran ``chip_check_tm2``, which passed (closest
 pair 5.000 um apart over 1005.4 um).
 
 Where the run stood
 -------------------
 
-At the time of this record the core's sign-off run had begun (08:01). The
-chip's sign-off run and the own checks inside ``make signoff`` had not
-started. At the pace of ``release_1_2`` (55 and 65 minutes for the two
-sign-off runs, 23 for the own checks) the run would end at about 10:25.
-No verdict of it is recorded here.
+At the time of this record the core's sign-off run had ended with ``SIGNOFF
+PASS`` and the chip's had begun (09:05). The own checks inside ``make
+signoff`` had not started. At the pace of ``release_1_2`` (65 minutes for
+the chip's run, 23 for the own checks) the run would end at about 10:35.
+No verdict of the chip and no end of ``make signoff`` is recorded here.

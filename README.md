@@ -42,7 +42,10 @@ routed the core with it (run `release_1_3`, run record "Release 1.3
 attempt: one make signoff of the balanced clock tree"): the route stage
 ended clean after five rounds, and on that stage's extraction at sign-off's
 scaling the skew from the pad is 0.351 ns at the slow corner and 0.193 ns
-at the fast one. No sign-off verdict of that run is recorded here (run
+at the fast one. Its core sign-off run gave `SIGNOFF PASS gopak_core`
+(setup +0.249 ns, hold +0.061 ns), and the own clock script on that run's
+extraction gives the same 0.351 and 0.193 ns in every mode. Neither the
+chip's verdict nor the end of that `make signoff` is recorded here (run
 record, section "Where the run stood").
 
 The bench has also gained a case since release 1.2 (a one-cycle privacy
