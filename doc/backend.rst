@@ -108,8 +108,7 @@ against 0.708 ns for the tree as built in ``release_1_2`` read the same way
 (run ``grt_balance``). Routed in run ``release_1_3``, on the route stage's
 extraction at sign-off's scaling, the window branch spreads from 2.361 to
 2.641 ns and the skew over all sinks is 0.351 ns at the slow corner (run
-record "Release 1.3 attempt: one make signoff of the balanced clock
-tree").
+record "Release 1.3: one make signoff of the balanced clock tree").
 
 Insertion budget
 ~~~~~~~~~~~~~~~~
@@ -302,10 +301,11 @@ session as the slow view.
 Results
 ~~~~~~~
 
-The figures are those of the run of commit 99c8c8d (run ``release_1_2``,
-run record "Release 1.2: one make signoff of the privacy fix"), timed by
-sign-off (run ``gopak_core``, SIGNOFF PASS) and measured by the own scripts
-on the same database. The route stage ended clean after three rounds.
+The figures are those of the run of commit f672f47 (run ``release_1_3``,
+run record "Release 1.3: one make signoff of the balanced clock tree"),
+timed by sign-off (run ``gopak_core``, SIGNOFF PASS) and measured by the own
+scripts on the same database. The route stage ended clean after five
+rounds.
 
 .. list-table:: Routed core
    :header-rows: 1
@@ -314,19 +314,19 @@ on the same database. The route stage ended clean after three rounds.
      - value
      - target
    * - setup slack, slow corner (sign-off)
-     - +0.243 ns
+     - +0.249 ns
      - at least 0
    * - hold slack, fast corner (sign-off)
-     - +0.055 ns
+     - +0.061 ns
      - at least 0
    * - Liberty slew, capacitance, fanout (sign-off)
      - every pin within its limits
      - within limits
    * - clock insertion from the pad, slow / fast
-     - 2.997 / 1.427 ns
+     - 2.971 / 1.414 ns
      - 3.5 ns
    * - clock skew, slow / fast
-     - **0.890** / 0.423 ns
+     - 0.351 / 0.193 ns
      - 0.7 ns
    * - router violations
      - 0
@@ -338,22 +338,18 @@ on the same database. The route stage ended clean after three rounds.
      - 221.8 um
      - 250 um
    * - decap share of the filler area
-     - 55.2%
+     - 55.3%
      - 50%
    * - standard-cell area, utilization (sign-off)
-     - 896,288 um2, 53.7%
+     - 901,530 um2, 53.8%
      -
 
-The skew misses its limit at the slow corner. The always-on, array and
-verifier branches spread by 0.18 to 0.24 ns each and end between 2.50 and
-2.53 ns, but the window branch runs from 1.776 to 2.667 ns. Its earliest
-sinks are ten flops of the feature window in the column channel and the F
-and FB macros. On this placement no window sink lay in the root gates' own
-clock region, so the window gate's root net drove only the two trunk
-buffers of ``flow/cts.tcl``, and the tree builder put no delay buffer
-anywhere in that branch, while it balanced the other three as before. In
-run ``release_1_1`` the same branch had a region buffer beside the gates
-and four delay buffers, and the skew was 0.366 ns.
+On sign-off's extraction at the slow corner the window branch spreads from
+2.361 to 2.641 ns and the skew over all 5,714 sinks is 0.351 ns (``make
+check-clock-tree`` on ``release_1_3``). The route stage's extraction gave
+the same figures, with the always-on, array and verifier branches each
+spread by 0.18 to 0.24 ns (run record, section "Clock tree after
+routing").
 
 The closest setup paths meet timing, and more margin on them would take
 pipelining in the RTL rather than more repair, which the freeze admits only

@@ -370,10 +370,9 @@ flow's cell Liberty, as sign-off reads it. What was run:
      - minor
      - accepted. The split stops on the flop count alone, with no test of
        clock region or cluster diameter. The always-on branch, where this
-       gate lies, spreads by 0.182 ns at the slow corner in run
-       ``release_1_2``. The core's skew of 0.890 ns in that run, over the
-       limit of 0.7 ns, comes from the window branch, whose tree got no
-       delay buffer (back-end notes, Results), not from this split
+       gate lies, spreads by 0.215 ns at the slow corner in run
+       ``release_1_3``, whose skew over all sinks is 0.351 ns against
+       the limit of 0.7 ns (back-end notes, Results)
      - ``make check-clock-tree`` on the routed core
    * - R3-7
      - a chain step from an ungated always-on flop to a flop behind an

@@ -310,7 +310,7 @@ their clock mux and the resets straight from ``rst_n``, and ``scan_en`` opens
 the root clock gates and the clock gates that synthesis adds on the always-on
 branch. The chains run from ``scan_in[i]`` to ``scan_out[i]``: 8 chains of
 724 flops, 5,792 scan flops in all with 4 lockup latches (run
-``release_1_2``, ``make check-scan-final``). A tester:
+``release_1_3``, ``make check-scan-final``). A tester:
 
 #. sets ``test_mode`` to 1, ``mbist_en`` to 0, ``rst_n`` to 1 and ``spi_sck``
    to 0, and runs ``clk`` at 40 ns;
@@ -323,7 +323,7 @@ branch. The chains run from ``scan_in[i]`` to ``scan_out[i]``: 8 chains of
 
 The project writes no test patterns. What has been shown is a shift through
 every chain of the final netlist, in which each ``scan_out`` repeats its
-``scan_in`` after exactly 724 cycles (run ``release_1_2``,
+``scan_in`` after exactly 724 cycles (run ``release_1_3``,
 ``make check-scan-final``).
 
 Self-test
@@ -346,7 +346,7 @@ tester:
 and are timed to reach the pins within two ``clk`` cycles, so they are read as
 levels. SPI stays usable in this mode. The self-test also passes on both final
 netlists and reports exactly the macros given a stuck bit (run
-``release_1_2``, ``make check-mbist-final``).
+``release_1_3``, ``make check-mbist-final``).
 
 Power and supply drop
 ---------------------
@@ -364,17 +364,17 @@ analysed.
      - figure
      - run
    * - verifying, core
-     - 54.89 mW on ``VDD`` (about 46 mA)
-     - sign-off run ``gopak_core`` on ``release_1_2``
+     - 54.99 mW on ``VDD`` (about 46 mA)
+     - sign-off run ``gopak_core`` on ``release_1_3``
    * - verifying, chip
-     - 54.90 mW
-     - sign-off run ``gopak_chip`` on ``release_1_2``
+     - 55.01 mW
+     - sign-off run ``gopak_chip`` on ``release_1_3``
    * - verifying, standard cells
-     - 44.49 mW
-     - ``make check-power-ratio`` on ``release_1_2``, extraction of
+     - 44.60 mW
+     - ``make check-power-ratio`` on ``release_1_3``, extraction of
        ``gopak_core``
    * - listening between detector runs
-     - 4.43 mW in standard cells (about 3.7 mA)
+     - 4.45 mW in standard cells (about 3.7 mA)
      - as above
    * - listening against verifying
      - 9.97% of standard-cell power, against at most 15%
@@ -392,24 +392,21 @@ current is left out.
      - ``VDD`` / ``VSS``
      - run
    * - core, from its supply pins
-     - 0.108% / 0.119% (1.43 mV)
-     - sign-off run ``gopak_core`` on ``release_1_2``
+     - 0.098% / 0.113% (1.36 mV)
+     - sign-off run ``gopak_core`` on ``release_1_3``
    * - chip, pads to the core's pins
-     - 0.220% / 0.386%
-     - sign-off run ``gopak_chip`` on ``release_1_2``
+     - 0.221% / 0.387%
+     - sign-off run ``gopak_chip`` on ``release_1_3``
    * - both levels at 1.25 times the load
-     - 0.410% / 0.631%, against 2%
+     - 0.399% / 0.625%, against 2%
      - ``make check-ir-sum`` on ``gopak_core`` and ``gopak_chip``
 
 Open items
 ----------
 
-The figures above come from run ``release_1_2`` of commit 99c8c8d (run
-record "Release 1.2: one make signoff of the privacy fix"), on whose build
-both levels ended ``SIGNOFF PASS``. That run's ``make signoff`` ended with
-an error: the core's clock skew from the ``clk`` pad is 0.890 ns at the slow
-corner, over the 0.7 ns of the requirements. Sign-off times the tree as
-built, so the timing figures include that skew.
+The figures above come from run ``release_1_3`` of commit f672f47 (run
+record "Release 1.3: one make signoff of the balanced clock tree"), on
+whose build both levels ended ``SIGNOFF PASS`` and every own check passed.
 
 The race between the release of ``rst_n`` and the first SCK
 edge of a frame is tested only in simulation without delays (bench run

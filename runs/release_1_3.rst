@@ -1,18 +1,21 @@
-Release 1.3 attempt: one make signoff of the balanced clock tree
-================================================================
+Release 1.3: one make signoff of the balanced clock tree
+========================================================
 
 Commit f672f47 was cloned into an empty folder and built by one invocation
 of ``make signoff``, started at 02:24 UTC on 28 December (run
 ``release_1_3``). Against release 1.2 (commit 99c8c8d) it adds the clock
 balance step after the tree (``flow/clock_balance.tcl``, back-end notes,
 section "Clock tree") and the bench's one-cycle privacy pulse as a frame
-write begins (verification plan, ``test=privacy_frames``); the other
-commits between them change only documents. Nothing was started by hand on
-the build. The route stage ran at 12 threads. Nothing else ran on the
+write begins (verification plan, ``test=privacy_frames``), which the
+sign-off runs' bench and gate-level runs therefore include; the other
+commits between them change only documents. Nothing that writes to the
+build was started by hand. The route stage ran at 12 threads. Nothing else ran on the
 machine beside it, except the reads listed under "Reads beside the run".
 
-This record was written while the run went on; its last section says how
-far the run had come.
+Both levels ended ``SIGNOFF PASS``, every own check passed, and ``make
+signoff`` ended with exit 0 at 10:32, 8 hours and 8 minutes after it began. The
+chip's sign-off run and the own checks are those of the Makefile of
+f672f47, one after the other.
 
 Stages
 ------
@@ -67,8 +70,12 @@ Stages
      - 64
    * - sign-off run ``gopak_chip`` (record)
      - 09:05
-     - 
-     - 
+     - 10:09
+     - 64
+   * - own checks, three at a time
+     - 10:09
+     - 10:32
+     - 23
 
 The placement is the same as that of ``release_1_2``: the flow and its
 inputs up to the tree did not change, and the balance step printed the
@@ -214,6 +221,50 @@ Core sign-off
 The run took 64 minutes, against 55 in ``release_1_2``; the by-hand reads
 below shared the machine with it.
 
+Chip sign-off and own checks
+----------------------------
+
+.. code-block:: text
+
+   SIGNOFF PASS gopak_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
+   make signoff exit 0
+
+The chip's recording run gave setup +0.842 ns and hold +0.471 ns over all
+chip paths, DRC 0, IR drop 0.221% on VDD and 0.387% on VSS, and 55.01 mW in
+the bench's verification window.
+
+.. list-table:: Own checks inside ``make signoff`` (``make -k -j3 --output-sync=target own-checks``)
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-flat-timing``
+     - pass in every mode: setup +0.249 ns at the slow corner, hold
+       +0.061 ns at the fast corner
+   * - ``check-power-ratio``
+     - pass: 9.97% (4.4480 of 44.6001 mW of standard-cell power)
+   * - ``check-ir-sum``
+     - pass: 1.25 x (0.098 + 0.221) = 0.399% on VDD, 1.25 x (0.113 +
+       0.387) = 0.625% on VSS
+   * - ``check-floorplan-final``
+     - pass: utilization 53.79%, square core, macros, read registers,
+       scan chains 8 of 8 with 5,792 flops
+   * - ``check-scan-final``
+     - pass: shift through all 8 chains of 724 on the routed netlist
+   * - ``check-clock-tree``
+     - pass: skew 0.351 ns at the slow corner and 0.193 ns at the fast one
+       in every mode, against 0.7 ns; insertion 2.971 ns and 1.414 ns from
+       the pad (limit 3.5 ns)
+   * - ``check-cells``
+     - pass: 689 spares (1.22%) in 53 clusters, farthest row point
+       221.8 um; decap 55.3% of the filler area
+   * - ``check-xprop-final``
+     - pass on the final netlists of both levels
+   * - ``check-mbist-final``
+     - pass: kit models, and each stuck bit reported on exactly its macros
+   * - ``chip_check_tm2``
+     - pass on the chip GDS (closest pair 5.000 um apart over 1005.4 um)
+
 Reads beside the run
 --------------------
 
@@ -262,11 +313,15 @@ no figure.
 The chip's own build step ran ``chip_check_tm2``, which passed (closest
 pair 5.000 um apart over 1005.4 um).
 
-Where the run stood
--------------------
+Hand-off
+--------
 
-At the time of this record the core's sign-off run had ended with ``SIGNOFF
-PASS`` and the chip's had begun (09:05). The own checks inside ``make
-signoff`` had not started. At the pace of ``release_1_2`` (65 minutes for
-the chip's run, 23 for the own checks) the run would end at about 10:35.
-No verdict of the chip and no end of ``make signoff`` is recorded here.
+``make handoff`` on this build, after ``make signoff`` ended, passed and
+gathered 3,400 files. The routed chip's picture (``make chip_image``) was
+written on this build but not committed, and the machine that held the
+build has since been replaced, so the README shows release 1.2's picture.
+
+Not run
+-------
+
+The release bars (``make release-runs``) were not applied to this build.

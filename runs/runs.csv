@@ -49,5 +49,5 @@ release_1_2,2026-12-27,99c8c8d,signoff,0.243,0.000,0.055,0,0,896288,53.72,"one m
 cts_balance,2026-12-28,99c8c8d,cts,,,,,,,,"make cts from the placement of release_1_2 with flow/clock_balance.tcl in post_cts.tcl (uncommitted at the time, committed next): 10 buffers, five ahead of the window channel trunk and five ahead of the F/FB macro subtree; make check-clock-tree --estimate placement, slow corner: window branch 2.858 to 3.224 ns (was 2.261 to 3.261), skew 0.643 ns (was 1.000); insertion 3.554 ns from the pad on placement estimates (3.592 without the step; 2.997 once routed in release_1_2); post-CTS repair ends with setup +0.10, hold +0.10 ns"
 grt_balance,2026-12-28,7186afc,global_route,0.11,,0.10,0,,,,"global route (do-5_1_grt at 8 threads, 7 min) on the clock tree of cts_balance, flow of 7186afc: no overflow; make check-clock-tree --estimate global_routing: slow corner skew 0.281 ns (window branch 2.292 to 2.471 ns), fast 0.166 ns, PASS; the placement of release_1_2 without the step read 0.708 ns at slow (window 1.780 to 2.472 ns) the same way, and 0.890 ns once routed"
 bench_write_pulse,2026-12-28,89e9f07,bench,,,,,,,,"test=privacy_frames with a one-cycle gpio_in pulse 2,698 ns after the 160th sample (tb of the next commit): passes on the RTL at 8 and 16 lanes; with frame_counts = frame_written in csr it fails at both (FRAMES 0x301 for 0x300); signoff --only lock,design,bench,mutants,coverage (make function): chip 26 of 30 and 18 of 20 mutants caught, 98.27% lines, 97.45% branches; bench runs 72 s in all"
-release_1_3,2026-12-28,f672f47,route,0.249,0.000,0.061,0,0,898749,53.79,"make signoff of f672f47 on a clean clone with an empty build, from 02:24: clock balance step 10 buffers; route stage judged clean after 5 rounds (276 min; 17 router runs; rounds 3 to 5 for A1 inputs over the flow's 0.38 ns SRAM slew at slow); skew from the pad 0.351 ns slow, 0.193 ns fast on the route stage's extraction at sign-off's scaling (own clock script by hand); own floorplan, scan, cells, xprop and self-test checks by hand on the final databases pass; chip GDS 08:01, TopMetal2 check pass; SIGNOFF PASS gopak_core 08:01 to 09:05 (setup +0.249, hold +0.061 ns, DRC 0, LVS 12/12, gatesim 22/22, 54.99 mW); own clock script by hand on its extraction: skew 0.351 ns slow, 0.193 ns fast, every mode, PASS; power-ratio script by hand stopped by its 1,800 s limit; chip sign-off began 09:05, no chip verdict and no end of make signoff recorded; record release_1_3"
+release_1_3,2026-12-28,f672f47,signoff,0.249,0.000,0.061,0,0,898749,53.79,"make signoff of f672f47 on a clean clone with an empty build, 02:24 to 10:32 (8 h 8 min), exit 0: clock balance step 10 buffers; route stage judged clean after 5 rounds (276 min; 17 router runs; rounds 3 to 5 for A1 inputs over the flow's 0.38 ns SRAM slew at slow); SIGNOFF PASS gopak_core 08:01 to 09:05 (setup +0.249, hold +0.061 ns, DRC 0, LVS 12/12, gatesim 22/22, 54.99 mW, IR 0.113%); SIGNOFF PASS gopak_chip 09:05 to 10:09 (setup +0.842, hold +0.471 ns, DRC 0, LVS 26/26, 55.01 mW, IR 0.387%); own checks in the run all pass: clock tree skew 0.351 ns slow, 0.193 ns fast, insertion 2.971 ns from the pad; flat timing +0.249/+0.061; power ratio 9.97%; IR sum 0.399%/0.625%; floorplan 53.79%; scan 8x724; cells 1.22% spares, decap 55.3%; xprop, mbist, TopMetal2 pass; make handoff on that build PASS, 3,400 files; release bars not run; record release_1_3"
 sram_slew_grt,2026-12-28,173c9fc,global_route,0.09,0.000,0.08,0,,,,"173c9fc with the SRAM slow-corner input slew of 0.46 ns of the next commit (was 0.38), make synth floorplan place cts at 6 threads (cts at 12) then do-5_1_grt at 6, beside the core sign-off run of release_1_3: clock balance step 12 buffers in the window branch; global route no overflow (Metal2 32.3%, Metal3 30.8%); setup +0.09 ns, hold +0.08 ns after its repair (grt_balance on the 0.38 ns placement: +0.11, +0.10)"
