@@ -55,7 +55,7 @@ route (run `sram_slew_grt`). So the row `check-clock-tree` stays in
 | flat timing across the hierarchy | every mode, slow and fast | passes in every mode: setup +0.249 ns at the slow corner, hold +0.061 ns at the fast corner | `make check-flat-timing` on `release_1_3` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for 50 um | passes on the chip GDS (closest pair 5.000 um apart over 1005.4 um) | `make chip_check_tm2` on `release_1_3` |
 
-CI on a clean clone (`.ci/run`) passed at commit 7aaa1fe in 22 minutes. It has not run since ba65c73, which changes the SRAM views that its synthesis and placement read.
+CI on a clean clone (`.ci/run`) passed at commit 52a330f, whose build inputs are main's, in 23 minutes on three cores with an empty HOME, beside another run on the other cores; later commits change only documents.
 
 ## Layout of the repository
 
