@@ -182,9 +182,13 @@ class Handoff:
             if later_time < earlier_time:
                 self.fault(f"stale {later}: older than {earlier}, which {reason}")
 
-        # Every build comes before both sign-off runs, and the chip's run after the core's report.
+        # The core's files come before both sign-off runs, the chip's before the
+        # chip's run (the core's run reads none of them, and make signoff builds
+        # the chip beside it), and the chip's run starts after the core's report.
         for level, run in runs.items():
             for relative in built:
+                if level == "gopak_core" and relative.startswith(f"{chip}/"):
+                    continue
                 built_time = time(relative)
                 if built_time is not None and built_time > run["start"]:
                     self.fault(f"{relative} was written after sign-off run {level} started")
