@@ -105,10 +105,11 @@ subtree, and the window branch's spread on placement estimates fell from
 1.000 to 0.366 ns (run ``cts_balance``). After global routing, on its
 parasitics, the skew over all sinks was 0.281 ns at the slow corner,
 against 0.708 ns for the tree as built in ``release_1_2`` read the same way
-(run ``grt_balance``). Routed in run ``release_1_3``, on the route stage's
-extraction at sign-off's scaling, the window branch spreads from 2.361 to
-2.641 ns and the skew over all sinks is 0.351 ns at the slow corner (run
-record "Release 1.3: one make signoff of the balanced clock tree").
+(run ``grt_balance``). On the placement of ``release_1_4`` it put six
+buffers ahead of each of two window subtrees, and routed, on sign-off's
+extraction, the window branch spreads from 2.343 to 2.536 ns and the skew
+over all sinks is 0.339 ns at the slow corner (run record "Release 1.4:
+one make signoff of main's flow with the SRAM slew bound").
 
 Insertion budget
 ~~~~~~~~~~~~~~~~
@@ -301,11 +302,11 @@ session as the slow view.
 Results
 ~~~~~~~
 
-The figures are those of the run of commit f672f47 (run ``release_1_3``,
-run record "Release 1.3: one make signoff of the balanced clock tree"),
-timed by sign-off (run ``gopak_core``, SIGNOFF PASS) and measured by the own
-scripts on the same database. The route stage ended clean after five
-rounds.
+The figures are those of the run of commit 52a330f (run ``release_1_4``,
+run record "Release 1.4: one make signoff of main's flow with the SRAM
+slew bound"), timed by sign-off (run ``gopak_core``, SIGNOFF PASS) and
+measured by the own scripts on the same database. The route stage ended
+clean after five rounds.
 
 .. list-table:: Routed core
    :header-rows: 1
@@ -314,42 +315,44 @@ rounds.
      - value
      - target
    * - setup slack, slow corner (sign-off)
-     - +0.249 ns
+     - +0.285 ns (``shift``); +0.480 ns in ``func`` and ``mbist``
      - at least 0
    * - hold slack, fast corner (sign-off)
-     - +0.061 ns
+     - +0.022 ns
      - at least 0
    * - Liberty slew, capacitance, fanout (sign-off)
      - every pin within its limits
      - within limits
    * - clock insertion from the pad, slow / fast
-     - 2.971 / 1.414 ns
+     - 2.866 / 1.369 ns
      - 3.5 ns
    * - clock skew, slow / fast
-     - 0.351 / 0.193 ns
+     - 0.339 / 0.178 ns
      - 0.7 ns
    * - router violations
      - 0
      - 0
    * - spare cells
-     - 689 in 53 clusters, 1.22% of the instances
+     - 636 in 53 clusters, 1.13% of the instances
      - 1%
    * - farthest row point from a spare cell
-     - 221.8 um
+     - 222.4 um
      - 250 um
    * - decap share of the filler area
-     - 55.3%
+     - 55.2%
      - 50%
    * - standard-cell area, utilization (sign-off)
-     - 901,530 um2, 53.8%
+     - 895,813 um2, 53.7%
      -
 
-On sign-off's extraction at the slow corner the window branch spreads from
-2.361 to 2.641 ns and the skew over all 5,714 sinks is 0.351 ns (``make
-check-clock-tree`` on ``release_1_3``). The route stage's extraction gave
-the same figures, with the always-on, array and verifier branches each
-spread by 0.18 to 0.24 ns (run record, section "Clock tree after
-routing").
+On sign-off's extraction at the slow corner the always-on branch spreads
+from 2.332 to 2.518 ns, the array branch from 2.197 to 2.514 ns, the
+verifier branch from 2.345 to 2.508 ns and the window branch from 2.343 to
+2.536 ns, so the skew over all 5,714 sinks is 0.339 ns (``make
+check-clock-tree`` on ``release_1_4``). The worst hold path, +0.022 ns,
+runs from the ``scan_in[2]`` port to the first flop of chain 2 under the
+core's port budget; flat timing from the chip's pads has none under
++0.059 ns.
 
 The closest setup paths meet timing, and more margin on them would take
 pipelining in the RTL rather than more repair, which the freeze admits only

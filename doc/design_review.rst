@@ -370,8 +370,8 @@ flow's cell Liberty, as sign-off reads it. What was run:
      - minor
      - accepted. The split stops on the flop count alone, with no test of
        clock region or cluster diameter. The always-on branch, where this
-       gate lies, spreads by 0.215 ns at the slow corner in run
-       ``release_1_3``, whose skew over all sinks is 0.351 ns against
+       gate lies, spreads by 0.186 ns at the slow corner in run
+       ``release_1_4``, whose skew over all sinks is 0.339 ns against
        the limit of 0.7 ns (back-end notes, Results)
      - ``make check-clock-tree`` on the routed core
    * - R3-7

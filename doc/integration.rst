@@ -310,7 +310,7 @@ their clock mux and the resets straight from ``rst_n``, and ``scan_en`` opens
 the root clock gates and the clock gates that synthesis adds on the always-on
 branch. The chains run from ``scan_in[i]`` to ``scan_out[i]``: 8 chains of
 724 flops, 5,792 scan flops in all with 4 lockup latches (run
-``release_1_3``, ``make check-scan-final``). A tester:
+``release_1_4``, ``make check-scan-final``). A tester:
 
 #. sets ``test_mode`` to 1, ``mbist_en`` to 0, ``rst_n`` to 1 and ``spi_sck``
    to 0, and runs ``clk`` at 40 ns;
@@ -323,7 +323,7 @@ branch. The chains run from ``scan_in[i]`` to ``scan_out[i]``: 8 chains of
 
 The project writes no test patterns. What has been shown is a shift through
 every chain of the final netlist, in which each ``scan_out`` repeats its
-``scan_in`` after exactly 724 cycles (run ``release_1_3``,
+``scan_in`` after exactly 724 cycles (run ``release_1_4``,
 ``make check-scan-final``).
 
 Self-test
@@ -346,7 +346,7 @@ tester:
 and are timed to reach the pins within two ``clk`` cycles, so they are read as
 levels. SPI stays usable in this mode. The self-test also passes on both final
 netlists and reports exactly the macros given a stuck bit (run
-``release_1_3``, ``make check-mbist-final``).
+``release_1_4``, ``make check-mbist-final``).
 
 Power and supply drop
 ---------------------
@@ -364,20 +364,20 @@ analysed.
      - figure
      - run
    * - verifying, core
-     - 54.99 mW on ``VDD`` (about 46 mA)
-     - sign-off run ``gopak_core`` on ``release_1_3``
+     - 54.93 mW on ``VDD`` (about 46 mA)
+     - sign-off run ``gopak_core`` on ``release_1_4``
    * - verifying, chip
-     - 55.01 mW
-     - sign-off run ``gopak_chip`` on ``release_1_3``
+     - 54.94 mW
+     - sign-off run ``gopak_chip`` on ``release_1_4``
    * - verifying, standard cells
-     - 44.60 mW
-     - ``make check-power-ratio`` on ``release_1_3``, extraction of
+     - 44.54 mW
+     - ``make check-power-ratio`` on ``release_1_4``, extraction of
        ``gopak_core``
    * - listening between detector runs
-     - 4.45 mW in standard cells (about 3.7 mA)
+     - 4.35 mW in standard cells (about 3.6 mA)
      - as above
    * - listening against verifying
-     - 9.97% of standard-cell power, against at most 15%
+     - 9.76% of standard-cell power, against at most 15%
      - as above
 
 The supply drop is static, with ideal supplies at the pads, so package and
@@ -392,21 +392,22 @@ current is left out.
      - ``VDD`` / ``VSS``
      - run
    * - core, from its supply pins
-     - 0.098% / 0.113% (1.36 mV)
-     - sign-off run ``gopak_core`` on ``release_1_3``
+     - 0.098% / 0.080% (1.17 mV)
+     - sign-off run ``gopak_core`` on ``release_1_4``
    * - chip, pads to the core's pins
-     - 0.221% / 0.387%
-     - sign-off run ``gopak_chip`` on ``release_1_3``
+     - 0.221% / 0.386%
+     - sign-off run ``gopak_chip`` on ``release_1_4``
    * - both levels at 1.25 times the load
-     - 0.399% / 0.625%, against 2%
+     - 0.398% / 0.584%, against 2%
      - ``make check-ir-sum`` on ``gopak_core`` and ``gopak_chip``
 
 Open items
 ----------
 
-The figures above come from run ``release_1_3`` of commit f672f47 (run
-record "Release 1.3: one make signoff of the balanced clock tree"), on
-whose build both levels ended ``SIGNOFF PASS`` and every own check passed.
+The figures above come from run ``release_1_4`` of commit 52a330f (run
+record "Release 1.4: one make signoff of main's flow with the SRAM slew
+bound"), on whose build both levels ended ``SIGNOFF PASS`` and every own
+check passed.
 
 The race between the release of ``rst_n`` and the first SCK
 edge of a frame is tested only in simulation without delays (bench run

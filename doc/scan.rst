@@ -53,7 +53,7 @@ Chains
 A chain holds either the floor or the ceiling of N/8 flops, where N is the
 number of scan flops in the netlist, so the lengths differ by at most one.
 The routed netlist has N = 5,792 in 8 chains of 724 flops each, with 4
-lockup latches (run ``release_1_3``, ``make check-scan-final``).
+lockup latches (run ``release_1_4``, ``make check-scan-final``).
 
 Order
 -----

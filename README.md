@@ -12,50 +12,50 @@ ring of 52 pads.
 
 ![routed chip](runs/gopak_chip_route.png)
 
-The picture shows the routed chip of run `release_1_2` (pads, core ring,
+The picture shows the routed chip of run `release_1_4` (pads, core ring,
 TopMetal2 straps and the partition), written by `make chip_image`.
 
 ## Status
 
-Release 1.3 is commit f672f47. One `make signoff` of that commit, on a
-clean clone with an empty `build/` (run `release_1_3`, run record "Release
-1.3: one make signoff of the balanced clock tree"), built both levels to
-GDS and gave `SIGNOFF PASS gopak_core` (29 checks) and `SIGNOFF PASS
-gopak_chip` (30 checks), recorded in `runs/signoff.csv`; every own check
-passed, the clock tree included, and `make signoff` ended with exit 0.
-`make handoff` gathered the hand-off from that build (3,400 files). The
-release bars (`make release-runs`) were not applied to it. The table gives
-the figures of `release_1_3`.
-
-Layouts: releases 1.2 (commit 99c8c8d) and 1.3 (commit f672f47) are the
-finished ones. Main's flow has no finished layout: commit ba65c73 holds the
-SRAM inputs' slew at the slow corner to 0.46 ns instead of 0.38 ns and
-reorders `make signoff` (Commands), and has been run only through global
-route (run `sram_slew_grt`). So the row `check-clock-tree` stays in
-`signoff/pending` until a layout of main's flow passes that check.
+Release 1.4 is commit 52a330f, whose build inputs (RTL, constraints, flow
+and Makefile) are main's. One `make signoff` of that commit, on a clean
+clone with an empty `build/` (run `release_1_4`, run record "Release 1.4:
+one make signoff of main's flow with the SRAM slew bound"), built both
+levels to GDS and gave `SIGNOFF PASS gopak_core` and `SIGNOFF PASS
+gopak_chip`, recorded in `runs/signoff.csv`, and every own check passed
+inside it, the clock tree included (skew 0.339 ns from the pad at the slow
+corner). Its log ends without an error from make; the exit status was not
+captured. The design is signed off, and `signoff/pending` has no rows.
+In the clone sign-off found no locked limits to compare with, so both
+runs gave `lock` as not applicable; `signoff run --only lock` on the same
+limit files, where it found them, passed at both levels. The release bars (`make release-runs`) were not applied to
+this build. `make handoff` of 52a330f refused the build, since its order
+rule predates the chip's build beside the core's sign-off run; with
+`scripts/handoff.py` of commit f5ba698 it gathered the hand-off from that
+build (3,401 files). The table gives the figures of `release_1_4`.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.3 ns uncertainty | 10 ns, slack >= 0 | setup +0.249 ns (slow corner, `func` and `mbist`; +0.273 ns in `shift`), hold +0.061 ns (fast corner) over 58,996 endpoints in every mode | `gopak_core` in `runs/signoff.csv` |
+| core clock, slow corner, 5% OCV, 0.3 ns uncertainty | 10 ns, slack >= 0 | setup +0.285 ns (slow corner, `shift`; +0.480 ns in `func` and `mbist`), hold +0.022 ns (fast corner) over 58,996 endpoints in every mode | `gopak_core` in `runs/signoff.csv` |
 | Liberty slew, capacitance, fanout | within limits | every pin within its limits at every corner (28 of 28 items at each level) | `gopak_core`, `gopak_chip` |
 | size at first synthesis | about 31,000 cells, LANES 8 or 16 nearest | 47,535 logic cells at 8 lanes, 54,332 at 16, so LANES = 8 | `first_synthesis` |
 | verification time | at most 1.6 M cycles at 16 lanes | 141,826 cycles at 8 lanes (70,913 scaled to 16) | `gopak_core` (`test=workload`) |
 | dense lane occupancy | at least 15/16 (93.75%) | 99.441% | `gopak_core` (`test=workload`) |
-| utilization, square core | 52% | 53.79% routed; rows 2354.88 x 2354.94 um in a 2377.62 um square | `make check-floorplan-final` on `release_1_3` |
-| scan | 8 chains at 25 MHz, shift through every chain of the final netlist | 8 chains of 724 flops (5,792 of 5,792 scan flops), 4 lockup latches; shift simulation passes through every chain of the routed netlist (1,512 cycles at 40 ns) | `make check-scan-final` on `release_1_3` |
+| utilization, square core | 52% | 53.70% routed; rows 2354.88 x 2354.94 um in a 2377.62 um square | `make check-floorplan-final` on `release_1_4` |
+| scan | 8 chains at 25 MHz, shift through every chain of the final netlist | 8 chains of 724 flops (5,792 of 5,792 scan flops), 4 lockup latches; shift simulation passes through every chain of the routed netlist (1,512 cycles at 40 ns) | `make check-scan-final` on `release_1_4` |
 | testbench, coverage, mutants | self-checking; 90% of lines and branches | 11 runs pass on RTL and on the synthesized and routed netlists from four starts (gatesim 22 of 22); 98.27% of lines, 97.45% of branches; mutants 26 of 30 and 18 of 20 caught in the core's draw and in the chip's | `gopak_core`, `gopak_chip` |
-| clock insertion, skew | 3.5 ns, 0.7 ns, flat from the `clk` pad | 2.971 ns and 0.351 ns at the slow corner (window branch 2.361 to 2.641 ns), 1.414 ns and 0.193 ns at the fast corner, in every mode | `make check-clock-tree` on `release_1_3` |
-| SPI budgets, port timing | MOSI/CS 16 ns in, MISO 20 ns out | met at the chip in every mode and corner (setup +0.842 ns, hold +0.471 ns over all chip paths); `shift` is timed through the core's shift views at the chip's own shift corners; MISO slack 12.92 ns at the slow corner with the pad at 9.75 pF | `gopak_chip`; `h3_timing` (`runs/pad_loads.rst`) |
-| listening / verifying power | at most 15% | 9.97% on the routed netlist, 4.45 of 44.60 mW of standard-cell power | `make check-power-ratio` on `release_1_3` |
-| IR drop at 1.25x verification load | 2% per rail, both levels summed | 1.25 x (0.098 + 0.221) = 0.399% on VDD, 1.25 x (0.113 + 0.387) = 0.625% on VSS, at 54.99 mW | `make check-ir-sum` on `gopak_core`, `gopak_chip` of `release_1_3` |
-| spare cells, decap | 1% within 250 um; half the filler area | 1.22% in 53 clusters, farthest row point 221.8 um; decap 55.3% of the filler area | `make check-cells` on `release_1_3` |
+| clock insertion, skew | 3.5 ns, 0.7 ns, flat from the `clk` pad | 2.866 ns and 0.339 ns at the slow corner, 1.369 ns and 0.178 ns at the fast corner, in every mode | `make check-clock-tree` on `release_1_4` |
+| SPI budgets, port timing | MOSI/CS 16 ns in, MISO 20 ns out | met at the chip in every mode and corner (setup +0.854 ns, hold +0.376 ns over all chip paths); `shift` is timed through the core's shift views at the chip's own shift corners; MISO slack 12.92 ns at the slow corner with the pad at 9.75 pF | `gopak_chip`; `h3_timing` (`runs/pad_loads.rst`) |
+| listening / verifying power | at most 15% | 9.76% on the routed netlist, 4.35 of 44.54 mW of standard-cell power | `make check-power-ratio` on `release_1_4` |
+| IR drop at 1.25x verification load | 2% per rail, both levels summed | 1.25 x (0.098 + 0.221) = 0.398% on VDD, 1.25 x (0.080 + 0.386) = 0.584% on VSS, at 54.93 mW | `make check-ir-sum` on `gopak_core`, `gopak_chip` of `release_1_4` |
+| spare cells, decap | 1% within 250 um; half the filler area | 1.13% in 53 clusters, farthest row point 222.4 um; decap 55.2% of the filler area | `make check-cells` on `release_1_4` |
 | DRC, LVS | clean, no waiver | core: 0 DRC markers, LVS 12 of 12; chip: 0 DRC markers, LVS 26 of 26 | `gopak_core`, `gopak_chip` |
-| MBIST | all ten SRAMs, fails on a faulted memory | passes on the kit's models and with a stuck bit in each SRAM size, each reported on exactly its macros | `make check-mbist-final` on `release_1_3` |
-| no control output unknown after reset | four-state simulation | passes on the final netlists of both levels | `make check-xprop-final` on `release_1_3` |
-| flat timing across the hierarchy | every mode, slow and fast | passes in every mode: setup +0.249 ns at the slow corner, hold +0.061 ns at the fast corner | `make check-flat-timing` on `release_1_3` |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide for 50 um | passes on the chip GDS (closest pair 5.000 um apart over 1005.4 um) | `make chip_check_tm2` on `release_1_3` |
+| MBIST | all ten SRAMs, fails on a faulted memory | passes on the kit's models and with a stuck bit in each SRAM size, each reported on exactly its macros | `make check-mbist-final` on `release_1_4` |
+| no control output unknown after reset | four-state simulation | passes on the final netlists of both levels | `make check-xprop-final` on `release_1_4` |
+| flat timing across the hierarchy | every mode, slow and fast | passes in every mode: setup +0.501 ns at the slow corner, hold +0.059 ns at the fast corner | `make check-flat-timing` on `release_1_4` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide for 50 um | passes on the chip GDS (closest pair 5.000 um apart over 1005.4 um) | `make chip_check_tm2` on `release_1_4` |
 
-CI on a clean clone (`.ci/run`) passed at commit 52a330f, whose build inputs are main's, in 23 minutes on three cores with an empty HOME, beside another run on the other cores; later commits change only documents.
+CI on a clean clone (`.ci/run`) passed at commit 52a330f, the release, in 23 minutes on three cores with an empty HOME, beside the release's `make signoff` on the other cores; later commits change only documents and the hand-off script.
 
 ## Layout of the repository
 
@@ -107,10 +107,8 @@ uses (`scripts/check_tools.py`), so that a missing one stops it before the
 first stage. After `make core`, the core's sign-off run goes beside the
 chip's build and the own checks that read only the final databases; the
 chip's sign-off run, which reached 45 GB, goes alone after the checks on
-the core's run, and the checks on both runs come last. It took five hours
-and twenty minutes in run `release_1_2`, whose route stage took 124
-minutes, and 8 hours and 8 minutes in run `release_1_3`, whose route stage
-took 276, with the steps after `make core` one after the other.
+the core's run, and the checks on both runs come last. It took 4 hours and
+35 minutes in run `release_1_4`, whose route stage took 136 minutes.
 
 Stages: `make synth`, `floorplan`, `place`, `cts`, `route`, `final` and
 `views` build the core in `build/gopak_core/` (`make core` runs them in
