@@ -173,15 +173,15 @@ signoff:
 
 # The core's sign-off run (eight cores, its log shown when it ends) goes
 # beside the chip's build and the own checks that read only the final
-# databases. The checks on the core's sign-off run follow it, and the chip's
+# databases and GDS. The checks on the core's sign-off run follow it, and the chip's
 # sign-off run goes alone after them, since it reached 45 GB. The checks on
 # both levels' sign-off runs come last.
 signoff-runs:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-core > $(PROJECT)/build/signoff_core.log 2>&1 & core=$$!; \
 	$(MAKE) chip || status=1; \
-	$(MAKE) -k -j2 --output-sync=target check-floorplan-final check-scan-final check-cells \
-	  check-xprop-final check-mbist-final || status=1; \
+	$(MAKE) -k -j3 --output-sync=target check-floorplan-final check-scan-final check-cells \
+	  check-xprop-final check-mbist-final check-antenna-core check-antenna-chip || status=1; \
 	wait $$core || status=1; \
 	cat $(PROJECT)/build/signoff_core.log; \
 	$(MAKE) -k -j2 --output-sync=target check-clock-tree check-power-ratio || status=1; \

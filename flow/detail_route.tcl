@@ -6,6 +6,7 @@
 # changed nets again, in rounds, until a round's own routing is judged clean.
 
 source [file join [file dirname [info script]] repair_procs.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 
 # Rounds
 # Each round extracts the routed core and scales it as sign-off times its
@@ -20,10 +21,10 @@ source [file join [file dirname [info script]] repair_procs.tcl]
 # Every routed state is judged before the stage ends: the rounds stop only
 # when the extraction of the last routing shows no miss (hold read to
 # 0.01 ns, as the flow's report lies within a few ps of sign-off's) and the
-# router's last check no antenna violation, or
-# after six rounds. On rtl11 a last look that only sized drivers and did not
-# judge its own routing left hold 1 ps short and three pins over their
-# limits (run gopak_core on rtl11). Two rounds always run, so that the nets
+# router's last check no antenna violation, with a diode at every SRAM pin
+# and load (flow/macro_diodes.tcl), or after six rounds. On rtl11 a last
+# look that only sized drivers and did not judge its own routing left hold
+# 1 ps short and three pins over their limits (run gopak_core on rtl11). Two rounds always run, so that the nets
 # of the first are judged on their own wires.
 set ::env(SLEW_MARGIN) 30
 set ::env(CAP_MARGIN) 30
@@ -39,10 +40,11 @@ while { 1 } {
   set electrical [electrical_misses]
   set timing [timing_misses]
   set hold_short [expr { [sta::worst_slack -min] < 0.01 }]
-  set misses [expr { $electrical + $timing + $hold_short + $::antennas_left }]
+  set no_diode [missing_macro_diodes]
+  set misses [expr { $electrical + $timing + $hold_short + $::antennas_left + $no_diode }]
   utl::info FLW 953 "Judged routing before round $round: $electrical electrical misses,\
-    $::antennas_left antenna violations, setup [format %.3f [sta::worst_slack -max]] ns,\
-    hold [format %.3f [sta::worst_slack -min]] ns."
+    $::antennas_left antenna violations, $no_diode SRAM pins or loads without a diode,\
+    setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns."
   if { $round > 2 && $misses == 0 } {
     global_route -end_incremental
     utl::info FLW 954 "Routing judged clean after [expr { $round - 1 }] rounds."
@@ -72,6 +74,8 @@ while { 1 } {
   split_fanout 8
   buffer_violators
   delay_hold_ends $hold_ends
+  # Repair may have split a net across an SRAM's edge from its diode.
+  macro_diodes
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

@@ -137,6 +137,7 @@ proc split_diode_fanout { } {
   set before [net_pins]
   global_route -start_incremental
   split_fanout 8
+  macro_diodes
   detailed_placement
   global_route -end_incremental
   set changed [unroute_changed $before]

@@ -14,6 +14,7 @@ COMMANDS = ["make", "nice", "sed", "awk", "git", "openroad", "sta", "yosys", "kl
 MODULES = {
     "pytest": "the flat-timing check's own tests",
     "tomllib": "the IR-drop sum, pad list and hand-off scripts",
+    "klayout.db": "the strict antenna check's own tests",
 }
 
 KLAYOUT_MODULES = {
@@ -69,7 +70,8 @@ def main():
     else:
         kit = Path(pdk_root) / "ihp-sg13g2"
         paths += [kit / "libs.ref/sg13g2_stdcell/lib", kit / "libs.ref/sg13g2_sram/lib",
-                  kit / "libs.ref/sg13g2_io/lib", kit / "libs.tech/klayout/tech/scripts/sealring.py"]
+                  kit / "libs.ref/sg13g2_io/lib", kit / "libs.tech/klayout/tech/scripts/sealring.py",
+                  kit / "libs.tech/klayout/tech/drc/rule_decks/antenna.drc"]
     for path in paths:
         if not path.exists():
             missing.append(f"file {path}: missing")

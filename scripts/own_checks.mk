@@ -5,14 +5,16 @@ OWN_CHECKS_ROOT := $(abspath $(OWN_CHECKS_DIR)/..)
 OWN_SIGNOFF := $(OWN_CHECKS_ROOT)/build/signoff
 
 .PHONY: own-checks check-flat-timing check-power-ratio check-power-ratio-synth check-ir-sum check-floorplan-final \
-        check-scan-final check-clock-tree check-cells check-xprop-final check-mbist-final
+        check-scan-final check-clock-tree check-cells check-xprop-final check-mbist-final \
+        check-antenna-core check-antenna-chip
 
 OWN_FINAL_CORE := $(OWN_CHECKS_ROOT)/build/gopak_core
 OWN_FINAL_CHIP := $(OWN_CHECKS_ROOT)/build/gopak_chip
 
 # Every own check on the final databases and the sign-off runs' reports
 own-checks: check-flat-timing check-power-ratio check-ir-sum check-floorplan-final check-scan-final \
-            check-clock-tree check-cells check-xprop-final check-mbist-final chip_check_tm2
+            check-clock-tree check-cells check-xprop-final check-mbist-final chip_check_tm2 \
+            check-antenna-core check-antenna-chip
 
 check-flat-timing:
 	python3 -m pytest -q -p no:cacheprovider $(OWN_CHECKS_ROOT)/tests/test_flat_timing.py
@@ -58,3 +60,18 @@ check-xprop-final:
 check-mbist-final:
 	python3 $(OWN_CHECKS_DIR)/check_mbist.py --netlist $(OWN_FINAL_CHIP)/final.v --netlist $(OWN_FINAL_CORE)/final.v \
 	  --work $(OWN_CHECKS_ROOT)/build/checks/mbist_final
+
+# Antenna ratios in each level's GDS with the SRAMs' own metal and gates,
+# a diode or driver counted only from the metal layer that joins it, which
+# sign-off's antenna check (check_antennas on the routed database) does not
+# see. The test first shows the check failing on a drawn net.
+ANTENNA_THREADS ?= 4
+check-antenna-core:
+	python3 -m pytest -q -p no:cacheprovider $(OWN_CHECKS_ROOT)/tests/test_antenna_gds.py
+	python3 $(OWN_CHECKS_DIR)/check_antenna_gds.py $(OWN_FINAL_CORE)/final.gds --top gopak_core \
+	  --work $(OWN_CHECKS_ROOT)/build/checks/antenna_core --threads $(ANTENNA_THREADS)
+
+check-antenna-chip:
+	python3 -m pytest -q -p no:cacheprovider $(OWN_CHECKS_ROOT)/tests/test_antenna_gds.py
+	python3 $(OWN_CHECKS_DIR)/check_antenna_gds.py $(OWN_FINAL_CHIP)/final.gds --top gopak_chip \
+	  --work $(OWN_CHECKS_ROOT)/build/checks/antenna_chip --threads $(ANTENNA_THREADS)

@@ -1,0 +1,248 @@
+# Antenna diodes at the SRAMs' edges
+#
+# OpenROAD's antenna check reads an SRAM input only as the gate area of its
+# LEF pin, and an SRAM output not at all, so a net across an SRAM's edge can
+# break the technology LEF's cumulative ratio (200) in the GDS while
+# check_antennas passes: the SRAM's own wiring behind the pin takes up to
+# 41% of the limit, and a driver protects the gates only from the metal
+# layer that joins it. Each SRAM input therefore gets an sg13g2_antennanp in
+# the row nearest its pin, and each standard-cell input that an SRAM output
+# drives gets one beside its cell, on the same net. The router joins a
+# diode that close on the pin's own low metal, so no layer's metal on the
+# gate's side is counted without it (the kit's antenna rules of the
+# SG13G2 process, antenna table, with a diode counted only from the layer
+# that joins it).
+#
+# macro_diodes adds the diodes that are missing and returns how many it
+# added; the caller legalizes them and routes their nets. Repair that
+# splits or buffers such a net afterwards can leave a pin without its
+# diode, so each later round calls it again (flow/detail_route.tcl).
+
+set ::macro_diode_cell sg13g2_antennanp
+# A diode counts as the pin's when it lies this close to it: the rows start
+# MACRO_HALO_UM beyond the pin edge, and legalization moves a diode by a
+# few sites.
+set ::macro_diode_reach_um [expr { $::env(MACRO_HALO_UM) + 15.0 }]
+# and a load's diode this close to the load's pin
+set ::gate_diode_reach_um 15.0
+
+proc macro_diode_near { net x y reach_um } {
+  set reach [ord::microns_to_dbu $reach_um]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] getName] ne $::macro_diode_cell } {
+      continue
+    }
+    lassign [$inst getLocation] dx dy
+    set w [[$inst getMaster] getWidth]
+    set h [[$inst getMaster] getHeight]
+    if { abs($dx + $w / 2 - $x) <= $reach && abs($dy + $h / 2 - $y) <= $reach } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The pins that need a diode: {net x y reach kind name} for each SRAM input
+# and each standard-cell input on an SRAM output's net
+proc macro_diode_pins { } {
+  set pins {}
+  foreach sram [[ord::get_db_block] getInsts] {
+    if { ![[$sram getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$sram getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} } {
+        continue
+      }
+      if { [$iterm isInputSignal] } {
+        lassign [$iterm getAvgXY] found x y
+        if { $found } {
+          lappend pins [list $net $x $y $::macro_diode_reach_um sram \
+                          [$sram getName]/[[$iterm getMTerm] getName]]
+        }
+      } elseif { [$iterm isOutputSignal] } {
+        foreach load [$net getITerms] {
+          set inst [$load getInst]
+          if { ![$load isInputSignal] || [[$inst getMaster] isBlock]
+               || [[$inst getMaster] getName] eq $::macro_diode_cell } {
+            continue
+          }
+          lassign [$load getAvgXY] found x y
+          if { $found } {
+            lappend pins [list $net $x $y $::gate_diode_reach_um gate \
+                            [$inst getName]/[[$load getMTerm] getName]]
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# Free room in the rows
+# Each diode takes the free sites nearest its pin, found here, rather than
+# a place on top of other cells for the legalizer to settle: the rows facing
+# the SRAM pins hold the read registers, the clock buffers and the hold
+# buffers, and the legalizer moved 94 of 2,577 diodes out of their pins'
+# reach on the core after the clock tree. ::diode_used holds the occupied
+# x intervals of each row, ::diode_rows the rows by their lower edge.
+proc macro_diode_room { } {
+  set block [ord::get_db_block]
+  array unset ::diode_used
+  set ::diode_rows [dict create]
+  foreach row [$block getRows] {
+    dict lappend ::diode_rows [[$row getBBox] yMin] $row
+    set ::diode_used($row) {}
+  }
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] || ![$inst isPlaced] } {
+      continue
+    }
+    set box [$inst getBBox]
+    # a cell may span several rows, and a row may be cut by a macro's halo
+    dict for { y rows } $::diode_rows {
+      if { $y < [$box yMin] || $y >= [$box yMax] } {
+        continue
+      }
+      foreach row $rows {
+        set row_box [$row getBBox]
+        if { [$box xMax] > [$row_box xMin] && [$box xMin] < [$row_box xMax] } {
+          lappend ::diode_used($row) [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  foreach row [array names ::diode_used] {
+    set ::diode_used($row) [lsort -integer -index 0 $::diode_used($row)]
+  }
+}
+
+# The free place nearest (x, y) within reach for a cell of WIDTH, as
+# {row x}, or {} where none is free
+proc macro_diode_spot { x y width reach } {
+  set best {}
+  dict for { row_y rows } $::diode_rows {
+    foreach row $rows {
+      set box [$row getBBox]
+      set dy [expr { abs(($row_y + [$box yMax]) / 2 - $y) }]
+      if { $dy > $reach || [$box xMax] < $x - $reach || [$box xMin] > $x + $reach } {
+        continue
+      }
+      set site [[$row getSite] getWidth]
+      set target [expr { $x - $width / 2 }]
+      set start [$box xMin]
+      foreach used [concat $::diode_used($row) [list [list [$box xMax] [$box xMax]]]] {
+        lassign $used used_lo used_hi
+        # free from start to used_lo
+        set lo [expr { [$box xMin] + (($start - [$box xMin] + $site - 1) / $site) * $site }]
+        set hi [expr { $used_lo - $width }]
+        if { $hi >= $lo && $used_lo > $x - $reach && $start < $x + $reach } {
+          set cx [expr { min(max($target, $lo), $hi) }]
+          set cx [expr { [$box xMin] + (($cx - [$box xMin]) / $site) * $site }]
+          if { $cx < $lo } {
+            set cx $lo
+          }
+          set dx [expr { abs($cx + $width / 2 - $x) }]
+          if { $cx <= $hi && $dx <= $reach && ($best eq {} || $dx + $dy < [lindex $best 0]) } {
+            set best [list [expr { $dx + $dy }] $row $cx]
+          }
+        }
+        set start [expr { max($start, $used_hi) }]
+      }
+    }
+  }
+  if { $best eq {} } {
+    return {}
+  }
+  lassign $best cost row cx
+  set ::diode_used($row) [lsort -integer -index 0 \
+    [linsert $::diode_used($row) end [list $cx [expr { $cx + $width }]]]]
+  return [list $row $cx]
+}
+
+# The row whose middle lies nearest (x, y) among the rows that span x, for
+# a diode that finds no free room within reach; the legalizer places it.
+proc macro_diode_row { x y } {
+  set best {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if { [$box xMin] > $x || [$box xMax] <= $x } {
+      continue
+    }
+    set d [expr { abs(([$box yMin] + [$box yMax]) / 2 - $y) }]
+    if { $best eq {} || $d < [lindex $best 0] } {
+      set best [list $d $row]
+    }
+  }
+  return [lindex $best 1]
+}
+
+proc macro_diodes { } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::macro_diode_cell]
+  if { $master == "NULL" } {
+    utl::error FLW 960 "No master $::macro_diode_cell."
+  }
+  set width [$master getWidth]
+  set added 0
+  set crowded 0
+  set room 0
+  foreach pin [macro_diode_pins] {
+    lassign $pin net x y reach kind name
+    if { [macro_diode_near $net $x $y $reach] } {
+      continue
+    }
+    if { !$room } {
+      macro_diode_room
+      set room 1
+    }
+    set spot [macro_diode_spot $x $y $width [ord::microns_to_dbu $reach]]
+    if { $spot ne {} } {
+      lassign $spot row dx
+    } else {
+      incr crowded
+      set row [macro_diode_row $x $y]
+      if { $row eq {} } {
+        utl::error FLW 961 "No row spans the pin $name."
+      }
+      set box [$row getBBox]
+      set site [[$row getSite] getWidth]
+      set dx [expr { max([$box xMin], min($x - $width / 2, [$box xMax] - $width)) }]
+      set dx [expr { [$box xMin] + (($dx - [$box xMin]) / $site) * $site }]
+    }
+    while { [$block findInst macro_diode_$::macro_diode_count] != "NULL" } {
+      incr ::macro_diode_count
+    }
+    set inst [odb::dbInst_create $block $master macro_diode_$::macro_diode_count]
+    incr ::macro_diode_count
+    [$inst findITerm A] connect $net
+    $inst setOrient [$row getOrient]
+    $inst setLocation $dx [[$row getBBox] yMin]
+    $inst setPlacementStatus PLACED
+    incr added
+  }
+  if { $added > 0 } {
+    global_connect
+  }
+  utl::info FLW 962 "Added $added diodes at SRAM pins and their loads,\
+    $crowded of them without free room within reach."
+  return $added
+}
+set ::macro_diode_count 0
+
+# Pins without a diode within reach, with the first few named
+proc missing_macro_diodes { } {
+  set missing 0
+  foreach pin [macro_diode_pins] {
+    lassign $pin net x y reach kind name
+    if { ![macro_diode_near $net $x $y $reach] } {
+      if { $missing < 5 } {
+        utl::warn FLW 963 "No diode within $reach um of $kind pin $name."
+      }
+      incr missing
+    }
+  }
+  return $missing
+}
