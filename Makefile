@@ -155,7 +155,7 @@ SIGNOFF_THREADS ?= 8
 # The chip's run reached 45 GB at three cores (DRC of the merged GDS).
 CHIP_SIGNOFF_THREADS ?= 3
 
-.PHONY: ci model_test vectors function early tools signoff signoff-runs signoff-core release-runs
+.PHONY: ci model_test antenna_check_test vectors function early tools signoff signoff-runs signoff-core release-runs
 
 # Tools, kit and Python modules of make signoff, installed where a registry
 # serves them and checked before the first stage
@@ -201,10 +201,15 @@ release-runs:
 	signoff run $(PROJECT)/signoff/gopak_chip.toml -j $(CHIP_SIGNOFF_THREADS) --release --out $(PROJECT)/build/signoff/release_chip || status=1; \
 	exit $$status
 
-ci: model_test function synth floorplan place check_floorplan chip_synth early
+ci: model_test antenna_check_test function synth floorplan place check_floorplan chip_synth early
 
 model_test:
 	python3 -m pytest -q $(PROJECT)/model/test_model.py
+
+# The strict antenna check on drawn nets (it fails on a gate alone and on a
+# diode joined only through Metal2)
+antenna_check_test:
+	python3 -m pytest -q -p no:cacheprovider $(PROJECT)/tests/test_antenna_gds.py
 
 vectors:
 	python3 $(PROJECT)/model/gen_vectors.py

@@ -209,7 +209,33 @@ Routing
 Global routing uses the layer adjustments of the floorplan (0.65 on Metal2,
 0.5 on Metal3, 0.15 above), and repairs antennas in its own hook
 (``flow/global_route.tcl``) with a ratio margin of 30%, so that the repair
-after detailed routing finds little to do. Detailed routing uses Metal1 to
+after detailed routing finds little to do.
+
+OpenROAD's antenna check reads an SRAM input only as its LEF pin's gate
+area, an SRAM output not at all, and no metal inside the macro, while the
+kit's rule (cumulative metal over gate area at most 200) counts the SRAM's
+own wiring behind each pin and lets a driver or diode protect a gate only
+from the metal layer that joins it. Before its antenna repair the hook
+therefore puts an ``sg13g2_antennanp`` on each SRAM input's net, in the free
+sites nearest the pin (the first rows beyond the 20 um halo), and one beside
+each standard-cell input that an SRAM output drives, and joins them by
+incremental global routing (``flow/macro_diodes.tcl``; about 2,600 diodes).
+The first global route and the stock repair after it run without them,
+since with them that repair's incremental route does not finish
+(GRT-0232). Each repair round after detailed routing, and each split of a
+net's fanout after an antenna repair, adds the diode again wherever the
+repair moved a pin away from its own, and a round is judged clean only with
+a diode within reach of every such pin. ``make check-antenna-core`` and
+``make check-antenna-chip`` measure the result on each level's GDS
+(``scripts/check_antenna_gds.py``): a run-time copy of the kit's KLayout
+antenna deck in which each layer's metal counts towards the gate unless
+diffusion of more than 0.16 um2 is joined to the gate through that layer
+and the ones below, judged against 200 for every gate. The kit's deck
+itself counts diffusion joined on any layer and passes such nets; its test
+(``tests/test_antenna_gds.py``) draws a gate of 0.1 um2 with 30 um2 of
+Metal1 and shows the check failing alone and with a diode joined only
+through Metal2 (which the kit's deck passes), and passing with the diode on
+Metal1. Detailed routing uses Metal1 to
 Metal5, with Metal1 for pin access only. The metal fill of the platform
 follows, and the GDS is merged with the kit's cells and SRAMs.
 
@@ -250,7 +276,8 @@ judges on placement estimates.
 
 Every routed state is judged: the rounds end only when the extraction of the
 last routing shows no Liberty miss, no setup miss, hold of at least
-0.01 ns and no antenna violation, or after six rounds, and at least two
+0.01 ns, no antenna violation and a diode at every SRAM pin and load, or
+after six rounds, and at least two
 rounds run. On ``rtl11`` a
 last step that only sized drivers, and did not judge its own routing, left
 hold 0.0009 ns short at sign-off and three pins over their limits whose
