@@ -13,10 +13,11 @@
 # SG13G2 process, antenna table, with a diode counted only from the layer
 # that joins it).
 #
-# macro_diodes adds the diodes that are missing and returns how many it
-# added; the caller legalizes them and routes their nets. Repair that
-# splits or buffers such a net afterwards can leave a pin without its
-# diode, so each later round calls it again (flow/detail_route.tcl).
+# macro_diodes adds the diodes that are missing, or moves there one of its
+# own that serves no pin any more, and returns how many; the caller
+# legalizes and routes their nets. Repair that splits or buffers such a net
+# afterwards can leave a pin without its diode, so each later round calls
+# it again (flow/detail_route.tcl).
 
 set ::macro_diode_cell sg13g2_antennanp
 # A diode counts as the pin's when it lies this close to it: the rows start
@@ -179,19 +180,71 @@ proc macro_diode_row { x y } {
   return [lindex $best 1]
 }
 
+# This flow's diodes that serve no pin: repair that buffers a net into an
+# SRAM leaves the pin's diode on the net before the buffer, beside the pin
+proc macro_diode_orphans { pins } {
+  set served {}
+  foreach pin $pins {
+    lassign $pin net x y reach
+    set limit [ord::microns_to_dbu $reach]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [string match macro_diode_* [$inst getName]] } {
+        lassign [$inst getLocation] dx dy
+        if { abs($dx - $x) <= $limit + [[$inst getMaster] getWidth]
+             && abs($dy - $y) <= $limit + [[$inst getMaster] getHeight] } {
+          dict set served [$inst getName] 1
+        }
+      }
+    }
+  }
+  set orphans {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match macro_diode_* [$inst getName]] && ![dict exists $served [$inst getName]] } {
+      lappend orphans $inst
+    }
+  }
+  return $orphans
+}
+
 proc macro_diodes { } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::macro_diode_cell]
   if { $master == "NULL" } {
-    utl::error FLW 960 "No master $::macro_diode_cell."
+    utl::error FLW 980 "No master $::macro_diode_cell."
   }
   set width [$master getWidth]
   set added 0
+  set moved 0
   set crowded 0
   set room 0
-  foreach pin [macro_diode_pins] {
+  set pins [macro_diode_pins]
+  set orphans [macro_diode_orphans $pins]
+  foreach pin $pins {
     lassign $pin net x y reach kind name
     if { [macro_diode_near $net $x $y $reach] } {
+      continue
+    }
+    # A diode that serves no pin and lies within reach moves to this net,
+    # which needs no new cell and no legalization.
+    set best {}
+    set limit [ord::microns_to_dbu $reach]
+    foreach inst $orphans {
+      lassign [$inst getLocation] dx dy
+      set cx [expr { $dx + [[$inst getMaster] getWidth] / 2 }]
+      set cy [expr { $dy + [[$inst getMaster] getHeight] / 2 }]
+      set d [expr { abs($cx - $x) + abs($cy - $y) }]
+      if { abs($cx - $x) <= $limit && abs($cy - $y) <= $limit && ($best eq {} || $d < [lindex $best 0]) } {
+        set best [list $d $inst]
+      }
+    }
+    if { $best ne {} } {
+      set inst [lindex $best 1]
+      set iterm [$inst findITerm A]
+      $iterm disconnect
+      $iterm connect $net
+      set orphans [lsearch -all -inline -not -exact $orphans $inst]
+      incr moved
       continue
     }
     if { !$room } {
@@ -205,7 +258,7 @@ proc macro_diodes { } {
       incr crowded
       set row [macro_diode_row $x $y]
       if { $row eq {} } {
-        utl::error FLW 961 "No row spans the pin $name."
+        utl::error FLW 981 "No row spans the pin $name."
       }
       set box [$row getBBox]
       set site [[$row getSite] getWidth]
@@ -226,9 +279,10 @@ proc macro_diodes { } {
   if { $added > 0 } {
     global_connect
   }
-  utl::info FLW 962 "Added $added diodes at SRAM pins and their loads,\
-    $crowded of them without free room within reach."
-  return $added
+  utl::info FLW 982 "Added $added diodes at SRAM pins and their loads,\
+    $crowded of them without free room within reach, and moved $moved\
+    that served no pin to a pin's net."
+  return [expr { $added + $moved }]
 }
 set ::macro_diode_count 0
 
@@ -239,7 +293,7 @@ proc missing_macro_diodes { } {
     lassign $pin net x y reach kind name
     if { ![macro_diode_near $net $x $y $reach] } {
       if { $missing < 5 } {
-        utl::warn FLW 963 "No diode within $reach um of $kind pin $name."
+        utl::warn FLW 983 "No diode within $reach um of $kind pin $name."
       }
       incr missing
     }
