@@ -87,11 +87,15 @@ proc macro_diode_pins { } {
 # a place on top of other cells for the legalizer to settle: the rows facing
 # the SRAM pins hold the read registers, the clock buffers and the hold
 # buffers, and the legalizer moved 94 of 2,577 diodes out of their pins'
-# reach on the core after the clock tree. ::diode_used holds the occupied
+# reach on the core after the clock tree. Once decap fills the rows (before
+# detailed routing), decap cells count as free room and a diode replaces
+# the decap under it: legalizing 37 diodes without room among the decap
+# moved cells by up to 175 um, and the router's pin access then crashed. ::diode_used holds the occupied
 # x intervals of each row, ::diode_rows the rows by their lower edge.
 proc macro_diode_room { } {
   set block [ord::get_db_block]
   array unset ::diode_used
+  array unset ::diode_decaps
   set ::diode_rows [dict create]
   foreach row [$block getRows] {
     dict lappend ::diode_rows [[$row getBBox] yMin] $row
@@ -102,6 +106,10 @@ proc macro_diode_room { } {
       continue
     }
     set box [$inst getBBox]
+    if { [string match sg13g2_decap_* [[$inst getMaster] getName]] } {
+      lappend ::diode_decaps([$box yMin]) $inst
+      continue
+    }
     # a cell may span several rows, and a row may be cut by a macro's halo
     dict for { y rows } $::diode_rows {
       if { $y < [$box yMin] || $y >= [$box yMax] } {
@@ -160,8 +168,24 @@ proc macro_diode_spot { x y width reach } {
   lassign $best cost row cx
   set ::diode_used($row) [lsort -integer -index 0 \
     [linsert $::diode_used($row) end [list $cx [expr { $cx + $width }]]]]
+  # decap cells under the diode give way to it
+  set row_y [[$row getBBox] yMin]
+  if { [info exists ::diode_decaps($row_y)] } {
+    set kept {}
+    foreach decap $::diode_decaps($row_y) {
+      set box [$decap getBBox]
+      if { [$box xMax] > $cx && [$box xMin] < $cx + $width } {
+        odb::dbInst_destroy $decap
+        incr ::diode_decaps_removed
+      } else {
+        lappend kept $decap
+      }
+    }
+    set ::diode_decaps($row_y) $kept
+  }
   return [list $row $cx]
 }
+set ::diode_decaps_removed 0
 
 # The row whose middle lies nearest (x, y) among the rows that span x, for
 # a diode that finds no free room within reach; the legalizer places it.
@@ -281,7 +305,8 @@ proc macro_diodes { } {
   }
   utl::info FLW 982 "Added $added diodes at SRAM pins and their loads,\
     $crowded of them without free room within reach, and moved $moved\
-    that served no pin to a pin's net."
+    that served no pin to a pin's net; $::diode_decaps_removed decap cells\
+    gave way to diodes so far."
   return [expr { $added + $moved }]
 }
 set ::macro_diode_count 0
