@@ -7,6 +7,7 @@
 
 source [file join [file dirname [info script]] repair_procs.tcl]
 source [file join [file dirname [info script]] macro_diodes.tcl]
+set ::macro_diode_drivers 1
 
 # Rounds
 # Each round extracts the routed core and scales it as sign-off times its

@@ -27,11 +27,21 @@ set ::macro_diode_reach_um [expr { $::env(MACRO_HALO_UM) + 15.0 }]
 # and a load's diode this close to the load's pin
 set ::gate_diode_reach_um 15.0
 
+# Whether a diode, or where ::macro_diode_drivers is set a standard-cell
+# driver, lies within reach of (x, y) on NET. Every driver of this library
+# has more than 0.16 um2 of drain diffusion on its output, which protects
+# the gates as a diode does from the layer that joins it. Before routing
+# every pin gets a diode; the repair rounds after detailed routing then
+# count a driver too, since a buffer that repair puts in front of an SRAM
+# pin lies beside it and drives a net of its own.
+set ::macro_diode_drivers 0
 proc macro_diode_near { net x y reach_um } {
   set reach [ord::microns_to_dbu $reach_um]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { [[$inst getMaster] getName] ne $::macro_diode_cell } {
+    set driver [expr { $::macro_diode_drivers && [$iterm isOutputSignal]
+                       && ![[$inst getMaster] isBlock] }]
+    if { [[$inst getMaster] getName] ne $::macro_diode_cell && !$driver } {
       continue
     }
     lassign [$inst getLocation] dx dy
