@@ -1,0 +1,98 @@
+Diodes at the SRAM edges: the core's route stage with main's flow
+=================================================================
+
+Runs ``antenna_grt`` and ``antenna_route`` (29 December, UTC) built the
+core in the working build, one stage at a time, to try the antenna diodes
+that main's flow puts beside every SRAM input and every gate that an SRAM
+output drives (``flow/macro_diodes.tcl``). They are not a ``make signoff``
+and not a release.
+
+Inputs
+------
+
+``make synth``, ``floorplan`` and ``place`` ran at 8 threads and ``make
+cts`` at 6 (``ROUTE_THREADS=6``; ``make signoff`` runs it at 12) from
+commit 9f5f049, whose inputs to those stages are main's: the later commits
+change the route stage's scripts, the own checks, the Makefile's targets
+after ``make core`` and documents. The global-route stage (``do-5_1_grt``,
+12 threads) ran the diode code of commit 1fc9e26, and the route stage
+(``do-5_2_route`` on, 12 threads) that of the commit named for each
+attempt below.
+
+Diode placement
+---------------
+
+On the placed core (``placed.odb``) the first version put each diode at
+its pin's row and left it to the legalizer: 2,576 diodes, and one ended
+out of its pin's reach. On the core after the clock tree the legalizer
+moved 94 of 2,577 out of reach, so each diode now takes the free sites
+nearest its pin: 2,591 diodes in 33 s, nothing moved by the legalizer,
+every pin within reach.
+
+Placed before the first global route, the diodes left the stock repair
+after that route an incremental route that it could not finish (GRT-0232,
+three nets that cross the macro bands to ``u_a0``). They now go in after
+that repair, at the start of the flow's own global-route hook, joined by
+incremental global routing.
+
+Global route (``antenna_grt``, commit 1fc9e26)
+----------------------------------------------
+
+2,596 diodes at SRAM pins and their loads; no overflow (Metal2 32.27%,
+Metal3 30.75%, Metal4 8.70%, Metal5 12.16%); the antenna repair went from
+169 violations to 0 in nine passes (check_antennas: 0 net, 0 pin
+violations); setup -0.07 ns and hold +0.04 ns on global-route parasitics
+at the end of the stage (``5_1_grt.log``).
+
+Route stage (``antenna_route``)
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - commit
+     - result
+   * - 1
+     - 1fc9e26
+     - judgement before round 1: 499 electrical misses, 0 antenna
+       violations, 0 pins without a diode, setup -0.961 ns, hold
+       -0.152 ns; round 1's repair left 252 pins without their diode, 76
+       of which found no free room; legalization moved cells by up to
+       175.4 um, and the detailed router ended on signal 11 in pin access
+       (``FlexPA::genInstRowPattern``)
+   * - 2
+     - 56d6816 (a pin's diode, left on the net before a repair's buffer,
+       moves to the pin's new net)
+     - the same judgement; round 1 moved 90 diodes and added 152, 37 of
+       them without free room; the same legalization (175.4 um) and the
+       same crash
+   * - 3
+     - c11daf3 (decap cells under a diode's free place give way to it)
+     - the same judgement; round 1 added 149 diodes (4 without free room,
+       107 decap cells gave way) and moved 90; legalization again moved
+       a cell by 175.4 um (the same figure in every attempt, so not a
+       diode's move); the same crash
+   * - 4
+     - e3807de (in the repair rounds a standard-cell driver within reach
+       of a pin protects it as a diode does)
+     - started at 00:04; no result recorded
+
+Not run
+-------
+
+The final stage, the views, both levels' sign-off runs, the own checks,
+the chip and the strict antenna check on a real GDS (``make
+check-antenna-core``, ``check-antenna-chip``) have not run on main's flow.
+Its only runs so far are the test of the strict check on drawn nets
+(``tests/test_antenna_gds.py``, 4 passed) and CI. The cause of the
+router's crash is not known: every attempt's first repair round created
+diode cells or moved diodes between nets inside the detailed router's
+session; the attempts did not show whether that is the cause.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ff846da (the diode code of 1fc9e26 and the
+strict check's test in ``make ci``), with an empty HOME on three cores
+beside the route stage, passed in 28 minutes.

@@ -25,14 +25,31 @@ levels to GDS and gave `SIGNOFF PASS gopak_core` and `SIGNOFF PASS
 gopak_chip`, recorded in `runs/signoff.csv`, and every own check passed
 inside it, the clock tree included (skew 0.339 ns from the pad at the slow
 corner). Its log ends without an error from make; the exit status was not
-captured. The design is signed off, and `signoff/pending` has no rows.
-In the clone sign-off found no locked limits to compare with, so both
+captured. In the clone sign-off found no locked limits to compare with, so both
 runs gave `lock` as not applicable; `signoff run --only lock` on the same
 limit files, where it found them, passed at both levels. The release bars (`make release-runs`) were not applied to
 this build. `make handoff` of 52a330f refused the build, since its order
 rule predates the chip's build beside the core's sign-off run; with
 `scripts/handoff.py` of commit f5ba698 it gathered the hand-off from that
 build (3,401 files). The table gives the figures of `release_1_4`.
+
+Antennas at the SRAM edges are open. Release 1.4's layouts have no diodes
+at the SRAMs' pins: sign-off's antenna check passed them, but it cannot
+see such a fault (the row `check-antenna` in `signoff/pending`, whose
+reason starts with 'tool:'), and the strict check on the GDS that stands in
+for it (`make check-antenna-core`, `make check-antenna-chip`) was not run
+on them. Release 1.4 is therefore not signed off for antennas. Main's flow
+puts an antenna diode beside every SRAM input and every gate that an SRAM
+output drives (`flow/macro_diodes.tcl`, described in the back-end
+document, section "Routing"), and `make signoff` runs the strict check on
+both levels' GDS. Main's flow has no finished layout yet: in the core's route stage
+(run `antenna_route`, run record "Diodes at the SRAM edges: the core's
+route stage with main's flow") the detailed router ended on signal 11 in
+pin access during the first repair round in each of three attempts, so
+no GDS of main's flow has been measured by the strict check, and neither
+level has a sign-off run on it. The fourth attempt, with drivers beside a
+pin counted as its protection in the repair rounds, had only started when
+this was written.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -50,6 +67,7 @@ build (3,401 files). The table gives the figures of `release_1_4`.
 | IR drop at 1.25x verification load | 2% per rail, both levels summed | 1.25 x (0.098 + 0.221) = 0.398% on VDD, 1.25 x (0.080 + 0.386) = 0.584% on VSS, at 54.93 mW | `make check-ir-sum` on `gopak_core`, `gopak_chip` of `release_1_4` |
 | spare cells, decap | 1% within 250 um; half the filler area | 1.13% in 53 clusters, farthest row point 222.4 um; decap 55.2% of the filler area | `make check-cells` on `release_1_4` |
 | DRC, LVS | clean, no waiver | core: 0 DRC markers, LVS 12 of 12; chip: 0 DRC markers, LVS 26 of 26 | `gopak_core`, `gopak_chip` |
+| antennas, SRAMs' own metal and gates included | cumulative metal over gate area at most 200, a diode or driver counted only from the layer that joins it | not measured on release 1.4, which has no diodes at the SRAM pins (open, see above) | `make check-antenna-core`, `check-antenna-chip` not run on `release_1_4` |
 | MBIST | all ten SRAMs, fails on a faulted memory | passes on the kit's models and with a stuck bit in each SRAM size, each reported on exactly its macros | `make check-mbist-final` on `release_1_4` |
 | no control output unknown after reset | four-state simulation | passes on the final netlists of both levels | `make check-xprop-final` on `release_1_4` |
 | flat timing across the hierarchy | every mode, slow and fast | passes in every mode: setup +0.501 ns at the slow corner, hold +0.059 ns at the fast corner | `make check-flat-timing` on `release_1_4` |
@@ -78,8 +96,13 @@ CI on a clean clone (`.ci/run`) passed at commit 52a330f, the release, in 23 min
 
 The build needs the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in
 `$FLOW_HOME`, Yosys with slang, OpenROAD, KLayout, Verilator, Icarus Verilog,
-Python 3 with pytest, and the `signoff` command, which is the project's
-sign-off: only its `SIGNOFF PASS` counts as signed off.
+Python 3 with pytest and KLayout's Python module, and the `signoff`
+command, which is the project's sign-off: only its `SIGNOFF PASS` counts as
+signed off. Sign-off's antenna check cannot see a fault on a net into or
+out of an SRAM (the metal and gates inside the macro, and a driver or
+diode that only a higher metal joins); `signoff/pending` lists it under
+`check-antenna` with a reason that starts with 'tool:', and the project's
+own check `scripts/check_antenna_gds.py` stands in on each level's GDS.
 
 ## Commands
 
@@ -87,7 +110,8 @@ Test (CI runs exactly this on a clean clone; about 20 minutes):
 
     make ci
 
-It runs the model's tests, the testbench at both levels with the mutants and
+It runs the model's tests, the strict antenna check's test on drawn nets,
+the testbench at both levels with the mutants and
 coverage at the chip level (`signoff --only lock,design,bench,mutants,coverage`),
 the core flow through detailed placement with its floorplan check, the chip's
 synthesis, and the early sign-off of both levels.
@@ -105,7 +129,8 @@ that record committed, both levels with the release bars on the same build
 checks every command, Python module and kit or flow path that the release
 uses (`scripts/check_tools.py`), so that a missing one stops it before the
 first stage. After `make core`, the core's sign-off run goes beside the
-chip's build and the own checks that read only the final databases; the
+chip's build and the own checks that read only the final databases and
+GDS; the
 chip's sign-off run, which reached 45 GB, goes alone after the checks on
 the core's run, and the checks on both runs come last. It took 4 hours and
 35 minutes in run `release_1_4`, whose route stage took 136 minutes.
@@ -122,8 +147,9 @@ in `build/gopak_chip/` on the core's views and GDS. The hand-off views are
 `build/gopak_core/views/`, and `build/gopak_chip/final.gds`. The own checks
 run one by one as `make check-scan-final`, `check-clock-tree`, `check-cells`,
 `check-flat-timing`, `check-power-ratio`, `check-ir-sum`,
-`check-floorplan-final`, `check-xprop-final`, `check-mbist-final` and
-`chip_check_tm2`, or all with `make own-checks`. `make handoff` gathers the
+`check-floorplan-final`, `check-xprop-final`, `check-mbist-final`,
+`chip_check_tm2`, `check-antenna-core` and `check-antenna-chip`, or all
+with `make own-checks`. `make handoff` gathers the
 hand-off (GDS, netlists, LEF, Liberty, SPEF, SDC, pad list and both sign-off
 reports, with a manifest) from the last `make signoff` into `build/handoff/`,
 and fails where a file is missing or is not the one that sign-off judged.
