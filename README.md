@@ -73,7 +73,7 @@ this was written.
 | flat timing across the hierarchy | every mode, slow and fast | passes in every mode: setup +0.501 ns at the slow corner, hold +0.059 ns at the fast corner | `make check-flat-timing` on `release_1_4` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for 50 um | passes on the chip GDS (closest pair 5.000 um apart over 1005.4 um) | `make chip_check_tm2` on `release_1_4` |
 
-CI on a clean clone (`.ci/run`) passed at commit 52a330f, the release, in 23 minutes on three cores with an empty HOME, beside the release's `make signoff` on the other cores; later commits change only documents and the hand-off script.
+CI on a clean clone (`.ci/run`) passed at commit 52a330f, the release, in 23 minutes on three cores with an empty HOME, and at commit ff846da (the diodes at the SRAM edges and the strict antenna check's test in `make ci`) in 28 minutes on three cores beside the route stage of run `antenna_route`; the later commits change only the route stage's diode script and documents, which CI does not run.
 
 ## Layout of the repository
 
