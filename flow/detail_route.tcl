@@ -63,6 +63,7 @@ while { 1 } {
   # A resized cell leaves its nets' parasitics unread (EST-0104 in the next
   # repair), so the extraction is read again.
   set before [net_pins]
+  set masters [inst_masters]
   if { [size_up_violators] > 0 } {
     read_extraction $spef {1.12 0.88}
   }
@@ -77,9 +78,18 @@ while { 1 } {
   delay_hold_ends $hold_ends
   # Repair may have split a net across an SRAM's edge from its diode.
   macro_diodes
+  # Only new and resized cells and their neighbours move
+  # (flow/repair_procs.tcl, lock_unchanged).
+  set locked [lock_unchanged $masters]
   detailed_placement
+  unlock $locked
   check_placement -verbose
+  # The router's pin-access update for the moved cells runs inside this
+  # incremental end (flow/repair_procs.tcl, lock_unchanged), on one thread.
+  set threads [ord::thread_count]
+  set_thread_count 1
   global_route -end_incremental
+  set_thread_count $threads
 
   set changed [unroute_changed $before]
   utl::info FLW 950 "Round $round: $misses misses, routing $changed changed nets again."

@@ -442,3 +442,87 @@ proc delay_hold_ends { pins } {
   }
   return $delayed
 }
+
+# Legalization after a repair round
+# The router keeps pin access for every cell between its runs, and global
+# routing's incremental end updates it for each cell that moved. After a
+# round whose legalization moved 5,452 cells (2,247 of them decap), that
+# update ended on signal 11 in five route-stage attempts; a fresh session
+# legalized and accessed the same database without fault. So only the
+# cells that the round added or resized, and the cells beside them, may
+# move: every other cell is LOCKED for the legalizer. With only the new
+# and resized cells free, the legalizer left nine resized flops over their
+# neighbours, so each keeps free every cell within LEGAL_WINDOW_UM along
+# its own row and the rows above and below. inst_masters takes the
+# round's starting state, {name master} for each standard cell.
+set ::legal_window_um 10.0
+proc inst_masters { } {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  return $masters
+}
+
+# Locks the cells that are unchanged since BEFORE (from inst_masters) and
+# lie away from the changed ones, and returns them
+proc lock_unchanged { before } {
+  set block [ord::get_db_block]
+  set window [ord::microns_to_dbu $::legal_window_um]
+  set moving {}
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || ![$inst isPlaced] } {
+      continue
+    }
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      dict lappend rows [[$inst getBBox] yMin] $inst
+    }
+    # a fixed cell that repair resized frees its neighbours too
+    if { ![dict exists $before $name] || [dict get $before $name] ne [$master getName] } {
+      lappend moving $inst
+    }
+  }
+  set free [dict create]
+  foreach inst $moving {
+    dict set free $inst 1
+    set box [$inst getBBox]
+    set height [expr { [$box yMax] - [$box yMin] }]
+    set lo [expr { [$box xMin] - $window }]
+    set hi [expr { [$box xMax] + $window }]
+    dict for { y row } $rows {
+      if { $y < [$box yMin] - $height || $y > [$box yMax] } {
+        continue
+      }
+      foreach other $row {
+        set obox [$other getBBox]
+        if { [$obox xMax] > $lo && [$obox xMin] < $hi } {
+          dict set free $other 1
+        }
+      }
+    }
+  }
+  set locked {}
+  dict for { y row } $rows {
+    foreach inst $row {
+      if { ![dict exists $free $inst] } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  utl::info FLW 984 "Legalizing [llength $moving] new or resized cells with\
+    [expr { [dict size $free] - [llength $moving] }] cells beside them;\
+    [llength $locked] cells locked."
+  return $locked
+}
+
+proc unlock { insts } {
+  foreach inst $insts {
+    $inst setPlacementStatus PLACED
+  }
+}
