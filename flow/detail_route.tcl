@@ -36,6 +36,9 @@ set round 1
 set ::antennas_left [check_antennas]
 while { 1 } {
   global_route -start_incremental
+  # The router's pin-access updates in this round run on one thread
+  # (flow/repair_procs.tcl, router_threads).
+  router_threads 1
   set spef [extract_copy 5_2_route_round$round {1.12 0.88}]
   read_extraction $spef {1.12 0.88}
   set electrical [electrical_misses]
@@ -76,20 +79,20 @@ while { 1 } {
   split_fanout 8
   buffer_violators
   delay_hold_ends $hold_ends
+  # Global routing's incremental end brings the router's pin access up to
+  # date for the cells that changed; it runs here after the repair and
+  # after the diodes as well, so that no update spans a cell's removal.
+  incremental_flush repair
   # Repair may have split a net across an SRAM's edge from its diode.
   macro_diodes
+  incremental_flush diodes
   # Only new and resized cells and their neighbours move
   # (flow/repair_procs.tcl, lock_unchanged).
   set locked [lock_unchanged $masters]
   detailed_placement
   unlock $locked
   check_placement -verbose
-  # The router's pin-access update for the moved cells runs inside this
-  # incremental end (flow/repair_procs.tcl, lock_unchanged), on one thread.
-  set threads [ord::thread_count]
-  set_thread_count 1
   global_route -end_incremental
-  set_thread_count $threads
 
   set changed [unroute_changed $before]
   utl::info FLW 950 "Round $round: $misses misses, routing $changed changed nets again."

@@ -445,16 +445,23 @@ proc delay_hold_ends { pins } {
 
 # Legalization after a repair round
 # The router keeps pin access for every cell between its runs, and global
-# routing's incremental end updates it for each cell that moved. After a
-# round whose legalization moved 5,452 cells (2,247 of them decap), that
-# update ended on signal 11 in five route-stage attempts; a fresh session
-# legalized and accessed the same database without fault. So only the
-# cells that the round added or resized, and the cells beside them, may
-# move: every other cell is LOCKED for the legalizer. With only the new
-# and resized cells free, the legalizer left nine resized flops over their
-# neighbours, so each keeps free every cell within LEGAL_WINDOW_UM along
-# its own row and the rows above and below. inst_masters takes the
-# round's starting state, {name master} for each standard cell.
+# routing's incremental end updates it, on the router's threads, for each
+# cell that changed or moved. After round 1's repair, diodes and a
+# legalization that moved 5,452 cells (2,247 of them decap), that update
+# ended on signal 11 in five route-stage attempts, with the heap corrupt in
+# several of its threads; a fresh session legalized and accessed the same
+# database without fault. With the moves cut to 2,085 by the locking below
+# it still did (run antenna_route, attempt 6). The update therefore also
+# runs on one thread (router_threads) and after each step of the round
+# (incremental_flush).
+#
+# Only the cells that the round added or resized, and the cells beside
+# them, may move: every other cell is LOCKED for the legalizer. With only
+# the new and resized cells free, the legalizer left nine resized flops
+# over their neighbours, so each keeps free every cell within
+# ::legal_window_um along its own row and the rows above and below.
+# inst_masters takes the round's starting state, {name master} for each
+# standard cell.
 set ::legal_window_um 10.0
 proc inst_masters { } {
   set masters [dict create]
@@ -519,6 +526,25 @@ proc lock_unchanged { before } {
     [expr { [dict size $free] - [llength $moving] }] cells beside them;\
     [llength $locked] cells locked."
   return $locked
+}
+
+# The router's pin-access update runs on the router's own thread count,
+# which its last command set: set_thread_count alone leaves it. A DRC check
+# of one database unit, run at N threads, sets it to N (the update of 1,933
+# moved cells took 94 s on one thread against 26 s on three, with the same
+# processor time). The next detailed_route sets it back to the session's
+# count.
+proc router_threads { n } {
+  set threads [ord::thread_count]
+  set_thread_count $n
+  drt::check_drc_cmd $::env(REPORTS_DIR)/router_threads.rpt 0 0 1 1 router_threads
+  set_thread_count $threads
+}
+
+proc incremental_flush { step } {
+  utl::info FLW 985 "Incremental global route and pin access after the $step."
+  global_route -end_incremental
+  global_route -start_incremental
 }
 
 proc unlock { insts } {
