@@ -92,6 +92,9 @@ while { 1 } {
   detailed_placement
   unlock $locked
   check_placement -verbose
+  # Pin access afresh for the legalized rows, so that the incremental end
+  # has no moved cell to update (flow/repair_procs.tcl, lock_unchanged).
+  pin_access
   global_route -end_incremental
 
   set changed [unroute_changed $before]

@@ -451,9 +451,11 @@ proc delay_hold_ends { pins } {
 # ended on signal 11 in five route-stage attempts, with the heap corrupt in
 # several of its threads; a fresh session legalized and accessed the same
 # database without fault. With the moves cut to 2,085 by the locking below
-# it still did (run antenna_route, attempt 6). The update therefore also
-# runs on one thread (router_threads) and after each step of the round
-# (incremental_flush).
+# it still did (run antenna_route, attempt 6). The update therefore runs
+# on one thread (router_threads) and after each step of the round
+# (incremental_flush), and after legalization pin access is built afresh
+# for the whole core (pin_access, as in that fresh session) before the
+# incremental end, which then has no moved cell to update.
 #
 # Only the cells that the round added or resized, and the cells beside
 # them, may move: every other cell is LOCKED for the legalizer. With only
