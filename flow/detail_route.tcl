@@ -36,9 +36,6 @@ set round 1
 set ::antennas_left [check_antennas]
 while { 1 } {
   global_route -start_incremental
-  # The router's pin-access updates in this round run on one thread
-  # (flow/repair_procs.tcl, router_threads).
-  router_threads 1
   set spef [extract_copy 5_2_route_round$round {1.12 0.88}]
   read_extraction $spef {1.12 0.88}
   set electrical [electrical_misses]
@@ -79,13 +76,8 @@ while { 1 } {
   split_fanout 8
   buffer_violators
   delay_hold_ends $hold_ends
-  # Global routing's incremental end brings the router's pin access up to
-  # date for the cells that changed; it runs here after the repair and
-  # after the diodes as well, so that no update spans a cell's removal.
-  incremental_flush repair
   # Repair may have split a net across an SRAM's edge from its diode.
   macro_diodes
-  incremental_flush diodes
   # Only new and resized cells and their neighbours move
   # (flow/repair_procs.tcl, lock_unchanged).
   set locked [lock_unchanged $masters]

@@ -451,11 +451,12 @@ proc delay_hold_ends { pins } {
 # ended on signal 11 in five route-stage attempts, with the heap corrupt in
 # several of its threads; a fresh session legalized and accessed the same
 # database without fault. With the moves cut to 2,085 by the locking below
-# it still did (run antenna_route, attempt 6). The update therefore runs
-# on one thread (router_threads) and after each step of the round
-# (incremental_flush), and after legalization pin access is built afresh
-# for the whole core (pin_access, as in that fresh session) before the
-# incremental end, which then has no moved cell to update.
+# it still did (run antenna_route, attempt 6); run on one thread after the
+# repair, before legalization, the update stopped on a repair buffer over
+# an SRAM (DRT-0073, no access point; attempt 7). After legalization pin
+# access is therefore built afresh for the whole core (pin_access, as in
+# that fresh session) before the incremental end, which then has no moved
+# cell to update.
 #
 # Only the cells that the round added or resized, and the cells beside
 # them, may move: every other cell is LOCKED for the legalizer. With only
@@ -528,25 +529,6 @@ proc lock_unchanged { before } {
     [expr { [dict size $free] - [llength $moving] }] cells beside them;\
     [llength $locked] cells locked."
   return $locked
-}
-
-# The router's pin-access update runs on the router's own thread count,
-# which its last command set: set_thread_count alone leaves it. A DRC check
-# of one database unit, run at N threads, sets it to N (the update of 1,933
-# moved cells took 94 s on one thread against 26 s on three, with the same
-# processor time). The next detailed_route sets it back to the session's
-# count.
-proc router_threads { n } {
-  set threads [ord::thread_count]
-  set_thread_count $n
-  drt::check_drc_cmd $::env(REPORTS_DIR)/router_threads.rpt 0 0 1 1 router_threads
-  set_thread_count $threads
-}
-
-proc incremental_flush { step } {
-  utl::info FLW 985 "Incremental global route and pin access after the $step."
-  global_route -end_incremental
-  global_route -start_incremental
 }
 
 proc unlock { insts } {
