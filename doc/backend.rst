@@ -262,8 +262,16 @@ hold met where routing gave -0.017 ns, round after round (run record "Route
 stage that judges its own last routing"). The endpoints under 0.01 ns of
 hold on the extraction are therefore listed before the repair, and each one
 with at least 1 ns of setup slack gets a delay cell before its pin after
-it. The nets whose pins changed or moved lose their wires, and the router
-connects them again. Antennas are then repaired with the global-route
+it. The legalization after the repair moves only the cells that the round
+added or resized and the cells within 10 um of them, along their own row
+and the rows beside it; every other cell is locked for it. The router's pin
+access is then built afresh for the whole core before global routing's
+incremental end, which would otherwise update it for each moved cell: that
+update ended on signal 11 with a corrupt heap after legalizations of 5,452
+and of 2,085 cells, while a fresh session accessed the same database
+without fault (run record "Diodes at the SRAM edges: the core's route
+stage with main's flow"). The nets whose pins changed or moved lose their
+wires, and the router connects them again. Antennas are then repaired with the global-route
 stage's 30% ratio margin, each repair followed by a reroute, until a repair
 no longer lowers the count; a reroute repeats the router's first passes over
 the whole core, 8 to 12 minutes at ten threads. Diodes are loads, and a

@@ -1,7 +1,7 @@
 Diodes at the SRAM edges: the core's route stage with main's flow
 =================================================================
 
-Runs ``antenna_grt`` and ``antenna_route`` (29 December, UTC) built the
+Runs ``antenna_grt`` and ``antenna_route`` (29 and 30 December, UTC) built the
 core in the working build, one stage at a time, to try the antenna diodes
 that main's flow puts beside every SRAM input and every gate that an SRAM
 output drives (``flow/macro_diodes.tcl``). They are not a ``make signoff``
@@ -76,19 +76,67 @@ Route stage (``antenna_route``)
    * - 4
      - e3807de (in the repair rounds a standard-cell driver within reach
        of a pin protects it as a diode does)
-     - started at 00:04; no result recorded
+     - started at 00:04 on 30 December and ended with the session, before
+       round 1; no result
+   * - 5
+     - e3807de, in a flow variant of its own that wrote the database
+       before and after round 1's legalization
+     - the same judgement; round 1 added 25 diodes and moved 42 (no diode
+       without free room, 14 decap cells gave way); the legalizer moved
+       5,452 cells, 2,247 of them decap, by up to 175.4 um (a ``buf_8``
+       that repair had put over an SRAM); then signal 11, before the
+       database after legalization was written. Run again under a
+       debugger, it ended the same way, and the main thread's stack
+       showed where: ``global_route -end_incremental`` calls the
+       router's pin-access update for the moved cells
+       (``GlobalRouter::updateDirtyRoutes``,
+       ``TritonRoute::updateDirtyPAData``, ``FlexPA::updateDirtyInsts``),
+       which ran in parallel with the heap corrupt in several threads. A
+       fresh session legalized the database written before legalization
+       and ran pin access on all of it without fault; sessions that
+       routed a saved database and then moved up to 1,935 cells, added,
+       moved or crowded diodes and removed decap did not fault either
+   * - 6
+     - 07b05e0 (a round's legalization moves only new and resized cells
+       and the cells within 10 um of them; the rest are locked)
+     - the same judgement; 665 new or resized cells, 4,485 free beside
+       them, 151,771 locked; the legalization (33,446.5 um in all) equals
+       the one that moved 2,085 cells when run on attempt 5's database in
+       a fresh session; the same crash in the same place
+   * - 7
+     - 3344507 (the router's pin-access update runs on one thread, after
+       the repair and after the diodes as well as after legalization, and
+       after legalization pin access is built afresh before global
+       routing's incremental end)
+     - the same judgement; the update after the repair, before
+       legalization, stopped on ``wire17860``, a ``buf_8`` that repair
+       had put over an SRAM (DRT-0073, no access point, thrown inside the
+       update's parallel loop: signal 6)
+   * - 8
+     - e34526e (only the locked legalization and pin access built
+       afresh before the incremental end)
+     - started 04:37 on 30 December; the judgement before round 1 as in
+       every attempt (499 electrical misses, setup -0.961 ns, hold
+       -0.152 ns); round 1 legalized 665 new or resized cells with 4,485
+       beside them (151,771 locked), built pin access afresh and routed
+       2,349 changed nets without fault; its antenna passes added 143 and
+       then 22 diodes at SRAM pins (with 137 and 16 from the stock repair).
+       Judgement before round 2: 8 electrical misses, 8 antenna
+       violations, 8 SRAM pins or loads without a diode, setup -1.206 ns,
+       hold -0.023 ns; round 2 routed 439 changed nets again. The stage
+       had not ended when this was written.
 
 Not run
 -------
 
 The final stage, the views, both levels' sign-off runs, the own checks,
 the chip and the strict antenna check on a real GDS (``make
-check-antenna-core``, ``check-antenna-chip``) have not run on main's flow.
-Its only runs so far are the test of the strict check on drawn nets
-(``tests/test_antenna_gds.py``, 4 passed) and CI. The cause of the
-router's crash is not known: every attempt's first repair round created
-diode cells or moved diodes between nets inside the detailed router's
-session; the attempts did not show whether that is the cause.
+check-antenna-core``, ``check-antenna-chip``) have not run on main's flow
+when this was written. The antenna passes inside each round
+(``split_diode_fanout`` in ``flow/repair_procs.tcl``) still legalize
+without locking and update pin access incrementally, the path that
+crashed after the round's own repair; in attempt 8 they ran without
+fault in rounds 1 and 2.
 
 CI
 --

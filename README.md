@@ -42,14 +42,16 @@ on them. Release 1.4 is therefore not signed off for antennas. Main's flow
 puts an antenna diode beside every SRAM input and every gate that an SRAM
 output drives (`flow/macro_diodes.tcl`, described in the back-end
 document, section "Routing"), and `make signoff` runs the strict check on
-both levels' GDS. Main's flow has no finished layout yet: in the core's route stage
-(run `antenna_route`, run record "Diodes at the SRAM edges: the core's
-route stage with main's flow") the detailed router ended on signal 11 in
-pin access during the first repair round in each of three attempts, so
-no GDS of main's flow has been measured by the strict check, and neither
-level has a sign-off run on it. The fourth attempt, with drivers beside a
-pin counted as its protection in the repair rounds, had only started when
-this was written.
+both levels' GDS. Main's flow has no finished layout yet. In the core's route stage (run
+`antenna_route`, run record "Diodes at the SRAM edges: the core's route
+stage with main's flow") the first repair round ended on a fault in six
+attempts (signal 11 in five, DRT-0073 in one), each inside global
+routing's incremental end, where the detailed router updates its pin
+access for each cell that the round changed or moved. The round now legalizes only the cells that it added
+or resized and their neighbours, and builds pin access afresh before that
+end; the eighth attempt passed round 1 and was still routing when this was
+written, so no GDS of main's flow has been measured by the strict check,
+and neither level has a sign-off run on it.
 
 | target | requirement | measured | run |
 |---|---|---|---|
