@@ -123,8 +123,11 @@ Route stage (``antenna_route``)
        then 22 diodes at SRAM pins (with 137 and 16 from the stock repair).
        Judgement before round 2: 8 electrical misses, 8 antenna
        violations, 8 SRAM pins or loads without a diode, setup -1.206 ns,
-       hold -0.023 ns; round 2 routed 439 changed nets again. The stage
-       had not ended when this was written.
+       hold -0.023 ns; round 2 routed 439 changed nets again. Judgement
+       before round 3: 0 electrical misses, 7 antenna violations, 1 SRAM
+       pin or load without a diode, setup -0.131 ns, hold +0.025 ns;
+       round 3 routed 131 changed nets again. The stage had not ended
+       when this was written.
 
 Not run
 -------
@@ -136,7 +139,7 @@ when this was written. The antenna passes inside each round
 (``split_diode_fanout`` in ``flow/repair_procs.tcl``) still legalize
 without locking and update pin access incrementally, the path that
 crashed after the round's own repair; in attempt 8 they ran without
-fault in rounds 1 and 2.
+fault in rounds 1 to 3.
 
 CI
 --
