@@ -126,8 +126,12 @@ Route stage (``antenna_route``)
        hold -0.023 ns; round 2 routed 439 changed nets again. Judgement
        before round 3: 0 electrical misses, 7 antenna violations, 1 SRAM
        pin or load without a diode, setup -0.131 ns, hold +0.025 ns;
-       round 3 routed 131 changed nets again. The stage had not ended
-       when this was written.
+       round 3 routed 131 changed nets again. Judgement before round 4:
+       1 electrical miss, 0 antenna violations, 1 SRAM pin or load
+       without a diode, setup -0.100 ns, hold +0.037 ns; round 4 routed
+       49 changed nets again. The stage had not ended when this was
+       written (07:37 UTC), too late in the session for the final stage,
+       the GDS and the strict check to follow it.
 
 Not run
 -------
