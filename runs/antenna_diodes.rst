@@ -129,9 +129,12 @@ Route stage (``antenna_route``)
        round 3 routed 131 changed nets again. Judgement before round 4:
        1 electrical miss, 0 antenna violations, 1 SRAM pin or load
        without a diode, setup -0.100 ns, hold +0.037 ns; round 4 routed
-       49 changed nets again. The stage had not ended when this was
-       written (07:37 UTC), too late in the session for the final stage,
-       the GDS and the strict check to follow it.
+       49 changed nets again. Judgement before round 5: 1 electrical
+       miss, 0 antenna violations, every SRAM pin and load with a diode,
+       setup -0.037 ns, hold +0.039 ns; round 5 routed 39 changed nets
+       again. The stage had not ended when this was written (08:21 UTC),
+       too late in the session for the final stage, the GDS and the
+       strict check to follow it.
 
 Not run
 -------
@@ -143,7 +146,7 @@ when this was written. The antenna passes inside each round
 (``split_diode_fanout`` in ``flow/repair_procs.tcl``) still legalize
 without locking and update pin access incrementally, the path that
 crashed after the round's own repair; in attempt 8 they ran without
-fault in rounds 1 to 3.
+fault in rounds 1 to 4.
 
 CI
 --

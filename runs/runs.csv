@@ -53,4 +53,4 @@ release_1_3,2026-12-28,f672f47,signoff,0.249,0.000,0.061,0,0,898749,53.79,"make 
 sram_slew_grt,2026-12-28,173c9fc,global_route,0.09,0.000,0.08,0,,,,"173c9fc with the SRAM slow-corner input slew of 0.46 ns of the next commit (was 0.38), make synth floorplan place cts at 6 threads (cts at 12) then do-5_1_grt at 6, beside the core sign-off run of release_1_3: clock balance step 12 buffers in the window branch; global route no overflow (Metal2 32.3%, Metal3 30.8%); setup +0.09 ns, hold +0.08 ns after its repair (grt_balance on the 0.38 ns placement: +0.11, +0.10)"
 release_1_4,2026-12-29,52a330f,signoff,0.285,0.000,0.022,0,0,893587,53.70,"make signoff of 52a330f (main's flow: SRAM slow-corner input slew 0.46 ns, core sign-off beside the chip build) on a clean clone with an empty build, 22:29 to 03:04 (4 h 35 min), no make error in its log (exit status not captured); first 23 min held to 12 cores beside CI on 3; clock balance 12 buffers; route stage clean after 5 rounds (136 min, 15 router runs; rounds 2, 4, 5 for A0/A1 inputs at 0.47 to 0.54 ns); SIGNOFF PASS gopak_core 01:13 to 01:54 (setup +0.285 shift, +0.480 func; hold +0.022; DRC 0, LVS 12/12, gatesim 22/22, 54.93 mW, IR 0.098%); SIGNOFF PASS gopak_chip 02:12 to 03:03 (setup +0.854, hold +0.376, DRC 0, LVS 26/26, 54.94 mW, IR 0.386%); lock N/A in the clone, --only lock on the same limits passes at both levels; own checks in the run all pass: clock tree skew 0.339 ns slow, 0.178 ns fast, insertion 2.866 ns from the pad; flat timing +0.501/+0.059; power ratio 9.76%; IR sum 0.398%/0.584%; floorplan 53.70%; scan 8x724; cells 1.13% spares, decap 55.2%; xprop, mbist, TopMetal2 pass; make handoff of 52a330f refused the build (chip files after the core run's start); with handoff.py of f5ba698 PASS, 3,401 files; release bars not run; record release_1_4"
 antenna_grt,2026-12-29,1fc9e26,global_route,-0.07,-0.54,0.04,0,,,,"synth to cts from 9f5f049 (same stage inputs; cts at 6 threads), do-5_1_grt at 12: 2,596 diodes at SRAM pins and their loads after the stock repair, no overflow (Metal2 32.27%, Metal3 30.75%), antenna repair 169 to 0; record antenna_diodes"
-antenna_route,2026-12-30,e34526e,route,-0.961,,-0.152,,,,,"route stage from antenna_grt; judgement before round 1 499 electrical misses, 0 antenna, 0 pins without a diode in every attempt; attempts at 1fc9e26, 56d6816, c11daf3, e3807de, 07b05e0 and 3344507 ended on a fault in the router's pin-access update inside global routing's incremental end during round 1; attempt 8 at e34526e (locked legalization, pin access afresh) passed round 1, judgement before round 2 setup -1.206, hold -0.023, 8 electrical, 8 antenna, 8 pins without a diode; before round 3 setup -0.131, hold +0.025, 0 electrical, 7 antenna, 1 pin without a diode; before round 4 setup -0.100, hold +0.037, 1 electrical, 0 antenna, 1 pin without a diode; stage not ended; record antenna_diodes"
+antenna_route,2026-12-30,e34526e,route,-0.961,,-0.152,,,,,"route stage from antenna_grt; judgement before round 1 499 electrical misses, 0 antenna, 0 pins without a diode in every attempt; attempts at 1fc9e26, 56d6816, c11daf3, e3807de, 07b05e0 and 3344507 ended on a fault in the router's pin-access update inside global routing's incremental end during round 1; attempt 8 at e34526e (locked legalization, pin access afresh) passed round 1, judgement before round 2 setup -1.206, hold -0.023, 8 electrical, 8 antenna, 8 pins without a diode; before round 3 setup -0.131, hold +0.025, 0 electrical, 7 antenna, 1 pin without a diode; before round 4 setup -0.100, hold +0.037, 1 electrical, 0 antenna, 1 pin without a diode; before round 5 setup -0.037, hold +0.039, 1 electrical, 0 antenna, 0 pins without a diode; stage not ended; record antenna_diodes"

@@ -49,9 +49,9 @@ attempts (signal 11 in five, DRT-0073 in one), each inside global
 routing's incremental end, where the detailed router updates its pin
 access for each cell that the round changed or moved. The round now legalizes only the cells that it added
 or resized and their neighbours, and builds pin access afresh before that
-end; the eighth attempt passed rounds 1 to 3 (setup -0.100 ns, hold
-+0.037 ns, one electrical miss, no antenna violation and one SRAM pin
-without a diode at the judgement before round 4) and was still routing
+end; the eighth attempt passed rounds 1 to 4 (setup -0.037 ns, hold
++0.039 ns, one electrical miss, no antenna violation and a diode at every
+SRAM pin and load at the judgement before round 5) and was still routing
 when this was written, so no GDS of main's flow has been measured by the strict check,
 and neither level has a sign-off run on it.
 
