@@ -78,15 +78,9 @@ while { 1 } {
   delay_hold_ends $hold_ends
   # Repair may have split a net across an SRAM's edge from its diode.
   macro_diodes
-  # Only new and resized cells and their neighbours move
-  # (flow/repair_procs.tcl, lock_unchanged).
-  set locked [lock_unchanged $masters]
-  detailed_placement
-  unlock $locked
-  check_placement -verbose
-  # Pin access afresh for the legalized rows, so that the incremental end
-  # has no moved cell to update (flow/repair_procs.tcl, lock_unchanged).
-  pin_access
+  # Only new and resized cells and their neighbours move, and pin access is
+  # built afresh (flow/repair_procs.tcl, legalize_changed).
+  legalize_changed $masters
   global_route -end_incremental
 
   set changed [unroute_changed $before]
@@ -111,8 +105,9 @@ while { 1 } {
   set previous -1
   while { $::antennas_left > 0 && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) \
             && ($previous < 0 || $::antennas_left < $previous) } {
+    set masters [inst_masters]
     repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-    split_diode_fanout
+    split_diode_fanout $masters
     detailed_route {*}$::all_args
     incr antenna_rounds
     set previous $::antennas_left

@@ -99,9 +99,9 @@ proc macro_diode_pins { } {
 # buffers, and the legalizer moved 94 of 2,577 diodes out of their pins'
 # reach on the core after the clock tree. Once decap fills the rows (before
 # detailed routing), decap cells count as free room and a diode replaces
-# the decap under it: legalizing 37 diodes without room among the decap
-# moved cells by up to 175 um, and the router's pin access then crashed. ::diode_used holds the occupied
-# x intervals of each row, ::diode_rows the rows by their lower edge.
+# the decap under it, so that no diode waits for the legalizer to push
+# other cells aside. ::diode_used holds the occupied x intervals of each
+# row, ::diode_rows the rows by their lower edge.
 proc macro_diode_room { } {
   set block [ord::get_db_block]
   array unset ::diode_used

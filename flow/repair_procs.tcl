@@ -132,13 +132,15 @@ proc split_fanout { limit } {
 
 # Fanout after antenna repair
 # The split buffers take the diodes with the loads beside them, and only the
-# split nets and any cell that legalization moved lose their wires.
-proc split_diode_fanout { } {
+# split nets and any cell that legalization moved lose their wires. MASTERS
+# (from inst_masters) is the state before the antenna repair, so that its
+# diodes, the split buffers and their neighbours move (legalize_changed).
+proc split_diode_fanout { masters } {
   set before [net_pins]
   global_route -start_incremental
   split_fanout 8
   macro_diodes
-  detailed_placement
+  legalize_changed $masters
   global_route -end_incremental
   set changed [unroute_changed $before]
   if { $changed > 0 } {
@@ -444,25 +446,16 @@ proc delay_hold_ends { pins } {
 }
 
 # Legalization after a repair round
-# The router keeps pin access for every cell between its runs, and global
-# routing's incremental end updates it, on the router's threads, for each
-# cell that changed or moved. After round 1's repair, diodes and a
-# legalization that moved 5,452 cells (2,247 of them decap), that update
-# ended on signal 11 in five route-stage attempts, with the heap corrupt in
-# several of its threads; a fresh session legalized and accessed the same
-# database without fault. With the moves cut to 2,085 by the locking below
-# it still did (run antenna_route, attempt 6); run on one thread after the
-# repair, before legalization, the update stopped on a repair buffer over
-# an SRAM (DRT-0073, no access point; attempt 7). After legalization pin
-# access is therefore built afresh for the whole core (pin_access, as in
-# that fresh session) before the incremental end, which then has no moved
-# cell to update.
-#
-# Only the cells that the round added or resized, and the cells beside
-# them, may move: every other cell is LOCKED for the legalizer. With only
-# the new and resized cells free, the legalizer left nine resized flops
-# over their neighbours, so each keeps free every cell within
-# ::legal_window_um along its own row and the rows above and below.
+# Only the cells that the round added or resized, and the cells beside them,
+# may move: every other cell is LOCKED for the legalizer, so that routed
+# cells keep their places and wires. A changed cell keeps free every cell
+# within ::legal_window_um along its own row and the rows above and below,
+# which gives a resized flop room beside it. After legalization, pin access
+# is built afresh for the whole core (pin_access) before global routing's
+# incremental end, which then has no moved cell to update: OpenROAD's
+# incremental pin-access update for moved cells, which runs on the router's
+# threads, has ended the route stage on signal 11 after a repair round's
+# legalization, where pin_access on the same database did not.
 # inst_masters takes the round's starting state, {name master} for each
 # standard cell.
 set ::legal_window_um 10.0
@@ -535,4 +528,14 @@ proc unlock { insts } {
   foreach inst $insts {
     $inst setPlacementStatus PLACED
   }
+}
+
+# Legalizes the cells changed since MASTERS (from inst_masters) with their
+# neighbours, the rest locked, and builds pin access afresh
+proc legalize_changed { masters } {
+  set locked [lock_unchanged $masters]
+  detailed_placement
+  unlock $locked
+  check_placement -verbose
+  pin_access
 }
