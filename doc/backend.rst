@@ -271,13 +271,17 @@ update ended on signal 11 with a corrupt heap after legalizations of 5,452
 and of 2,085 cells, while a fresh session accessed the same database
 without fault (run record "Diodes at the SRAM edges: the core's route
 stage with main's flow"). The nets whose pins changed or moved lose their
-wires, and the router connects them again. Antennas are then repaired with the global-route
-stage's 30% ratio margin, each repair followed by a reroute, until a repair
-no longer lowers the count; a reroute repeats the router's first passes over
-the whole core, 8 to 12 minutes at ten threads. Diodes are loads, and a
-repair put up to nine of them on one long net whose loads the round had just
-split (fanout 15), so nets over the fanout limit are split again after each
-repair, before its reroute. Sign-off times the slow corner with 1.12 times the extracted
+wires, and the router connects them again. Each detailed route repeats the
+router's first passes over the whole core, about 25 minutes at 12 threads
+(run ``signoff_diodes``), so a round routes once. The antenna violations
+that the last routing left are repaired at the start of the next round,
+with the global-route stage's 30% ratio margin, and their diodes are routed
+with the round's other changes; the stock repair after the first routing,
+which routes again for each of its passes, is skipped. Diodes are loads,
+and a repair once put nine of them on a long net whose loads the round had
+just split (fanout 15), so the diodes go in before the round's repair,
+which splits such nets with the rest. Sign-off times the slow corner with
+1.12 times the extracted
 capacitance and the fast one with 0.88 times it, so each round reads the
 extraction at those scales, and the margins cover the nets that the repair
 judges on placement estimates.

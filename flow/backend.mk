@@ -44,8 +44,12 @@ export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
 
 # Detailed route
 # Setup, slew and capacitance are repaired once more on extracted parasitics,
-# and the changed nets are routed again.
+# and the changed nets are routed again. The rounds repair antennas too,
+# each with a single routing (flow/detail_route.tcl), so the stock repair
+# after the first routing, which routes again for each of its passes, is
+# skipped.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Decap and fill
 # Decap goes in before detailed routing, where IHP's decap cells stay clean

@@ -35,6 +35,19 @@ set max_rounds 6
 set round 1
 set ::antennas_left [check_antennas]
 while { 1 } {
+  # Antennas
+  # Each detailed route repeats the router's first passes over the whole
+  # core (about 25 minutes at 12 threads), so a round routes once: the
+  # antenna violations of the last routing are repaired first, with the
+  # global-route stage's ratio margin, and their diodes are routed with the
+  # round's other changes. Diodes count as loads (a repair once put nine
+  # diodes on a long net, fanout 15 at the next judgement), so the round's
+  # repair sees them and splits such nets. The judgement counts the
+  # violations that the last routing left.
+  set masters [inst_masters]
+  if { $::antennas_left > 0 && $round <= $max_rounds } {
+    repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+  }
   global_route -start_incremental
   set spef [extract_copy 5_2_route_round$round {1.12 0.88}]
   read_extraction $spef {1.12 0.88}
@@ -60,10 +73,12 @@ while { 1 } {
   # their nets again (flow/repair_procs.tcl, hold_misses).
   set hold_ends [hold_misses 0.01]
 
+  # The nets that the antenna repair gave a diode keep their wires, and the
+  # router joins the diode to them.
+  set before [net_pins]
+
   # A resized cell leaves its nets' parasitics unread (EST-0104 in the next
   # repair), so the extraction is read again.
-  set before [net_pins]
-  set masters [inst_masters]
   if { [size_up_violators] > 0 } {
     read_extraction $spef {1.12 0.88}
   }
@@ -87,31 +102,6 @@ while { 1 } {
   utl::info FLW 950 "Round $round: $misses misses, routing $changed changed nets again."
 
   detailed_route {*}$::all_args
-
-  # Antennas
-  # Each repair reroutes, and each reroute repeats the router's first
-  # passes over the whole core (about ten minutes). On the first release
-  # attempt a round's repairs went 76, 9, 2, 2, 2 and 1 violations, so the
-  # diodes take the global-route stage's ratio margin, and the loop stops
-  # once a repair no longer lowers the count. What is left is judged with
-  # the next round, which repairs it again.
-  #
-  # Diodes count as loads. On the fifth release attempt every round's repair
-  # put up to nine diodes on a long net whose loads the round had just split
-  # (a buf_4 with five loads and nine diodes, fanout 15 at the next
-  # judgement), so each repair is followed at once by a split of such nets.
-  set antenna_rounds 0
   set ::antennas_left [check_antennas]
-  set previous -1
-  while { $::antennas_left > 0 && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) \
-            && ($previous < 0 || $::antennas_left < $previous) } {
-    set masters [inst_masters]
-    repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-    split_diode_fanout $masters
-    detailed_route {*}$::all_args
-    incr antenna_rounds
-    set previous $::antennas_left
-    set ::antennas_left [check_antennas]
-  }
   incr round
 }

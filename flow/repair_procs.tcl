@@ -130,24 +130,6 @@ proc split_fanout { limit } {
   }
 }
 
-# Fanout after antenna repair
-# The split buffers take the diodes with the loads beside them, and only the
-# split nets and any cell that legalization moved lose their wires. MASTERS
-# (from inst_masters) is the state before the antenna repair, so that its
-# diodes, the split buffers and their neighbours move (legalize_changed).
-proc split_diode_fanout { masters } {
-  set before [net_pins]
-  global_route -start_incremental
-  split_fanout 8
-  macro_diodes
-  legalize_changed $masters
-  global_route -end_incremental
-  set changed [unroute_changed $before]
-  if { $changed > 0 } {
-    utl::info FLW 952 "Split the fanout of antenna diodes: routing $changed nets again."
-  }
-}
-
 # Nets whose pins changed or moved since BEFORE lose their wires
 proc unroute_changed { before } {
   set changed 0
