@@ -54,3 +54,5 @@ sram_slew_grt,2026-12-28,173c9fc,global_route,0.09,0.000,0.08,0,,,,"173c9fc with
 release_1_4,2026-12-29,52a330f,signoff,0.285,0.000,0.022,0,0,893587,53.70,"make signoff of 52a330f (main's flow: SRAM slow-corner input slew 0.46 ns, core sign-off beside the chip build) on a clean clone with an empty build, 22:29 to 03:04 (4 h 35 min), no make error in its log (exit status not captured); first 23 min held to 12 cores beside CI on 3; clock balance 12 buffers; route stage clean after 5 rounds (136 min, 15 router runs; rounds 2, 4, 5 for A0/A1 inputs at 0.47 to 0.54 ns); SIGNOFF PASS gopak_core 01:13 to 01:54 (setup +0.285 shift, +0.480 func; hold +0.022; DRC 0, LVS 12/12, gatesim 22/22, 54.93 mW, IR 0.098%); SIGNOFF PASS gopak_chip 02:12 to 03:03 (setup +0.854, hold +0.376, DRC 0, LVS 26/26, 54.94 mW, IR 0.386%); lock N/A in the clone, --only lock on the same limits passes at both levels; own checks in the run all pass: clock tree skew 0.339 ns slow, 0.178 ns fast, insertion 2.866 ns from the pad; flat timing +0.501/+0.059; power ratio 9.76%; IR sum 0.398%/0.584%; floorplan 53.70%; scan 8x724; cells 1.13% spares, decap 55.2%; xprop, mbist, TopMetal2 pass; make handoff of 52a330f refused the build (chip files after the core run's start); with handoff.py of f5ba698 PASS, 3,401 files; release bars not run; record release_1_4"
 antenna_grt,2026-12-29,1fc9e26,global_route,-0.07,-0.54,0.04,0,,,,"synth to cts from 9f5f049 (same stage inputs; cts at 6 threads), do-5_1_grt at 12: 2,596 diodes at SRAM pins and their loads after the stock repair, no overflow (Metal2 32.27%, Metal3 30.75%), antenna repair 169 to 0; record antenna_diodes"
 antenna_route,2026-12-30,e34526e,route,-0.961,,-0.152,,,,,"route stage from antenna_grt; judgement before round 1 499 electrical misses, 0 antenna, 0 pins without a diode in every attempt; attempts at 1fc9e26, 56d6816, c11daf3, e3807de, 07b05e0 and 3344507 ended on a fault in the router's pin-access update inside global routing's incremental end during round 1; attempt 8 at e34526e (locked legalization, pin access afresh) passed round 1, judgement before round 2 setup -1.206, hold -0.023, 8 electrical, 8 antenna, 8 pins without a diode; before round 3 setup -0.131, hold +0.025, 0 electrical, 7 antenna, 1 pin without a diode; before round 4 setup -0.100, hold +0.037, 1 electrical, 0 antenna, 1 pin without a diode; before round 5 setup -0.037, hold +0.039, 1 electrical, 0 antenna, 0 pins without a diode; stage not ended; record antenna_diodes"
+signoff_diodes,2027-01-01,9d67b20,route,-0.961,,-0.152,0,,,,"one make signoff of 9d67b20 on a clean clone from 06:50; global route 2,596 SRAM diodes, 0 antenna violations, setup -0.07 hold +0.04 ns; route stage judgement before round 1 as antenna_route (499 electrical misses); round 1 routed 2,349 nets and three antenna passes (55, 22, 17 violations; 473, 219, 88 nets), each detailed route about 25 min at 12 threads; stopped by hand at 10:28 in round 1, about 6 h of route stage ahead; record signoff_diodes"
+one_route_round,2027-01-01,2af6f6e,route,-0.209,,-0.171,,,,,"route stage of 2af6f6e (one routing a round, antennas repaired at the start of the next round, no stock repair after the first routing) on signoff_diodes' 5_1_grt.odb at 14 threads, from 10:51; first routing 22 min; judgements before rounds 1/2: electrical misses 494/37, antenna violations 12/57, SRAM pins or loads without a diode 0/277, setup -0.955/-0.209 ns, hold -0.151/-0.171 ns; each round one routing of about 30 min; not ended when recorded; record one_route_round"

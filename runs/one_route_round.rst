@@ -1,0 +1,96 @@
+One routing a round
+===================
+
+Run ``one_route_round`` (1 January 2027, UTC) tried the route stage that
+routes once a round (commit 2af6f6e) on the global-routed core of run
+``signoff_diodes``
+(``5_1_grt.odb`` of commit 9d67b20's clean ``make signoff``). It is a
+stage-by-stage build outside ``make signoff``, not a release.
+
+Why
+---
+
+In run ``signoff_diodes`` every detailed route took about 25 minutes at 12
+threads, however few nets had changed, since the router's first iteration
+goes over the whole core. The stock antenna repair after the first routing
+routed twice more, and the first repair round routed four times: once for
+its repair and once for each antenna pass that followed it. At that pace the
+route stage would have taken about six hours.
+
+What changed
+------------
+
+- ``flow/detail_route.tcl``: a round routes once. The antenna violations
+  that the last routing left are repaired at the start of the next round
+  (``repair_antennas`` with the global-route stage's ratio margin, before
+  ``global_route -start_incremental``), so their diodes are routed with the
+  round's other changes, and the round's repair sees the diodes as loads
+  and splits the nets that they take over the fanout limit. The judgement
+  still counts the violations that the last routing left, and a round
+  that ends the stage repairs nothing.
+- ``flow/repair_procs.tcl``: ``split_diode_fanout``, the antenna passes'
+  own split, is gone.
+- ``flow/backend.mk``: ``SKIP_ANTENNA_REPAIR_POST_DRT = 1``, since round 1
+  repairs what the first routing leaves.
+
+First try
+---------
+
+A session of its own that loaded the database written at the judgement
+before round 1 (``5_2_route_round1.odb``) and ran the rounds ended in round
+1's timing repair on GRT-0703 (no routing segment reaches a pin), where the
+route stage of run ``signoff_diodes`` had passed the same repair from the
+same judgement. The copy is written in the middle of the stage, and the
+cause was not looked into. The route stage itself (``do-5_2_route``, 14
+threads, from ``5_1_grt.odb``) was run instead, from 10:51.
+
+Route stage
+-----------
+
+.. list-table:: Judgements (extraction at sign-off's scaling; the
+   antenna violations are those that the last routing left, repaired at
+   the start of the round)
+   :header-rows: 1
+
+   * - before round
+     - electrical misses
+     - antenna violations
+     - SRAM pins or loads without a diode
+     - setup (ns)
+     - hold (ns)
+     - nets routed again in the round
+   * - 1
+     - 494
+     - 12
+     - 0
+     - -0.955
+     - -0.151
+     - 2,340
+   * - 2
+     - 37
+     - 57
+     - 277
+     - -0.209
+     - -0.171
+     - 807
+
+The first routing took 22 minutes at 14 threads (10:52 to 11:14), with no
+stock antenna repair after it. Round 1 repaired the 12 antenna violations,
+added 25 diodes at SRAM pins and loads, legalized 686 new or resized cells
+with 4,784 beside them (151,445 locked), rebuilt pin access and routed
+2,340 changed nets once (11:17 to 11:47). Round 2 repaired the 57
+violations, added 131 diodes at SRAM pins and loads (4 without free room
+within reach) and legalized 394 cells with 3,832 beside them (152,947
+locked). Where the 277 pins without a diode before round 2 came from was
+not looked into: round 1's own diode step had found only 25 missing. In
+run ``signoff_diodes`` round 1's antenna passes likewise added 143, 18 and
+17 diodes at SRAM pins and loads after that round's own 25, and the
+judgement before its round 2 is not known (attempt 8 of run
+``antenna_route``, with the same round 1, had 8 such pins there).
+
+Not run
+-------
+
+When this was written (12:15), round 2 was routing; the stage had not
+ended. The final stage, the GDS, the strict antenna check, the chip and
+the sign-off runs have not run on this flow.

@@ -17,8 +17,11 @@ TopMetal2 straps and the partition), written by `make chip_image`.
 
 ## Status
 
-Release 1.4 is commit 52a330f, whose build inputs (RTL, constraints, flow
-and Makefile) are main's. One `make signoff` of that commit, on a clean
+Release 1.4 is commit 52a330f. Main's flow has changed since (the diodes
+at the SRAM edges and the route stage's repair rounds; its RTL and
+constraints have not, and its Makefile adds only the strict antenna
+check), so the release's figures are not main's. One `make
+signoff` of that commit, on a clean
 clone with an empty `build/` (run `release_1_4`, run record "Release 1.4:
 one make signoff of main's flow with the SRAM slew bound"), built both
 levels to GDS and gave `SIGNOFF PASS gopak_core` and `SIGNOFF PASS
@@ -33,27 +36,36 @@ rule predates the chip's build beside the core's sign-off run; with
 `scripts/handoff.py` of commit f5ba698 it gathered the hand-off from that
 build (3,401 files). The table gives the figures of `release_1_4`.
 
-Antennas at the SRAM edges are open. Release 1.4's layouts have no diodes
-at the SRAMs' pins: sign-off's antenna check passed them, but it cannot
-see such a fault (the row `check-antenna` in `signoff/pending`, whose
-reason starts with 'tool:'), and the strict check on the GDS that stands in
-for it (`make check-antenna-core`, `make check-antenna-chip`) was not run
-on them. Release 1.4 is therefore not signed off for antennas. Main's flow
-puts an antenna diode beside every SRAM input and every gate that an SRAM
-output drives (`flow/macro_diodes.tcl`, described in the back-end
-document, section "Routing"), and `make signoff` runs the strict check on
-both levels' GDS. Main's flow has no finished layout yet. In the core's route stage (run
-`antenna_route`, run record "Diodes at the SRAM edges: the core's route
-stage with main's flow") the first repair round ended on a fault in six
-attempts (signal 11 in five, DRT-0073 in one), each inside global
-routing's incremental end, where the detailed router updates its pin
-access for each cell that the round changed or moved. The round now legalizes only the cells that it added
-or resized and their neighbours, and builds pin access afresh before that
-end; the eighth attempt passed rounds 1 to 4 (setup -0.037 ns, hold
-+0.039 ns, one electrical miss, no antenna violation and a diode at every
-SRAM pin and load at the judgement before round 5) and was still routing
-when this was written, so no GDS of main's flow has been measured by the strict check,
-and neither level has a sign-off run on it.
+Antennas at the SRAM edges are open, and main's flow has no finished
+layout: the last layout that finished is release 1.4's (commit 52a330f).
+It has no diodes at the SRAMs' pins and breaks the kit's antenna rule. In
+the core GDS of a clean `make signoff` of commit 9f5f049, which has
+release 1.4's build inputs, the strict antenna check found the net of
+`u_array.u_act_mem.u_a1.u_macro/A_BIST_ADDR[4]` at a cumulative ratio of
+234 on Metal4 against 200; that GDS is not in this build, and the check was
+not run again here. The chip level of release 1.4 has not been measured.
+Sign-off's antenna check passed both levels, since it cannot see such a
+fault (the row `check-antenna` in `signoff/pending`, whose reason starts
+with 'tool:'); the project's strict check on the GDS
+(`make check-antenna-core`, `make check-antenna-chip`) stands in for it.
+Release 1.4 is therefore not signed off for antennas.
+
+Main's flow puts an antenna diode beside every SRAM input and every gate
+that an SRAM output drives (`flow/macro_diodes.tcl`, described in the
+back-end document, section "Routing"), and `make signoff` runs the strict
+check on both levels' GDS. One `make signoff` of commit 9d67b20 (run
+`signoff_diodes`, run record "Main's flow with the diodes at the SRAM
+edges: one make signoff") passed the stages up to global routing and was
+stopped by hand in the route stage's first repair round, 3 hours into the
+stage: each detailed route took about 25 minutes at 12 threads, and that
+round had routed the core four times, once for its repair and once for
+each antenna pass. Since commit 2af6f6e the route stage routes once a
+round, with the antennas of the last routing repaired at the start of the
+next round. Run `one_route_round` (run record "One routing a round") ran
+that stage on the global-routed core of `signoff_diodes`, a stage-by-stage
+build and not a `make signoff`; it had not ended when this was written. No
+`make signoff` of it has run, so no GDS of main's flow has been measured by
+the strict check, and neither level has a sign-off run on it.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -71,13 +83,13 @@ and neither level has a sign-off run on it.
 | IR drop at 1.25x verification load | 2% per rail, both levels summed | 1.25 x (0.098 + 0.221) = 0.398% on VDD, 1.25 x (0.080 + 0.386) = 0.584% on VSS, at 54.93 mW | `make check-ir-sum` on `gopak_core`, `gopak_chip` of `release_1_4` |
 | spare cells, decap | 1% within 250 um; half the filler area | 1.13% in 53 clusters, farthest row point 222.4 um; decap 55.2% of the filler area | `make check-cells` on `release_1_4` |
 | DRC, LVS | clean, no waiver | core: 0 DRC markers, LVS 12 of 12; chip: 0 DRC markers, LVS 26 of 26 | `gopak_core`, `gopak_chip` |
-| antennas, SRAMs' own metal and gates included | cumulative metal over gate area at most 200, a diode or driver counted only from the layer that joins it | not measured on release 1.4, which has no diodes at the SRAM pins (open, see above) | `make check-antenna-core`, `check-antenna-chip` not run on `release_1_4` |
+| antennas, SRAMs' own metal and gates included | cumulative metal over gate area at most 200, a diode or driver counted only from the layer that joins it | core: 234 on Metal4 at `u_array.u_act_mem.u_a1.u_macro/A_BIST_ADDR[4]` (open, see above); chip: not measured | strict check on the core GDS of a clean `make signoff` of 9f5f049 (release 1.4's build inputs); no layout of main's flow has finished |
 | MBIST | all ten SRAMs, fails on a faulted memory | passes on the kit's models and with a stuck bit in each SRAM size, each reported on exactly its macros | `make check-mbist-final` on `release_1_4` |
 | no control output unknown after reset | four-state simulation | passes on the final netlists of both levels | `make check-xprop-final` on `release_1_4` |
 | flat timing across the hierarchy | every mode, slow and fast | passes in every mode: setup +0.501 ns at the slow corner, hold +0.059 ns at the fast corner | `make check-flat-timing` on `release_1_4` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for 50 um | passes on the chip GDS (closest pair 5.000 um apart over 1005.4 um) | `make chip_check_tm2` on `release_1_4` |
 
-CI on a clean clone (`.ci/run`) passed at commit 52a330f, the release, in 23 minutes on three cores with an empty HOME, and at commit ff846da (the diodes at the SRAM edges and the strict antenna check's test in `make ci`) in 28 minutes on three cores beside the route stage of run `antenna_route`; the later commits change only the route stage's diode script and documents, which CI does not run.
+CI on a clean clone (`.ci/run`) passed at commit 9d67b20 in 39 minutes on three cores with an empty HOME, beside the first 39 minutes of run `signoff_diodes` on the other twelve. The later commits change the route stage (`flow/detail_route.tcl`, `flow/repair_procs.tcl` and the route settings in `flow/backend.mk`), which CI does not run, and documents.
 
 ## Layout of the repository
 
