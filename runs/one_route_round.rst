@@ -73,6 +73,13 @@ Route stage
      - -0.209
      - -0.171
      - 807
+   * - 3
+     - 34
+     - 28
+     - 87
+     - -0.561
+     - -0.015
+     - 420
 
 The first routing took 22 minutes at 14 threads (10:52 to 11:14), with no
 stock antenna repair after it. Round 1 repaired the 12 antenna violations,
@@ -91,6 +98,14 @@ judgement before its round 2 is not known (attempt 8 of run
 Not run
 -------
 
-When this was written (12:15), round 2 was routing; the stage had not
-ended. The final stage, the GDS, the strict antenna check, the chip and
+When this was written (12:25), round 3 was routing; the stage had not
+ended. Round 3's repair added 55 diodes at SRAM pins and loads (3 without
+free room within reach) and legalized 233 cells with 2,596 beside them
+(154,507 locked). Against attempt 8 of run ``antenna_route``, whose
+judgement before round 3 read 0 electrical misses, 7 antenna violations,
+1 pin without a diode, setup -0.131 ns and hold +0.025 ns, this stage
+converges more slowly per round: each round leaves SRAM pins without a
+diode and antenna violations that the old antenna passes mended within
+the round, and why so many pins lose their diode in a round was not looked
+into. The final stage, the GDS, the strict antenna check, the chip and
 the sign-off runs have not run on this flow.
