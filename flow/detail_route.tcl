@@ -96,6 +96,15 @@ while { 1 } {
   # Only new and resized cells and their neighbours move, and pin access is
   # built afresh (flow/repair_procs.tcl, legalize_changed).
   legalize_changed $masters
+  # A repair buffer counts for the SRAM pins within reach of it as their
+  # diode, but the legalizer can move it out of reach: a load_slew buffer
+  # before u_a0's A_BM[32] to A_BM[37] ended 37.5 um below them, with the
+  # net's one diode 46 um from A_BM[36] (run one_route_round, judgement
+  # before round 3). The pins are therefore checked again on the legal
+  # placement.
+  if { [macro_diodes] > 0 } {
+    legalize_changed $masters
+  }
   global_route -end_incremental
 
   set changed [unroute_changed $before]
