@@ -95,17 +95,38 @@ run ``signoff_diodes`` round 1's antenna passes likewise added 143, 18 and
 judgement before its round 2 is not known (attempt 8 of run
 ``antenna_route``, with the same round 1, had 8 such pins there).
 
+Pins without a diode
+--------------------
+
+Round 3's repair added 55 diodes at SRAM pins and loads (3 without free
+room within reach) and legalized 233 cells with 2,596 beside them (154,507
+locked). Against attempt 8 of run ``antenna_route``, whose judgement
+before round 3 read 0 electrical misses, 7 antenna violations, 1 pin
+without a diode, setup -0.131 ns and hold +0.025 ns, this stage converged
+more slowly per round. The judged database before round 3
+(``5_2_route_round3.odb``), read in a session of its own, showed why pins
+lose their diode: the net into u_a0's ``A_BM[32]`` to ``A_BM[37]`` had one
+diode, 46 um from ``A_BM[36]`` (reach 35 um), and the ``load_slew`` buffer
+that round 2's repair had put before the pins lay 37.5 um below them.
+The repair rounds count a driver within reach as a pin's diode, and the
+round's diode step ran before legalization, which can move a new buffer
+several rows from where repair put it. In the earlier flow the antenna
+passes after each round's routing ran the diode step again on the legal
+placement (143 diodes in round 1 of ``signoff_diodes``).
+
+The run was stopped by hand at 12:23, during round 3's routing, and the
+route stage of commit 2264ce5, which checks the pins again after the
+round's legalization and legalizes the diodes that it adds, was started
+on the same ``5_1_grt.odb`` at 12:24 (run ``one_route_round_b``, below).
+
 Not run
 -------
 
-When this was written (12:25), round 3 was routing; the stage had not
-ended. Round 3's repair added 55 diodes at SRAM pins and loads (3 without
-free room within reach) and legalized 233 cells with 2,596 beside them
-(154,507 locked). Against attempt 8 of run ``antenna_route``, whose
-judgement before round 3 read 0 electrical misses, 7 antenna violations,
-1 pin without a diode, setup -0.131 ns and hold +0.025 ns, this stage
-converges more slowly per round: each round leaves SRAM pins without a
-diode and antenna violations that the old antenna passes mended within
-the round, and why so many pins lose their diode in a round was not looked
-into. The final stage, the GDS, the strict antenna check, the chip and
-the sign-off runs have not run on this flow.
+The rest of the stage, the final stage, the GDS, the strict antenna
+check, the chip and the sign-off runs did not run on commit 2af6f6e.
+
+Run one_route_round_b
+---------------------
+
+The route stage of commit 2264ce5 (``do-5_2_route``, 14 threads) on the
+same ``5_1_grt.odb``, from 12:24. It had not ended when this was written.

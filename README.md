@@ -61,9 +61,14 @@ stage: each detailed route took about 25 minutes at 12 threads, and that
 round had routed the core four times, once for its repair and once for
 each antenna pass. Since commit 2af6f6e the route stage routes once a
 round, with the antennas of the last routing repaired at the start of the
-next round. Run `one_route_round` (run record "One routing a round") ran
-that stage on the global-routed core of `signoff_diodes`, a stage-by-stage
-build and not a `make signoff`; it had not ended when this was written. No
+next round, and since commit 2264ce5 the SRAM pins are checked for a
+diode again after each round's legalization. Runs `one_route_round` and
+`one_route_round_b` (run record "One routing a round") ran that stage on
+the global-routed core of `signoff_diodes`, stage by stage and not in a
+`make signoff`: the first, stopped in round 3, showed SRAM pins losing
+their diode in each round's legalization (277 and 87 at the judgements
+before rounds 2 and 3), and the second had not ended when this was
+written. No
 `make signoff` of it has run, so no GDS of main's flow has been measured by
 the strict check, and neither level has a sign-off run on it.
 
