@@ -129,4 +129,42 @@ Run one_route_round_b
 ---------------------
 
 The route stage of commit 2264ce5 (``do-5_2_route``, 14 threads) on the
-same ``5_1_grt.odb``, from 12:24. It had not ended when this was written.
+same ``5_1_grt.odb``, from 12:24. The first routing and the judgement
+before round 1 repeated those of ``one_route_round`` (494 electrical
+misses, 12 antenna violations, setup -0.955 ns, hold -0.151 ns). In round
+1 the diode step before legalization added 25 diodes and moved 42, as
+before; the one after it, on the legal placement, added 149 (5 without free
+room within reach) and moved 31, and the second legalization took 835 new
+or resized cells with 7,594 beside them (148,512 locked). Round 1 routed
+2,345 changed nets once.
+
+.. list-table:: Judgements of run ``one_route_round_b``
+   :header-rows: 1
+
+   * - before round
+     - electrical misses
+     - antenna violations
+     - SRAM pins or loads without a diode
+     - setup (ns)
+     - hold (ns)
+     - nets routed again in the round
+   * - 1
+     - 494
+     - 12
+     - 0
+     - -0.955
+     - -0.151
+     - 2,345
+   * - 2
+     - 105
+     - 61
+     - 9
+     - -0.444
+     - -0.211
+     - 774
+
+The pins without a diode fell from 277 to 9 at the judgement before round
+2, but the electrical misses rose from 37 to 105: the 149 diodes that go in
+after the round's repair are loads that the repair did not see. Round 2's
+diode steps added 7 and then 45 diodes. The stage had not ended when this
+was written (13:40).
