@@ -164,7 +164,8 @@ or resized cells with 7,594 beside them (148,512 locked). Round 1 routed
      - 774
 
 The pins without a diode fell from 277 to 9 at the judgement before round
-2, but the electrical misses rose from 37 to 105: the 149 diodes that go in
-after the round's repair are loads that the repair did not see. Round 2's
+2, but the electrical misses rose from 37 to 105. The 149 diodes that go
+in after the round's repair are loads that the repair did not see; whether
+they cause the misses was not looked into. Round 2's
 diode steps added 7 and then 45 diodes. The stage had not ended when this
 was written (13:40).
