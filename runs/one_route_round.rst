@@ -165,7 +165,14 @@ or resized cells with 7,594 beside them (148,512 locked). Round 1 routed
 
 The pins without a diode fell from 277 to 9 at the judgement before round
 2, but the electrical misses rose from 37 to 105. The 149 diodes that go
-in after the round's repair are loads that the repair did not see; whether
-they cause the misses was not looked into. Round 2's
+in after the round's repair are loads that the repair did not see. A
+session of its own on the judged database before round 2 and its
+extraction at 1.12 times the capacitance counted 28 slew misses (SRAM
+inputs of u_rb1, u_a0 and u_fb at 0.46 to 0.55 ns against 0.46 ns, and one
+buffer) and 2 capacitance misses; the other 75 of the 105 would be fanout
+misses, which that session could not count (``sta::max_fanout_violation_count``
+ended it on signal 11 in ``sta::CheckFanouts::check``). Diodes that go in
+after the round's fanout split can take a net over the fanout limit of 8,
+so that is the likely cause, but it was not confirmed. Round 2's
 diode steps added 7 and then 45 diodes. The stage had not ended when this
 was written (13:40).
