@@ -169,10 +169,12 @@ in after the round's repair are loads that the repair did not see. A
 session of its own on the judged database before round 2 and its
 extraction at 1.12 times the capacitance counted 28 slew misses (SRAM
 inputs of u_rb1, u_a0 and u_fb at 0.46 to 0.55 ns against 0.46 ns, and one
-buffer) and 2 capacitance misses; the other 75 of the 105 would be fanout
-misses, which that session could not count (``sta::max_fanout_violation_count``
-ended it on signal 11 in ``sta::CheckFanouts::check``). Diodes that go in
-after the round's fanout split can take a net over the fanout limit of 8,
-so that is the likely cause, but it was not confirmed. Round 2's
+buffer) and 2 capacitance misses. It could not count fanout misses
+(``sta::max_fanout_violation_count`` ended it on signal 11 in
+``sta::CheckFanouts::check``), so the loads were counted on the database
+itself: 75 nets have more than 8 input pins, every one of them only through
+its diodes (8 or fewer without them). The diodes that go in after the
+round's fanout split thus took 75 nets over the fanout limit of 8, and
+28 + 2 + 75 gives the judgement's 105. Round 2's
 diode steps added 7 and then 45 diodes. The stage had not ended when this
 was written (13:40).

@@ -69,8 +69,8 @@ the global-routed core of `signoff_diodes`, stage by stage and not in a
 their diode in each round's legalization (277 and 87 at the judgements
 before rounds 2 and 3); in the second, which checks them again after
 legalization, 9 were left before round 2, but 105 electrical misses
-stood there against 37 (the late diodes are loads that the round's repair
-did not see; whether they cause the misses was not looked into). The second had not ended when this was written. No
+stood there against 37, 75 of them nets that only the late diodes took
+over the fanout limit of 8. The second had not ended when this was written. No
 `make signoff` of it has run, so no GDS of main's flow has been measured by
 the strict check, and neither level has a sign-off run on it.
 
