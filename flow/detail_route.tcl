@@ -101,10 +101,8 @@ while { 1 } {
   # before u_a0's A_BM[32] to A_BM[37] ended 37.5 um below them, with the
   # net's one diode 46 um from A_BM[36] (run one_route_round, judgement
   # before round 3). The pins are therefore checked again on the legal
-  # placement.
-  if { [macro_diodes] > 0 } {
-    legalize_changed $masters
-  }
+  # placement (flow/repair_procs.tcl, settle_macro_diodes).
+  settle_macro_diodes $masters
   global_route -end_incremental
 
   set changed [unroute_changed $before]

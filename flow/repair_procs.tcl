@@ -512,6 +512,23 @@ proc unlock { insts } {
   }
 }
 
+# Diodes on the legal placement
+# Each pass adds the diodes that the legal placement lacks, splits the nets
+# that they take over the fanout limit of 8 (75 nets before round 2 of run
+# one_route_round_b, where the diodes went in after the round's split),
+# gives the split nets their diodes and legalizes again, until a pass adds
+# none or three have run. What is left is judged with the next round.
+proc settle_macro_diodes { masters } {
+  for { set pass 0 } { $pass < 3 } { incr pass } {
+    if { [macro_diodes] == 0 } {
+      break
+    }
+    split_fanout 8
+    macro_diodes
+    legalize_changed $masters
+  }
+}
+
 # Legalizes the cells changed since MASTERS (from inst_masters) with their
 # neighbours, the rest locked, and builds pin access afresh
 proc legalize_changed { masters } {
