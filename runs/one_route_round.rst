@@ -176,5 +176,15 @@ itself: 75 nets have more than 8 input pins, every one of them only through
 its diodes (8 or fewer without them). The diodes that go in after the
 round's fanout split thus took 75 nets over the fanout limit of 8, and
 28 + 2 + 75 gives the judgement's 105. Round 2's
-diode steps added 7 and then 45 diodes. The stage had not ended when this
-was written (13:40).
+diode steps added 7 and then 45 diodes. The run was stopped by hand at
+13:39, during round 2's routing, to try commit fd2da34 (below).
+
+Run one_route_round_c
+---------------------
+
+Commit fd2da34 splits the nets that the diode check on the legal placement
+takes over the fanout limit, gives the split nets their diodes and
+legalizes again, up to three passes (``settle_macro_diodes`` in
+``flow/repair_procs.tcl``). Its route stage (``do-5_2_route``, 15 threads)
+started on the same ``5_1_grt.odb`` at 13:39. It had not ended when this
+was written.

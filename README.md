@@ -70,7 +70,9 @@ their diode in each round's legalization (277 and 87 at the judgements
 before rounds 2 and 3); in the second, which checks them again after
 legalization, 9 were left before round 2, but 105 electrical misses
 stood there against 37, 75 of them nets that only the late diodes took
-over the fanout limit of 8. The second had not ended when this was written. No
+over the fanout limit of 8. Since commit fd2da34 the check on the legal
+placement splits such nets and legalizes again (run `one_route_round_c`,
+not ended when this was written). No
 `make signoff` of it has run, so no GDS of main's flow has been measured by
 the strict check, and neither level has a sign-off run on it.
 
