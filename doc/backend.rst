@@ -270,7 +270,12 @@ incremental end, which would otherwise update it for each moved cell: that
 update ended on signal 11 with a corrupt heap after legalizations of 5,452
 and of 2,085 cells, while a fresh session accessed the same database
 without fault (run record "Diodes at the SRAM edges: the core's route
-stage with main's flow"). The nets whose pins changed or moved lose their
+stage with main's flow"). A repair buffer counts as the diode of the SRAM
+pins within its reach, and legalization can move it out of reach, so the
+pins are checked again on the legal placement: the diodes that this adds
+are legalized, and the nets that they take over the fanout limit of 8 are
+split first, up to three passes (``settle_macro_diodes``; run record "One
+routing a round"). The nets whose pins changed or moved lose their
 wires, and the router connects them again. Each detailed route repeats the
 router's first passes over the whole core, about 25 minutes at 12 threads
 (run ``signoff_diodes``), so a round routes once. The antenna violations
