@@ -186,5 +186,33 @@ Commit fd2da34 splits the nets that the diode check on the legal placement
 takes over the fanout limit, gives the split nets their diodes and
 legalizes again, up to three passes (``settle_macro_diodes`` in
 ``flow/repair_procs.tcl``). Its route stage (``do-5_2_route``, 15 threads)
-started on the same ``5_1_grt.odb`` at 13:39. It had not ended when this
-was written.
+started on the same ``5_1_grt.odb`` at 13:39. The first routing and the
+judgement before round 1 repeated those above. In round 1, after the
+repair's own diode step (25 added, 42 moved) and legalization, the three
+passes on the legal placement ran without fault:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - diodes added (without free room), moved
+     - after the fanout split: added, moved
+     - cells legalized, beside them, locked
+   * - 1
+     - 149 (5), 31
+     - 0, 1
+     - 959, 7,594, 148,512
+   * - 2
+     - 38 (5), 8
+     - 0, 0
+     - 999, 8,214, 147,862
+   * - 3
+     - 4 (2), 0
+     - 0, 0
+     - 1,003, 8,243, 147,832
+
+Each pass's legalization can again move a buffer that counted as a pin's
+diode, so the passes add fewer diodes each time without reaching none in
+three; what is left is judged with the next round. Round 1 was routing
+when this was written (14:16), and the session's end was to stop the run
+before its judgement before round 2.

@@ -57,4 +57,4 @@ antenna_route,2026-12-30,e34526e,route,-0.961,,-0.152,,,,,"route stage from ante
 signoff_diodes,2027-01-01,9d67b20,route,-0.961,,-0.152,0,,,,"one make signoff of 9d67b20 on a clean clone from 06:50; global route 2,596 SRAM diodes, 0 antenna violations, setup -0.07 hold +0.04 ns; route stage judgement before round 1 as antenna_route (499 electrical misses); round 1 routed 2,349 nets and three antenna passes (55, 22, 17 violations; 473, 219, 88 nets), each detailed route about 25 min at 12 threads; stopped by hand at 10:28 in round 1, about 6 h of route stage ahead; record signoff_diodes"
 one_route_round,2027-01-01,2af6f6e,route,-0.561,,-0.015,,,,,"route stage of 2af6f6e (one routing a round, antennas repaired at the start of the next round, no stock repair after the first routing) on signoff_diodes' 5_1_grt.odb at 14 threads, from 10:51; first routing 22 min; judgements before rounds 1/2/3: electrical misses 494/37/34, antenna violations 12/57/28, SRAM pins or loads without a diode 0/277/87, setup -0.955/-0.209/-0.561 ns, hold -0.151/-0.171/-0.015 ns; each round one routing of about 30 min; SRAM pins lose a diode when legalization moves a repair buffer that counted as one; stopped by hand at 12:23 in round 3; record one_route_round"
 one_route_round_b,2027-01-01,2264ce5,route,-0.444,,-0.211,,,,,"route stage of 2264ce5 (diodes checked again after each round's legalization) on signoff_diodes' 5_1_grt.odb at 14 threads, from 12:24; judgements before rounds 1/2: electrical misses 494/105, antenna violations 12/61, SRAM pins or loads without a diode 0/9, setup -0.955/-0.444 ns, hold -0.151/-0.211 ns; round 1's second diode step added 149 diodes after legalization; 75 of the 105 misses are nets over fanout 8 only through those diodes; stopped by hand at 13:39 in round 2; record one_route_round"
-one_route_round_c,2027-01-01,fd2da34,route,,,,,,,,"route stage of fd2da34 (diode check on the legal placement with fanout split, up to three passes) on signoff_diodes' 5_1_grt.odb at 15 threads, from 13:39; not ended when recorded; record one_route_round"
+one_route_round_c,2027-01-01,fd2da34,route,,,,,,,,"route stage of fd2da34 (diode check on the legal placement with fanout split, up to three passes) on signoff_diodes' 5_1_grt.odb at 15 threads, from 13:39; judgement before round 1 as one_route_round; round 1's three diode passes on the legal placement added 149, 38 and 4 diodes without fault; round 1 routing when recorded, no later judgement; record one_route_round"

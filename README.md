@@ -71,8 +71,9 @@ before rounds 2 and 3); in the second, which checks them again after
 legalization, 9 were left before round 2, but 105 electrical misses
 stood there against 37, 75 of them nets that only the late diodes took
 over the fanout limit of 8. Since commit fd2da34 the check on the legal
-placement splits such nets and legalizes again (run `one_route_round_c`,
-not ended when this was written). No
+placement splits such nets and legalizes again; in run
+`one_route_round_c` its three passes in round 1 added 149, 38 and 4 diodes
+without fault, and round 1 was routing when this was written. No
 `make signoff` of it has run, so no GDS of main's flow has been measured by
 the strict check, and neither level has a sign-off run on it.
 
